@@ -1,0 +1,58 @@
+// Single-port 512x64 SRAM with BIST access and scan bypass.
+module acq_sram_512x64 (
+  input  logic        clk,
+  input  logic        read,
+  input  logic        write,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_read,
+  input  logic        bist_write,
+  input  logic [8:0]  bist_addr,
+  input  logic [63:0] bist_wdata,
+  input  logic        test_mode
+);
+
+  logic        mem_read;
+  logic        mem_write;
+  logic [8:0]  mem_addr;
+  logic [63:0] mem_wdata;
+  logic [63:0] mem_rdata;
+
+  // BIST MUX
+  assign mem_read = test_mode ? 1'b0 : (bist_en ? bist_read : read);
+  assign mem_write = test_mode ? 1'b0 : (bist_en ? bist_write : write);
+  assign mem_addr = bist_en ? bist_addr : addr;
+  assign mem_wdata = bist_en ? bist_wdata : wdata;
+
+  // MACRO
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(mem_read | mem_write),
+    .A_WEN(mem_write),
+    .A_REN(mem_read),
+    .A_ADDR(mem_addr),
+    .A_DIN(mem_wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(mem_rdata),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN(64'd0),
+    .A_BIST_BM(64'd0)
+  );
+
+  // SCAN BYPASS
+  assign rdata = test_mode ? wdata : mem_rdata;
+
+  // The port is single ported, so a read and a write in one cycle is a sequencing fault.
+  always_ff @(posedge clk) begin
+    assert (!(read === 1'b1 && write === 1'b1)) else $error("acq_sram_512x64: read and write in one cycle");
+  end
+
+endmodule
