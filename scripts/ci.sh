@@ -1,0 +1,43 @@
+#!/bin/bash
+# Every landing: function checks at both levels, the flow at full size, early sign-off and the floorplan check.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name: FAILED"
+  fi
+}
+
+# MODEL AND DOCUMENTS
+step model /usr/bin/python3 -m pytest -q tests/test_model.py
+step docs make docs
+
+# FUNCTION AT EACH LEVEL
+step lock signoff lock
+step part-function signoff run signoff/acq_part.toml --only lock,design,bench,mutants --out build/ci/acq_part.function
+step top-function signoff run signoff/acq_top.toml --only lock,design,bench,mutants --out build/ci/acq_top.function
+
+# FLOW AT FULL SIZE
+step flow make place
+
+# CONSTRAINTS AND FLOORPLAN ON THE PLACED LEVELS
+step part-early signoff run signoff/acq_part.toml --early build/acq_part/place.def --out build/ci/acq_part.early
+step top-early signoff run signoff/acq_top.toml --early build/acq_top/place.def --out build/ci/acq_top.early
+step floorplan make check-floorplan
+
+echo "ci:$failures"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
