@@ -1,0 +1,968 @@
+Kangtega-ACQ specification
+==========================
+
+Kangtega-ACQ is the acquisition engine of a high-sensitivity GNSS receiver
+for asset trackers. It searches one satellite at a time in recorded 1 ms
+blocks of 2,046 complex 4-bit samples. Each block is correlated against 8
+Doppler bins by 256 half-chip code phases, which gives 2,048 cells. We keep a
+coherent sum per cell for the current and the prior block, and accumulate the
+differential product of the two over a dwell of N blocks. At the end of a
+dwell the engine reports its eight largest cells.
+
+The engine is built in IHP SG13G2 and runs at 125 MHz. The top level
+``acq_top`` holds four copies of the hardened partition ``acq_part``
+(instances ``u_part0`` to ``u_part3``), four SRAMs and about 16,000 cells of
+its own. Each partition covers two Doppler bins by 256 code phases (512 cells)
+and holds five SRAMs and about 30,500 cells. In all the engine has 24 SRAMs
+and about 138,000 cells.
+
+The ports and registers, and the rules that hold at them, are given in the
+interface specification. This note describes the design behind them and
+derives its main sizes and margins.
+
+
+Data flow
+---------
+
+We process a block in segments of ``TAPS`` samples. ``TAPS`` is 128 (package
+``acq_pkg``), and any power of two from 32 to 128 is accepted. A block then
+has SEGS = 2048 / TAPS = 16 segments, and segment s holds samples TAPS·s to
+TAPS·s + TAPS − 1. The last segment holds 126 real samples, and its two
+missing taps are zero.
+
+- The sample stream fills one half of the ping-pong sample buffer
+  (``u_smp_buf``, four 256x32) with 512 words a block while the engine reads
+  the other half.
+- For each segment the top reads TAPS / 4 = 32 words and broadcasts them,
+  four samples a cycle, to all four partitions. ``u_code`` sends the matching
+  local code, four half-chips a cycle.
+- Each partition mixes the samples with the carriers of its two bins and
+  shifts them into the tap registers of its matched filter. The sweep waits
+  for these 32 load cycles. We use no shadow tap registers, because a second
+  set would add 2,560 scan flops to each partition to save 512 cycles a block.
+- The sweep then issues one cell per cycle. Cells alternate between the two
+  bins, and the local code advances one half-chip after every second cell.
+  The adder tree gives one partial sum per cycle, which is added into the
+  cell's coherent sum. A full-rate sweep takes 512 cycles.
+- In the last segment the coherent unit also reads the prior block's sum,
+  and the differential unit multiplies the current sum by the conjugate of
+  the prior one and accumulates the product in the 512x64. That SRAM is
+  single ported and needs a read and a write for every cell, so the last
+  sweep issues one cell every two cycles (1,024 cycles).
+- Pipelines are never frozen. Accesses still in flight at the end of a sweep
+  complete during the next tap load, and the read-out of the 512x64 starts
+  only once the differential pipeline is empty.
+
+The coherent sums are kept in two sets of even and odd 256x32 banks, one set
+for the current block and one for the prior block. The even bank holds local
+bin 0 and the odd bank local bin 1, both at address p. The sets swap roles at
+each block. The coherent loop reads a sum, adds the partial sum and writes the
+result back three cycles after the read, so each bank sees reads and writes in
+alternate cycles. The first segment of a block writes without reading.
+
+Dwells
+~~~~~~
+
+A dwell of N blocks (2 to 1,024) gives N − 1 differential products, because
+its first block has no prior. At a dwell start the sequencer ``u_seq`` resets
+the carrier phases, fetches a fresh copy of the configuration from the
+register ring and lets ``u_code`` seek to the start phase. The dwell's first
+block is the next complete block in the sample buffer. A dwell start does not
+touch the buffer.
+
+After the last block of a dwell the partitions read out their 512
+differential sums in turn (2,048 cycles) while the next dwell's first block
+runs. That block does not touch the 512x64, so the two can overlap. The peak
+sorter ``u_peak`` keeps the eight largest cells, and when the read-out ends
+its entries move to a report buffer and leave on the report stream.
+
+A read-out waits until the report buffer is free. ``u_seq`` also holds the
+last segment of a dwell's second block, the first to write the 512x64, until
+the previous read-out is complete. A stalled report therefore stalls the
+engine and finally ``smp_ready``, and no result is lost.
+
+
+Cycle budget
+------------
+
+Each term of the block budget follows from the data flow.
+
+- A tap load moves four samples a cycle, so it takes TAPS / 4 = 32 cycles.
+- A full-rate sweep issues 2 bins × 256 phases = 512 cells, one a cycle.
+- The last sweep issues the same 512 cells at half rate.
+- The partition needs at least 4 idle cycles between a sweep's last cell and
+  the next load, and at least 16 after a block's last cell. We allow up to 16
+  for each of the 16 gaps, which also covers the turnaround of the broadcast
+  pipeline.
+
+A dwell start adds two serial steps before its first block.
+
+- The configuration fetch is a four-phase handshake with two-flop
+  synchronizers each way. The request reaches the ring side within 3
+  ``ring_clk`` cycles (60 ns), the snapshot and acknowledge take one more
+  (20 ns), and the acknowledge reaches ``clk`` within 3 cycles (24 ns). With
+  one cycle to capture the copy, a fetch takes at most 112 ns. A request that
+  is already open at the dwell start must first finish and return to idle,
+  which adds at most 224 ns. The fetch therefore takes at most 336 ns, or 42
+  cycles.
+- ``u_code`` seeks from chip 0 to the start phase at 8 half-chips a cycle.
+  The largest start phase, 2,045 half-chips, takes 256 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Cycles
+   * - 16 tap loads of 32 cycles
+     - 512
+   * - 15 full-rate sweeps of 512 cycles
+     - 7,680
+   * - last sweep at half rate
+     - 1,024
+   * - 15 gaps and the final drain, at most 16 each
+     - 256
+   * - block, worst case
+     - 9,472
+   * - dwell start (fetch 42, seek 256), at most
+     - 298
+   * - interval between block starts, worst case
+     - 9,770
+   * - limit
+     - 10,000
+
+Inside a dwell blocks start at most 9,472 cycles apart, and across a dwell
+boundary at most 9,770. That leaves 230 cycles (2.3%) under the limit. In time
+the worst interval is 78 µs for 1 ms of signal, so the engine runs about 13
+times faster than the samples were recorded.
+
+At TAPS = 32 the same arithmetic gives 64 loads of 8 cycles, 63 sweeps of 512
+and one of 1,024, or 33,792 cycles before gaps. The statement of work expects
+about 33,000 for that size.
+
+The bench prints the largest interval between block starts in its sustained
+run as ``FIGURE block_cycles N``, and the top's limits hold that figure to
+10,000.
+
+
+Number formats and units
+------------------------
+
+Every quantity below is bit exact. The reference model, the RTL and the bench
+follow these definitions. The packing of samples into stream words, and of
+results into report words, is given in the interface specification.
+
+Samples
+~~~~~~~
+
+A block holds 2,046 complex samples, n = 0 to 2,045. I and Q are 4-bit two's
+complement (−8 to 7). Tap positions n = 2,046 and 2,047 are zero taps
+(0 + 0j).
+
+Carrier and mixer
+~~~~~~~~~~~~~~~~~
+
+Each bin b (0 to 7) has a signed 16-bit carrier word FREQ_b and a 16-bit phase
+accumulator. The accumulator is cleared at every dwell start and runs on
+across block starts. It advances once per real sample (2,046 times a block),
+and each sample uses the phase before its own advance. For real sample m,
+counted from the dwell start (m = 2046 × block + n)::
+
+    phase = (m * FREQ_b) mod 2^16
+    idx   = phase[15:13]
+    cos   = [2, 1, 0, -1, -2, -1, 0, 1][idx]
+    sin   = [0, 1, 2, 1, 0, -1, -2, -1][idx]
+    mI    = sat15(xI * cos + xQ * sin)
+    mQ    = sat15(xQ * cos - xI * sin)
+
+This multiplies the sample by e^(−jθ). ``sat15`` clamps to −15 to +15, which
+keeps the range symmetric. Zero taps stay 0 + 0j.
+
+Local code
+~~~~~~~~~~
+
+The local code of PRN p is the C/A code defined in IS-GPS-200, section
+3.3.2.3 and Table 3-Ia. G1 is 1 + x^3 + x^10 and G2 is 1 + x^2 + x^3 + x^6 +
+x^8 + x^9 + x^10. Both registers start at all ones, and G2i is the XOR of the
+two G2 stages that the table gives for the PRN. Chip i (0 to 1,022) is written
+g(i), and chip 0 is produced from the all-ones state. A chip bit of 0 stands
+for +1 and 1 for −1.
+
+For a dwell with CODE_PHASE = S (0 to 2,045) the half-chip sequence is::
+
+    L(m) = g( ((S + m) mod 2046) div 2 ),   m >= 0
+
+The code period equals the block, so each block restarts the code generator
+from the state saved at the dwell start. Within a block the generator keeps a
+copy of its state at the next segment's start, so each segment begins without
+stepping back.
+
+Sums and metric
+~~~~~~~~~~~~~~~
+
+A cell (p, b) has code phase offset p (0 to 255) and bin b (0 to 7). It lies
+in partition q = b div 2 as local bin b mod 2. The definitions below apply to
+I and Q separately where a single component is written::
+
+    P_s(p,b) = sum over k = 0 .. TAPS-1 of
+               tap_b(TAPS*s + k) * (1 - 2*L(TAPS*s + k + p))
+
+    C(p,b)   = sat16 of the sum over segments, saturating after each add
+
+    re = Ci*Pi + Cq*Pq             (current C, prior P = block j-1)
+    im = Cq*Pi - Ci*Pq
+    round22(x) = (x + 512) >>> 10  (arithmetic shift, 22-bit result)
+
+    D  = round22(prod)             at block j = 1 of a dwell
+    D  = sat32(D + round22(prod))  at blocks j = 2 .. N-1, for re and im
+
+    M  = max(|Di|, |Dq|) + (min(|Di|, |Dq|) >> 1)   (32-bit unsigned)
+
+The metric takes the absolute value of −2^31 as 2^31. The global cell index is
+{q[1:0], p[7:0], b[0]} (11 bits), where b[0] is the local bin.
+
+The sorter keeps the eight largest metrics of the dwell's 2,048 cells, in
+descending order of metric, with equal metrics in ascending order of cell
+index. The read-out feeds cells in ascending index, so a new cell replaces an
+entry only when its metric is strictly larger.
+
+Widths
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Quantity
+     - Format
+     - Largest magnitude
+   * - input sample
+     - 4-bit I and Q
+     - 8
+   * - mixed sample
+     - 5-bit I and Q, saturated
+     - 15
+   * - partial sum
+     - 12-bit I and Q
+     - 1,920
+   * - coherent sum
+     - 16-bit I and Q, saturating
+     - 30,720
+   * - one 16x16 product
+     - 31-bit
+     - 943,718,400
+   * - re or im of a product
+     - 32-bit
+     - 1,887,436,800
+   * - rounded product
+     - 22-bit
+     - 1,843,200
+   * - differential sum
+     - 32-bit I and Q, saturating
+     - 1,885,593,600 at full scale
+   * - metric
+     - 32-bit unsigned
+     - 3,221,225,472
+   * - cell index
+     - 11-bit
+     - 2,047
+
+The widths are derived as follows.
+
+- The mixer's largest result is 8 × 2 = 16, which saturates to 15, so a
+  mixed sample needs 5 bits.
+- A partial sum adds 128 taps of at most 15 with signs from the code, so its
+  magnitude is at most 128 × 15 = 1,920, which fits 12 bits (±2,047).
+- A coherent sum adds 16 partial sums, at most 16 × 1,920 = 30,720, which
+  fits 16 bits (±32,767). The bound is 2,048 × 15 at any ``TAPS``, since a
+  block always holds 2,048 tap positions. Saturation is kept although valid
+  input cannot reach it.
+- Each of the four 16x16 products is at most 30,720² = 943,718,400, below
+  2^30. The real or imaginary part adds two of them, at most 1,887,436,800,
+  below 2^31, so the product is exact in 32-bit signed arithmetic.
+- round22 drops the 10 low bits with rounding. A full-scale product becomes
+  1,843,200, which fits 22 bits (2^21 = 2,097,152).
+- A dwell has at most 1,023 products, and 1,023 × 1,843,200 = 1,885,593,600
+  is 12% below 2^31. The differential sum therefore does not saturate at full
+  scale. Dropping only 8 bits would give 7,372,800 a product, and the sum
+  would saturate after 291 products.
+- A saturated differential sum gives a metric of at most 2^31 + 2^30, below
+  2^32, so the metric is 32-bit unsigned.
+
+Units
+~~~~~
+
+- The sample rate is 2,046 samples a millisecond (2.046 MHz), one sample per
+  half-chip, so one sample spans 489 ns.
+- FREQ_b advances the phase by FREQ_b / 2^16 cycles a sample. One LSB is
+  2.046 MHz / 65,536 = 31.2 Hz, and the word covers ±1.023 MHz. A signal whose
+  residual carrier is f is best matched by the bin whose FREQ_b is nearest
+  f / 31.2 Hz.
+- CODE_PHASE and the cell offset p are in half-chips. A signal whose code is
+  at half-chip φ at sample 0 of each block peaks at p = (φ − S) mod 2046 when
+  that lies in 0 to 255.
+- A dwell of N blocks covers N ms of signal.
+
+
+Units of the design
+-------------------
+
+Top level (``acq_top``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Instance
+     - Function
+   * - ``u_smp_in``
+     - skid buffer of the sample stream at the west edge
+   * - ``u_smp_buf``
+     - ping-pong sample buffer, four ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+   * - ``u_seq``
+     - dwell, block and segment sequencer, which drives all partitions in
+       lock-step
+   * - ``u_code``
+     - C/A code generator, one half-chip per sample
+   * - ``u_bcast``
+     - segment broadcast pipeline, of equal depth to all four partitions
+   * - ``u_peak``
+     - peak sorter of eight entries, report buffer and report stream
+   * - ``u_ring``
+     - register ring node and register file in the ring clock domain, and
+       the ``clk`` side of both crossings
+   * - ``u_tap``
+     - test access port in the style of IEEE 1149.1
+   * - ``u_test``
+     - root clock gates, stagger sequencer, test mode and reset
+       synchronizers
+   * - ``u_bist``
+     - memory BIST of the four top SRAMs, and BIST control of the partitions
+
+Partition (``acq_part``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Instance
+     - Function
+   * - ``u_nco``
+     - carrier NCO and complex mixer for two bins, four samples a cycle
+   * - ``u_pmf``
+     - matched filter of ``TAPS`` taps with its tap registers, code register
+       and pipelined adder tree
+   * - ``u_coh``
+     - coherent read-modify-write into two sets of even and odd 256x32 banks
+   * - ``u_diff``
+     - four 16x16 multipliers, differential accumulation into one
+       ``RM_IHPSG13_1P_512x64_c2_bm_bist``, and the read-out of metrics
+   * - ``u_bist``
+     - memory BIST of the five partition SRAMs
+   * - ``u_ctl``
+     - partition control
+
+SRAMs, clock gates (``sg13g2_slgcp_1``), lockup latches (``sg13g2_dllrq_1``)
+and synchronizers sit behind wrappers. Each SRAM wrapper ties the bit mask
+high, the macro's own BIST port off and ``A_DLY`` to 1. The BIST engine
+reaches the macro through a multiplexer in the wrapper, so each macro input
+has one timed port. In scan mode the wrapper disables the macro and passes
+its write data to its read output, so no unknown value reaches a scan flop in
+capture.
+
+Unit ports inside the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's datapath lives in ``acq_top.sv``, ``acq_smp_in.sv``,
+``acq_smp_buf.sv``, ``acq_seq.sv``, ``acq_code.sv``, ``acq_bcast.sv`` and
+``acq_peak.sv``. Its control lives in ``acq_ring.sv``, ``acq_tap.sv``,
+``acq_test.sv`` and ``acq_top_bist.sv``. The March C- engine ``acq_mbist.sv``
+is instantiated once per SRAM by both levels' BIST units. The ports of the
+control units are fixed here so that the top can be written in parallel.
+
+``acq_mbist`` (parameters ``ADDR_W`` = 8 and ``DATA_W`` = 32 by default):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - clock and reset
+   * - ``run``
+     - in
+     - level, a rising edge starts the test and low clears the result
+   * - ``inject``
+     - in
+     - inverts the expected data of the first read compare
+   * - ``done``, ``fail``
+     - out
+     - test complete, mismatch seen
+   * - ``mem_en``
+     - out
+     - drives the wrapper's ``bist_en`` while running
+   * - ``mem_read``, ``mem_write``, ``mem_addr``, ``mem_wdata``
+     - out
+     - memory access
+   * - ``mem_rdata``
+     - in
+     - the wrapper's ``rdata``, one cycle after ``mem_read``
+
+``acq_ring`` (``u_ring``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Port
+     - Dir
+     - Function
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - ring clock from the clock mux in ``u_test``, synchronized ring reset
+   * - ``ring_in_valid``, ``ring_in_data[15:0]``
+     - in
+     - ring input
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - out
+     - ring output
+   * - ``clk``, ``rst_n``
+     - in
+     - ``clk_top`` and the synchronized ``clk`` reset
+   * - ``cfg_fetch``
+     - in
+     - pulse that asks for a fresh copy
+   * - ``cfg_fresh``
+     - out
+     - high from the arrival of a copy requested after the last
+       ``cfg_fetch`` until the next ``cfg_fetch``, and after the first copy
+       that follows ``rst_n``
+   * - ``cfg_run``
+     - out
+     - RUN
+   * - ``cfg_dwell[10:0]``
+     - out
+     - N, clamped to 2 to 1,024
+   * - ``cfg_prn[5:0]``
+     - out
+     - PRN, mapped to 1 to 32
+   * - ``cfg_phase[10:0]``
+     - out
+     - S, reduced to 0 to 2,045
+   * - ``cfg_freq[127:0]``
+     - out
+     - FREQ_b at bits [16b+15:16b]
+   * - ``st_running``, ``st_report_full``, ``st_aligned``
+     - in
+     - status bits, ``clk`` domain
+   * - ``st_align_errors[7:0]``, ``st_dwells[15:0]``
+     - in
+     - status counts, ``clk`` domain
+
+``acq_tap`` (``u_tap``, ``tck`` domain):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Port
+     - Dir
+     - Function
+   * - ``tck``, ``trst_n``
+     - in
+     - TAP clock and the raw reset port, released through a synchronizer on
+       ``tck`` inside
+   * - ``tms``, ``tdi``
+     - in
+     - TAP inputs
+   * - ``tdo``
+     - out
+     - TAP output
+   * - ``scan_mode``, ``bist_run``, ``bist_inject``
+     - out
+     - mode bits
+   * - ``bist_done``, ``bist_fail``
+     - in
+     - BIST result from the ``clk`` domain, synchronized inside
+
+``acq_test`` (``u_test``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``
+     - in
+     - from the top's ports
+   * - ``scan_mode``
+     - in
+     - from ``u_tap``
+   * - ``clk_top``, ``clk_part[3:0]``
+     - out
+     - outputs of the root gates ``u_gate_top`` and ``u_gate_part0`` to
+       ``u_gate_part3``
+   * - ``ring_clk_int``
+     - out
+     - ``ring_clk``, or ``clk_top`` in scan mode, through ``acq_clock_mux``
+   * - ``test_mode``
+     - out
+     - ``scan_mode`` synchronized to ``clk``, quasi-static
+   * - ``scan_en_int``
+     - out
+     - internal scan enable, which changes only in empty frames
+   * - ``rst_n_top``
+     - out
+     - ``rst_n`` through ``acq_reset_sync`` on ``clk_top``, which also feeds
+       the partitions
+   * - ``ring_rst_n_int``
+     - out
+     - ``ring_rst_n`` through ``acq_reset_sync`` on ``ring_clk_int``
+
+In test mode the root gates follow the stagger sequencer, and otherwise they
+are open.
+
+``acq_top_bist`` (``u_bist``, on ``clk_top``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - clock and reset
+   * - ``bist_run``, ``bist_inject``
+     - in
+     - from ``u_tap``, synchronized here
+   * - ``sram_en``, ``sram_read[3:0]``, ``sram_write[3:0]``
+     - out
+     - BIST access to the four buffer SRAMs
+   * - ``sram_addr[31:0]``, ``sram_wdata[127:0]``
+     - out
+     - 8 address bits and 32 data bits for each SRAM
+   * - ``sram_rdata[127:0]``
+     - in
+     - read data of the four SRAMs
+   * - ``part_run``, ``part_inject``
+     - out
+     - to all partitions
+   * - ``part_done[3:0]``, ``part_fail[3:0]``
+     - in
+     - from the partitions
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - to ``u_tap``, done when all five levels are done, fail when any fails
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 8 ns
+     - engine, partitions and BIST
+   * - ``ring_clk``
+     - 20 ns
+     - register ring node and register file
+   * - ``tck``
+     - 100 ns
+     - test access port
+
+The three clocks are mutually asynchronous. The ring cannot be stalled, so
+configuration crosses from the ring domain to ``clk`` as a snapshot, loaded
+only while a four-phase request and acknowledge is idle. A write that lands
+during an open request sets a dirty bit, and the snapshot is sent again. The
+``clk`` side asks for a full copy after its own reset and at every dwell
+start. Status returns the same way, with the ring side asking. The TAP reaches
+``clk`` only through quasi-static mode bits and synchronized BIST start and
+result bits. The interface specification gives the rules that these
+crossings keep.
+
+Each domain has its own reset (``rst_n``, ``ring_rst_n``, ``trst_n``),
+asserted asynchronously and released through a synchronizer in its own
+domain. The partitions get ``rst_n`` from the top's synchronizer, so it is a
+timed input there. In scan mode the synchronizers are bypassed and the tester
+controls reset.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 40 30
+
+   * - Mode
+     - ``clk``
+     - Domain clocks
+     - Notes
+   * - ``func``
+     - 8 ns
+     - root gates open
+     - all three clocks run
+   * - ``shift``
+     - 8 ns
+     - ``clk_top`` and ``clk_part0`` to ``clk_part3``, 40 ns, rising in
+       main cycles 0 to 4 of each frame of five
+     - scan enable and scan mode held
+   * - ``capture``
+     - 8 ns
+     - the same five clocks, 40 ns, all in cycle 0 of the capture frame
+     - scan mode held, internal scan enable free
+   * - ``bist``
+     - 8 ns
+     - root gates open
+     - BIST engines run on ``clk``
+
+The five root clock gates sit in ``u_test``, placed at the centre of the top.
+They drive the top's own tree and the ``clk`` pin of each partition. In shift
+each domain gets one pulse in every five main cycles, so no two domains shift
+on the same edge. The shift rate is 25 MHz.
+
+``u_test`` samples the ``scan_en`` port once per frame. When it changes,
+``u_test`` runs one empty frame with all five gates closed, then the capture
+frame, then another empty frame. The internal scan enable changes only in the
+empty frames. The capture mode times it across that frame as a multicycle
+path, with its reason in the constraints and an assertion in ``u_test``. The
+constraints of the shift and capture modes create the five domain clocks as
+generated clocks on the root gates' outputs. At the partition level ``clk``
+is 8 ns in ``func`` and ``bist`` and 40 ns in ``shift`` and ``capture``.
+
+In scan mode ``u_test`` switches the ring domain to ``clk_top`` through a
+clock mux, so the ring registers shift with the top's chains. The TAP
+controller, its instruction register and its mode bits stay off the chains,
+because they hold scan mode while the chains shift.
+
+Scan chains
+~~~~~~~~~~~
+
+- Every chain holds at most 1,000 flops, and the chains are balanced within
+  10% over the whole engine.
+- Inner clock gates take the internal scan enable on their test pin.
+- Chains stay inside one domain where the flop counts allow. A chain that must
+  cross domains runs from a later stagger phase into an earlier one (from
+  ``u_part3`` towards the top), so the receiving domain shifts first, and it
+  passes a lockup latch on the sender's clock.
+- ``acq_pkg`` declares 6 chains per partition (``SCAN_PART``) and 4 in the
+  top (``SCAN_TOP``), 28 in all. These allow up to 6,000 flops in a partition
+  and 4,000 in the top. The counts are fixed after the first synthesis.
+
+Scan and the memory BIST of all 24 SRAMs run from the test access port.
+
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The samples enter at the west edge, the
+segment broadcast and the clock leave from the centre of the top to four
+partitions whose pins face it, and the report leaves at the east edge.
+
+SRAM sizes
+~~~~~~~~~~
+
+The sizes come from the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 15 20
+
+   * - Macro
+     - Size (µm)
+     - Area (mm²)
+     - Count
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 × 118.78
+     - 0.0495
+     - 4 per partition, 4 in the top
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 × 191.34
+     - 0.1501
+     - 1 per partition
+
+A partition's macros take 4 × 0.0495 + 0.1501 = 0.348 mm², and the top's
+0.198 mm². The signal pins of both macros lie on one long edge on Metal2, and
+their supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run across the macro on
+Metal4.
+
+Partition area
+~~~~~~~~~~~~~~
+
+We take partition utilization as the standard-cell area (buffers included,
+fill excluded) over the core area less the macros and their halos. This is
+how the statement's 1.3 mm² and 62% agree. If the macros were counted, 62% of
+1.3 mm² would leave 0.19 mm² for about 26,000 cells, 7.3 µm² each, which no
+real mix of cells meets. The sign-off figure counts the macros, so our
+floorplan check measures utilization by our definition.
+
+The statement's figures imply an average cell of about 18 µm². That fits a
+mix in which about one cell in seven is a scan flop (``sg13g2_sdfrbpq_1`` is
+63.5 µm²) and the rest average 10 µm². With a halo of 10 µm round each macro
+the partition comes to 1.3 mm². All the figures in this table are estimates
+until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Area (mm²)
+   * - standard cells, 30,500 at 18 µm²
+     - 0.549
+   * - free area at 62%
+     - 0.885
+   * - macros
+     - 0.348
+   * - halos of 10 µm
+     - 0.064
+   * - partition core
+     - 1.298
+
+We take the partition as 1,160 by 1,120 µm (1.299 mm²) and size it again from
+the first synthesis. Its width holds the block of four banks (two macros side
+by side with halos, about 860 µm) and, along the pin edge, the 512x64
+(784.48 µm) beside the pin cluster.
+
+Inside a partition, described as ``u_part0`` sees it (R0, pins on the north
+edge towards its east end):
+
+- The four 256x32 banks form a 2x2 block in the south-west corner, away from
+  the pins. The two rows face each other across a channel of about 70 µm
+  that holds the coherent datapath and the multipliers. The channel opens
+  east towards the matched filter, so the partial sums never cross an SRAM on
+  Metal1 to Metal4.
+- The 512x64 lies along the north edge at its west end, with its pins facing
+  south and ``u_diff`` in front of them.
+- The matched filter fills the rest, with ``u_nco`` at the pin cluster.
+- SRAMs are placed only in R0, MX, MY or R180, so their Metal4 supply pins
+  stay upright under the Metal5 straps.
+
+Top outline
+~~~~~~~~~~~
+
+::
+
+                           north
+   +-------------+----+-------------+-------+
+   |   u_part2   |    |   u_part3   |  KO   |
+   |     MX      | ch |    R180     |       |
+   |         pins|    |pins         |       |
+   +-------------+----+-------------+       |
+   | SRAM 2x2  buffer  seq code bcast  peak | -> rpt
+   +-------------+----+-------------+       |
+   |         pins|    |pins         |       |
+   |   u_part0   | ch |   u_part1   | ring  |
+   |     R0      |    |     MY      | TAP   |
+   |             |    |             | test  |
+   +-------------+----+-------------+-------+
+
+   KO     keep-out of 150 x 150 um
+   ch     plain channel of 40 um
+   west   smp_* and clk enter the band
+   south  ring, TAP and scan pins at the east strip
+
+- The top's logic lies in a horizontal band of about 300 µm through the
+  middle and an east strip of about 170 µm. The band height holds the two
+  rows of top SRAMs (2 × 118.78 µm) with a logic channel of about 50 µm
+  between them. The strip width holds the 150 µm keep-out with 20 µm to
+  spare.
+- The partitions are placed MX, R180, R0 and MY, so all four pin clusters
+  face the band near its centre. The root clock gates, the broadcast source
+  and the read-out multiplexer sit there, equally far from every partition.
+- The four top SRAMs form a 2x2 block at the band's west end, with their pins
+  facing the logic channel between the two rows. The sample stream enters
+  that channel from the west edge.
+- The report leaves the band's east end. The ring node, the TAP and the test
+  control sit at the south end of the east strip beside their pins.
+- The gaps between the left and right partitions are plain channels of at
+  most 40 µm, without cells.
+- The keep-out of 150 by 150 µm at the north-east corner is kept for the
+  chip's process monitor. It holds no cells and no signal wires.
+
+The outline follows from these widths, with a margin of 10 µm at each die
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Term
+     - µm
+   * - two partitions across, 2 × 1,160
+     - 2,320
+   * - plain channel
+     - 40
+   * - east strip
+     - 170
+   * - margins
+     - 20
+   * - die width
+     - 2,550
+   * - two partitions high, 2 × 1,120
+     - 2,240
+   * - band
+     - 300
+   * - margins
+     - 20
+   * - die height
+     - 2,560
+
+The die is then 2.55 by 2.56 mm (6.53 mm², an estimate), near square. The
+statement expects about 6.3 mm². We are 3.6% larger because the band and the
+strip are set by the SRAM rows and the keep-out rather than by the top's cell
+area. The top's 16,000 cells (about 0.29 mm², an estimate) then take about a
+third of its free area of 0.89 mm².
+
+
+Power
+-----
+
+- A partition routes signals on Metal1 to Metal5 and carries its grid on
+  Metal5 and TopMetal1. Its supply pins are on TopMetal1. Metal5 straps cross
+  every SRAM and join its upright Metal4 supply pins.
+- The top routes signals on Metal1 to Metal5 too, and adds TopMetal2 straps
+  over the whole die, joined to the partitions' TopMetal1 pins and to the
+  top's own grid. They are fed by six taps per rail, three on the west edge
+  and three on the east.
+
+The statement allows a static drop of 2% per rail at 1.25 times the load.
+Static drop scales with current, so this is 2% / 1.25 = 1.6% at the load. The
+drops of the two levels add, so we share the 1.6% out as 0.8% for a
+partition's own grid (from its TopMetal1 pins to its cells) and 0.8% for the
+top (from the taps to the partition pins and to the top's cells). The
+sign-off limits of both levels hold static drop to 0.8%.
+
+The functional load is a last segment of a block after a dwell's first, in
+which all four partitions filter, update and multiply. Sign-off measures it
+over that window of the bench's workload run. The shift load is measured by
+our own script against the same shares.
+
+
+Timing budgets
+--------------
+
+The port budgets are given with the ports in the interface specification.
+All targets apply at the slow corner (1.08 V, 125 °C) with OCV, and hold is
+checked at the fast corner too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Budget
+     - Limit
+     - Plan
+   * - insertion delay
+     - 5.1 ns
+     - about 2.5 ns from the ``clk`` pin to a partition's ``clk`` pin, and
+       2.2 ns inside the partition
+   * - skew in each domain
+     - 0.6 ns
+     - crossing registers within 0.1 ns of one target, the 512x64 and its
+       capture flops within 0.15 ns
+   * - setup and hold uncertainty
+     - 240 and 50 ps
+     -
+   * - hold buffers
+     - 2% of cell area
+     - for the whole engine, reported per level
+
+- Insertion takes 4.7 ns of the 5.1 ns budget, which leaves 0.4 ns. Most of
+  the top's share is spent on the trunk from the ``clk`` pin to the root gates
+  at the centre, so the five branches after them stay short and matched.
+- Paths between the top and a partition have only about 0.1 ns of hold margin
+  before skew at the fast corner. The top's crossing registers and each
+  partition's pin registers are balanced within 0.1 ns of one target arrival
+  at every corner. A flat timing run across the hierarchy checks it.
+- The SRAM data inputs need up to 0.4 ns of hold at the fast corner and about
+  1.0 ns at the slow one. They are the main consumer of hold buffers, so hold
+  repair is sized at both corners. Since the BIST multiplexer gives each macro
+  input one timed port, repair is needed on half as many pins.
+- The SRAM read paths bind. At the slow corner the kit's Liberty gives a clock
+  to output of 6.5 ns for the 512x64 and 5.2 ns for the 256x32. Every SRAM
+  output is registered next to its macro.
+- For the 512x64, 8.0 ns less 0.24 ns of uncertainty and the derated access of
+  6.8 ns leaves 0.94 ns. The scan bypass multiplexer and the flop setup take
+  about 0.47 ns of that (an estimate), and about 0.47 ns remain. This is less
+  than the 0.6 ns skew budget, so the macro and its 64 capture flops hang on
+  one clock branch with at most 0.15 ns of skew between them.
+- For the 256x32 the same sum leaves about 1.8 ns after the multiplexer and
+  setup.
+
+
+Verification
+------------
+
+The reference model computes every report of a case file from the number
+formats above. The top-level testbench is written from this specification by
+someone other than the RTL's author, and checks the engine against the model's
+reports.
+
+The bench is ``tb/acq_tb.sv`` with top module ``acq_tb`` and the engine as
+instance ``dut``. Its runs are selected by plusargs, at most twelve in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it checks
+   * - ``+test=workload``
+     - sustained dwells compared with the model, ``FIGURE block_cycles``,
+       and the window of the power measurement
+   * - ``+test=phase``
+     - a signal at a known code phase and bin over several blocks
+   * - ``+test=stall``
+     - N = 2 with ``rpt_ready`` held low for 40,000 cycles, no report lost
+   * - ``+test=rst_clk``
+     - ``rst_n`` alone in mid-traffic at several word positions and in each
+       phase of the crossings, at its minimum length, with an access in the
+       first cycle after release
+   * - ``+test=rst_ring``
+     - ``ring_rst_n`` alone during a dwell, at its minimum length
+   * - ``+test=rst_all``
+     - all three resets together from a random start state
+   * - ``+test=ring``
+     - frame format, register map, pass-through frames, back-to-back writes
+       and writes during an open request
+   * - ``+test=tap``
+     - instruction capture, IDCODE, BYPASS, TEST_CTRL and ``trst_n``
+   * - ``+test=bist``
+     - March C- of all 24 SRAMs passing, and failing with inject
+   * - ``+test=saturate``
+     - full-scale samples that reach both mixer limits
+   * - ``+test=dwell_gap``
+     - exactly N blocks a dwell with a source pause, every dwell reported
+
+The cases are written by ``tests/gen_cases.py`` into ``tests/cases/NAME/``
+and read by the bench with ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Content
+   * - ``cfg.hex``
+     - 32 lines, line a holding the 16-bit value for ring address a; only RW
+       addresses are written
+   * - ``meta.hex``
+     - line 0 the blocks in ``samples.hex``, line 1 the reports expected,
+       line 2 N
+   * - ``samples.hex``
+     - one 32-bit stream word a line, 512 lines a block, word 0 of each block
+       sent with ``smp_first``
+   * - ``report.hex``
+     - 17 words a report, in order
