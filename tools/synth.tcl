@@ -1,0 +1,115 @@
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+file mkdir $out/reports
+
+# LIBRARIES
+# Cells first, because the first library sets the units, then the SRAMs.
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# SOURCES
+set boxes $::env(SYNTH_BLACKBOXES)
+set options [list -top $top]
+foreach box $boxes {
+  lappend options -blackbox $box
+}
+read_rtl {*}$options {*}$::env(SYNTH_FILES)
+
+# Keep each unit instantiated by the level's own file as a module in place, so
+# that every cell carries its unit's name into layout and timing reports.
+set units {}
+foreach file $::env(SYNTH_FILES) {
+  if {[file rootname [file tail $file]] ne $top} {
+    continue
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  foreach {match module} [regexp -all -inline -line {^\s*(acq_\w+)\s+(?:#\s*\(.*\)\s*)?u_\w+\s*\(} $text] {
+    if {$module ni $boxes && $module ni $units} {
+      lappend units $module
+    }
+  }
+}
+if {[llength $units] > 0} {
+  set_keep_hierarchy -in_place {*}$units
+}
+
+# SETTINGS
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_thread_count $::env(SYNTH_THREADS)
+
+# CONSTRAINTS
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Instantiated clock gates stay, also where their enable is constant.
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+if {[llength $gates] > 0} {
+  set_dont_touch $gates
+}
+
+# BUILD
+synthesize
+
+# REPORTS
+report_results > $out/reports/synth_results.txt
+report_estimate > $out/reports/synth_estimate.txt
+report_checks -path_count 20 > $out/reports/synth_paths.txt
+report_cell_usage > $out/reports/synth_cell_usage.txt
+
+# Cells and area by unit, from the first level of each cell's name
+set units_seen {}
+foreach cell [get_cells -hierarchical *] {
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  set unit "(own logic)"
+  if {[string first / $name] > 0} {
+    set unit [lindex [split $name /] 0]
+  }
+  if {$master in $boxes} {
+    set unit "$name ($master)"
+  }
+  if {![info exists cells($unit)]} {
+    lappend units_seen $unit
+    set cells($unit) 0
+    set flops($unit) 0
+    set macros($unit) 0
+    set area($unit) 0.0
+  }
+  set cell_area [get_property $cell area]
+  if {$cell_area eq ""} {
+    set cell_area 0.0
+  }
+  if {[string match "RM_IHPSG13_*" $master]} {
+    incr macros($unit)
+    continue
+  }
+  incr cells($unit)
+  set area($unit) [expr {$area($unit) + $cell_area}]
+  if {[string match "sg13g2_*df*" $master]} {
+    incr flops($unit)
+  }
+}
+set handle [open $out/reports/synth_units.txt w]
+puts $handle [format "%-32s %8s %8s %7s %12s" unit cells flops macros cell_um2]
+set total_cells 0
+set total_flops 0
+set total_area 0.0
+foreach unit [lsort $units_seen] {
+  puts $handle [format "%-32s %8d %8d %7d %12.1f" $unit $cells($unit) $flops($unit) $macros($unit) $area($unit)]
+  incr total_cells $cells($unit)
+  incr total_flops $flops($unit)
+  set total_area [expr {$total_area + $area($unit)}]
+}
+puts $handle [format "%-32s %8d %8d %7s %12.1f" total $total_cells $total_flops "" $total_area]
+close $handle
+
+# NETLIST
+write_netlist -flat -paths $out/synth.v

@@ -1,0 +1,17 @@
+# SYNTHESIS
+# $(1) level, $(2) its constraints
+synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SDC=$(2) \
+  SYNTH_FILES="$(RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
+  SYNTH_BLACKBOXES="$(if $(filter acq_top,$(1)),acq_part)" \
+  gatesyn tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1
+
+# LAYOUT
+# $(1) level, $(2) flow script, $(3) log, $(4) more environment
+layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(call sdc_of,$(1)) THREADS=$(THREADS) \
+  PARTITION_VIEWS=$(PARTITION_VIEWS) DONT_USE="$(DONT_USE)" $(4) \
+  laypnr -threads $(THREADS) -no_splash -exit $(2) > $(3) 2>&1
+
+# SIMULATION
+# $(1) file list, $(2) top, $(3) plusargs, $(4) log
+simulate = poppy sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(3) > $(4) 2>&1
