@@ -1,0 +1,159 @@
+THREADS := 4
+BUILD := build
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+LEVELS := acq_part acq_top
+PARTITION_VIEWS := $(BUILD)/acq_part/views
+VIEW_CORNERS := slow typ fast
+
+# SOURCES
+RTL := $(shell jq -r '.files[]' design.json 2>/dev/null)
+ifeq ($(strip $(RTL)),)
+RTL := rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# KIT
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+SYNTH_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+
+# Scan flops come only from the swap after the floorplan, delay cells only from
+# hold repair, and the clock gates only from the RTL.
+DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* \
+  sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+
+# CONSTRAINTS
+# Until a level's functional constraints exist, its clocks alone are timed.
+sdc_of = $(if $(wildcard constraints/$(1)/func.sdc),constraints/$(1)/func.sdc,$(BUILD)/$(1)/clocks.sdc)
+CLOCKS_acq_part := clk:8
+CLOCKS_acq_top := clk:8 ring_clk:20 tck:100
+
+include tools/tools.mk
+
+.PHONY: all synth place part-synth part-place top-synth top-place bench clean FORCE
+all: place
+
+synth: part-synth top-synth
+place: part-place top-place
+part-synth: $(BUILD)/acq_part/synth.v
+top-synth: $(BUILD)/acq_top/synth.v
+part-place: $(BUILD)/acq_part/place.def $(BUILD)/acq_part/place.png \
+  $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/acq_part_$(corner).lib)
+top-place: $(BUILD)/acq_top/place.def $(BUILD)/acq_top/place.png
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# changes, so a stage is redone for new content and never for a new date.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+FLOW_COMMON := flow/config.tcl tools/tools.mk
+
+define level_rules
+$(1)_dir := $(BUILD)/$(1)
+$(1)_config := flow/$(1)/config.tcl
+$(1)_floorplan := $$(wildcard flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/blockages.tcl)
+$(1)_pdn := $$(wildcard flow/$(1)/pdn.tcl flow/$(1)/taps.tcl)
+$(1)_views := $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part.lef)
+$(1)_models := $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part_slow.lib)
+
+$$($(1)_dir)/clocks.sdc:
+	@mkdir -p $$(@D)
+	@for clock in $(CLOCKS_$(1)); do \
+	  echo "create_clock -name $$$${clock%%:*} -period $$$${clock##*:} [get_ports $$$${clock%%:*}]"; \
+	done > $$@
+	@if [ $(words $(CLOCKS_$(1))) -gt 1 ]; then \
+	  echo "set_clock_groups -asynchronous$(foreach clock,$(CLOCKS_$(1)), -group $(firstword $(subst :, ,$(clock))))" >> $$@; \
+	fi
+
+# SYNTHESIS
+$$($(1)_dir)/stamps/synth: FORCE $(RTL) tools/synth.tcl tools/tools.mk $$(call sdc_of,$(1))
+	$$(call stamp,$(SYNTH_LIBS) $(SYNTH_LEFS) $(DONT_USE) $(THREADS))
+$$($(1)_dir)/synth.v: $$($(1)_dir)/stamps/synth
+	@mkdir -p $$(@D)/logs
+	$$(call synthesize,$(1),$$(call sdc_of,$(1)))
+	@cat $$(@D)/reports/synth_units.txt
+
+# FLOORPLAN
+$$($(1)_dir)/stamps/floorplan: FORCE $$($(1)_dir)/synth.v flow/floorplan.tcl $(FLOW_COMMON) $$($(1)_config) $$($(1)_floorplan) \
+    $$(call sdc_of,$(1)) $$($(1)_views) $$($(1)_models)
+	$$(call stamp,$(DONT_USE))
+$$($(1)_dir)/floorplan.odb: $$($(1)_dir)/stamps/floorplan
+	$$(call layout,$(1),flow/floorplan.tcl,$$(@D)/logs/floorplan.log)
+	@cat $$(@D)/reports/floorplan_utilization.txt
+
+# SCAN FLOPS
+$$($(1)_dir)/stamps/scan: FORCE $$($(1)_dir)/floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) $$($(1)_config)
+	$$(call stamp)
+$$($(1)_dir)/scan.odb: $$($(1)_dir)/stamps/scan
+	$$(call layout,$(1),flow/scan_swap.tcl,$$(@D)/logs/scan_swap.log)
+	@cat $$(@D)/reports/scan_swap.txt
+
+# POWER GRID
+$$($(1)_dir)/stamps/pdn: FORCE $$($(1)_dir)/scan.odb flow/pdn.tcl $(FLOW_COMMON) $$($(1)_config) $$($(1)_pdn)
+	$$(call stamp)
+$$($(1)_dir)/pdn.odb: $$($(1)_dir)/stamps/pdn
+	$$(call layout,$(1),flow/pdn.tcl,$$(@D)/logs/pdn.log)
+
+# PLACEMENT
+$$($(1)_dir)/stamps/place: FORCE $$($(1)_dir)/pdn.odb flow/place.tcl $(FLOW_COMMON) $$($(1)_config) \
+    $$(call sdc_of,$(1))
+	$$(call stamp,$(DONT_USE))
+$$($(1)_dir)/place.odb: $$($(1)_dir)/stamps/place
+	$$(call layout,$(1),flow/place.tcl,$$(@D)/logs/place.log)
+	@cat $$(@D)/reports/place_utilization.txt $$(@D)/reports/place_timing.txt
+$$($(1)_dir)/place.def: $$($(1)_dir)/place.odb
+	@test -f $$@
+
+# PICTURE
+$$($(1)_dir)/place.png: $$($(1)_dir)/place.def flow/render.tcl
+	LEVEL=$(1) BUILD_DIR=$$(@D) STAGE=place PARTITION_VIEWS=$(PARTITION_VIEWS) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/render.tcl > $$(@D)/logs/render.log 2>&1
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS
+# One corner a session, or every view takes the slow clock-to-output.
+$(BUILD)/acq_part/stamps/views: FORCE $(BUILD)/acq_part/place.odb flow/views.tcl $(FLOW_COMMON) flow/acq_part/config.tcl \
+    $(call sdc_of,acq_part)
+	$(call stamp,$(VIEW_CORNERS))
+$(PARTITION_VIEWS)/acq_part_%.lib: $(BUILD)/acq_part/stamps/views
+	@mkdir -p $(@D)
+	$(call layout,acq_part,flow/views.tcl,$(BUILD)/acq_part/logs/views_$*.log,CORNER=$*)
+$(PARTITION_VIEWS)/acq_part.lef: $(PARTITION_VIEWS)/acq_part_slow.lib
+	@test -f $@
+
+# BENCH
+# Outside sign-off: every run of the design's bench in the simulator, passed
+# when it ends with BENCH PASS.
+BENCH_DIR := $(BUILD)/acq_top/bench
+bench: design.json
+	@mkdir -p $(BENCH_DIR)
+	@jq -r '.files[], .bench.files[]' design.json > $(BENCH_DIR)/files.f
+	@jq -r '.bench.plusargs[]' design.json > $(BENCH_DIR)/runs.txt
+	@period=$$(jq -r '.clocks[0].period_ns' design.json); \
+	top=$$(jq -r '.bench.top' design.json); \
+	failed=0; run=0; \
+	while read -r args; do \
+	  run=$$((run + 1)); log=$(BENCH_DIR)/run$$run.log; \
+	  $(call simulate,$(BENCH_DIR)/files.f,$$top,$$args +period_ns=$$period,$$log); status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "PASS $$args"; \
+	  else \
+	    echo "FAIL $$args ($$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+FORCE:

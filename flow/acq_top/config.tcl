@@ -1,0 +1,29 @@
+# FLOORPLAN
+set core_margin 10.0             ;# die edge to core, room for pins and supply taps
+set partition_channel 20.0       ;# plain channel between neighbouring partitions
+set band_height 300.0            ;# horizontal band of top logic between the partition rows
+set strip_width 170.0            ;# east strip with the keep-out, ring, TAP and test control
+set sram_channel 40.0            ;# between the facing pin edges of the buffer rows
+set sram_gap 10.0                ;# between the two buffer columns
+set keepout_size 150.0           ;# process monitor at the north-east corner of the die
+
+proc macro_halo {master} {
+  global sram_halo partition partition_channel
+  if {$master eq $partition} {
+    return [expr {$partition_channel / 2.0}]
+  }
+  return $sram_halo
+}
+
+# PINS
+set pin_pitch_horizontal 1.26    ;# three Metal3 tracks
+set pin_pitch_vertical 1.44      ;# three Metal4 tracks
+
+# SCAN
+set scan_enable_net scan_en_int
+
+# POWER
+set supply_pin_layers {}
+set top_metal2_width 5.0
+set top_metal2_pitch 60.0
+set supply_taps_per_edge 3

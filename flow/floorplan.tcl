@@ -1,0 +1,65 @@
+source flow/config.tcl
+source flow/$level/macros.tcl
+
+read_libraries $corner
+read_verilog $build/synth.v
+link_design $level
+
+# OUTLINE
+set cell_area [standard_cell_area]
+lassign [core_size $cell_area] core_width core_height
+set core_x $core_margin
+set core_y $core_margin
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "Standard cells %.0f um2, core %.2f x %.2f um" $cell_area $core_width $core_height]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+# The core snaps to the site grid, so the macros follow the core as built.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+
+# TRACKS
+foreach {layer x_pitch y_pitch} $tracks {
+  make_tracks $layer -x_pitch $x_pitch -y_pitch $y_pitch
+}
+read_constraints $::env(SDC)
+
+# MACROS
+set keepouts {}
+foreach macro [macro_plan $core_x $core_y $core_width $core_height] {
+  lassign $macro name x y orient macro_width macro_height
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIXED
+  set halo [macro_halo [[$inst getMaster] getName]]
+  lappend keepouts [clip_box [list [expr {$x - $halo}] [expr {$y - $halo}] \
+    [expr {$x + $macro_width + $halo}] [expr {$y + $macro_height + $halo}]] \
+    [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]]
+  puts "Macro $name at $x $y $orient"
+}
+
+# Rows end at the macros, and each halo is a hard placement blockage.
+cut_rows
+foreach box $keepouts {
+  create_blockage -region $box
+}
+if {[file exists flow/$level/blockages.tcl]} {
+  source flow/$level/blockages.tcl
+}
+
+# PINS
+source flow/$level/pins.tcl
+
+# REPORTS
+file mkdir $build/reports
+report_utilization $build/reports/floorplan_utilization.txt
+report_design_area
+write_db $build/floorplan.odb
