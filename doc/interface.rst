@@ -290,7 +290,8 @@ consecutive valid word is a new header.
 
 - Every word leaves on ``ring_out_*`` one ``ring_clk`` cycle after it
   arrives. Outside reset ``ring_out_valid`` is ``ring_in_valid`` delayed by
-  one cycle, so the node never adds or removes a slot.
+  one cycle, so the node never adds a slot, and removes one only while it
+  recovers from reset (see "Release").
 - A write or read frame with node 1 leaves as a response frame (type 2'b11,
   same node and address) in the same two slots. For a write, the data word
   out is the value as stored, with unused bits 0. For a read, it is the
@@ -397,6 +398,8 @@ the ``clk`` domain.
 - RUN acts as soon as the copy holds it. The other fields are taken at a dwell
   start and held for the whole dwell, so a write during a dwell takes effect
   at the next dwell start.
+- A dwell goes ahead only if the copy fetched at its start still holds
+  RUN = 1. Otherwise the engine returns to idle.
 - A write reaches the ``clk`` side's copy within 20 ``ring_clk`` cycles
   (400 ns) of its data word.
 
@@ -548,14 +551,18 @@ behind it is in reset.
 Release
 ~~~~~~~
 
-- After ``rst_n`` rises, ``smp_ready`` stays low at the first two rising
-  edges of ``clk`` and is high from the fourth, when a word can transfer.
-- After ``ring_rst_n`` rises, words at the first two rising edges of
-  ``ring_clk`` are dropped and words from the fourth are handled.
-- After ``trst_n`` rises, the controller stays in Test-Logic-Reset at the
-  first two rising edges of ``tck`` and follows ``tms`` from the fourth.
-- At the third edge after a release either outcome is allowed, because the
-  release may be seen one edge late by the synchronizer.
+The edges below are counted from the release, and the first rising edge
+after it is edge 1. The synchronizer may see a release one edge late, so each
+rule has one edge at which either outcome is allowed.
+
+- After ``rst_n``, ``smp_ready`` is sampled low at edges 1 to 3 of ``clk``.
+  The first word can transfer at edge 4, and at edge 5 at the latest.
+- After ``ring_rst_n``, words at edges 1 and 2 of ``ring_clk`` are dropped,
+  and words from edge 4 on are handled. The node then takes a header only
+  after a cycle with ``ring_in_valid`` low, so the rest of a frame cut by the
+  reset is dropped and never read as a header.
+- After ``trst_n``, the controller stays in Test-Logic-Reset at edges 1 and 2
+  of ``tck`` and follows ``tms`` from edge 4.
 
 Lengths
 ~~~~~~~
@@ -698,8 +705,9 @@ The top keeps these sequence rules, and the partition may rely on them.
   first load.
 - At least 16 idle cycles follow a block's last cell before ``pk_start`` or
   the next block.
-- ``pk_start`` comes only while ``pk_busy`` is low, and never while a last
-  segment runs.
+- ``pk_start`` comes only while ``pk_busy`` is low, and never during a last
+  segment or the drain after a block. A last segment starts only once a
+  running read-out has ended, so the two never overlap.
 - ``seg_phase_rst`` comes once at each dwell start, before the first load.
   ``cfg_freq0`` and ``cfg_freq1`` are stable from then until the dwell's last
   cell.
@@ -812,8 +820,9 @@ Requests that meet
        before the reset or the first after it.
    * - ``ring_rst_n`` during a configuration handshake
      - The ``clk`` side keeps a complete copy, either its last or the reset
-       values. A dwell whose start fetch meets the reset runs with the copy it
-       fetched and reports, and the engine then stops.
+       values. A dwell whose start fetch meets the reset goes ahead only if
+       its copy holds the old RUN = 1, and then reports. The engine stops
+       after it.
    * - A ring frame while ``ring_rst_n`` is low
      - Dropped, and nothing leaves in its slots.
    * - ``rst_n`` during a report

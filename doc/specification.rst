@@ -709,9 +709,9 @@ floorplan check measures utilization by our definition.
 
 The statement's figures imply an average cell of about 18 µm². That fits a
 mix in which about one cell in seven is a scan flop (``sg13g2_sdfrbpq_1`` is
-63.5 µm²) and the rest average 10 µm². With a halo of 10 µm round each macro
-the partition comes to 1.3 mm². All the figures in this table are estimates
-until the first synthesis.
+63.5 µm²) and the rest average 10 µm². Each macro has a halo of 5 µm, which
+is cut off at the core edge, and the bank columns stand 10 µm apart. All the
+figures in this table are estimates until the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -725,24 +725,26 @@ until the first synthesis.
      - 0.885
    * - macros
      - 0.348
-   * - halos of 10 µm
-     - 0.064
+   * - halos of 5 µm
+     - 0.021
    * - partition core
-     - 1.298
+     - 1.255
 
-We take the partition as 1,160 by 1,120 µm (1.299 mm²) and size it again from
-the first synthesis. Its width holds the block of four banks (two macros side
-by side with halos, about 860 µm) and, along the pin edge, the 512x64
-(784.48 µm) beside the pin cluster.
+The core is square, and the flow sizes it from the synthesized cell area with
+the macros at fixed corners. The estimate gives a core of 1,120 by 1,123 µm
+(whole sites and rows), and with a margin of 4 µm at each edge a partition of
+1,128 by 1,131 µm (1.28 mm²). The width is also the least that the pin edge
+allows. It holds 151 pins at a pitch of 1.92 µm with 20 µm at each end of the
+cluster (330 µm) beside the 512x64 and its halo (789 µm), 1,119 µm in all.
 
 Inside a partition, described as ``u_part0`` sees it (R0, pins on the north
 edge towards its east end):
 
 - The four 256x32 banks form a 2x2 block in the south-west corner, away from
-  the pins. The two rows face each other across a channel of about 70 µm
-  that holds the coherent datapath and the multipliers. The channel opens
-  east towards the matched filter, so the partial sums never cross an SRAM on
-  Metal1 to Metal4.
+  the pins. The two rows face each other across a channel of 40 µm that holds
+  the coherent datapath and the multipliers. The channel opens east towards
+  the matched filter, so the partial sums never cross an SRAM on Metal1 to
+  Metal4.
 - The 512x64 lies along the north edge at its west end, with its pins facing
   south and ``u_diff`` in front of them.
 - The matched filter fills the rest, with ``u_nco`` at the pin cluster.
@@ -769,15 +771,15 @@ Top outline
    +-------------+----+-------------+-------+
 
    KO     keep-out of 150 x 150 um
-   ch     plain channel of 40 um
+   ch     plain channel of 20 um
    west   smp_* and clk enter the band
    south  ring, TAP and scan pins at the east strip
 
-- The top's logic lies in a horizontal band of about 300 µm through the
-  middle and an east strip of about 170 µm. The band height holds the two
-  rows of top SRAMs (2 × 118.78 µm) with a logic channel of about 50 µm
-  between them. The strip width holds the 150 µm keep-out with 20 µm to
-  spare.
+- The top's logic lies in a horizontal band of 300 µm through the middle and
+  an east strip of 170 µm. The band holds the two rows of top SRAMs
+  (2 × 118.78 µm) with a logic channel of 40 µm between them, and 11 µm to
+  spare at each partition edge. The strip holds the 150 µm keep-out with
+  20 µm to spare.
 - The partitions are placed MX, R180, R0 and MY, so all four pin clusters
   face the band near its centre. The root clock gates, the broadcast source
   and the read-out multiplexer sit there, equally far from every partition.
@@ -786,13 +788,13 @@ Top outline
   that channel from the west edge.
 - The report leaves the band's east end. The ring node, the TAP and the test
   control sit at the south end of the east strip beside their pins.
-- The gaps between the left and right partitions are plain channels of at
-  most 40 µm, without cells.
+- The gaps between the left and right partitions are plain channels of
+  20 µm, without cells, within the limit of 40 µm.
 - The keep-out of 150 by 150 µm at the north-east corner is kept for the
   chip's process monitor. It holds no cells and no signal wires.
 
 The outline follows from these widths, with a margin of 10 µm at each die
-edge.
+edge for the pins and supply taps. It rests on the partition estimate above.
 
 .. list-table::
    :header-rows: 1
@@ -800,30 +802,30 @@ edge.
 
    * - Term
      - µm
-   * - two partitions across, 2 × 1,160
-     - 2,320
+   * - two partitions across, 2 × 1,128.3
+     - 2,256.6
    * - plain channel
-     - 40
+     - 20
    * - east strip
      - 170
    * - margins
      - 20
    * - die width
-     - 2,550
-   * - two partitions high, 2 × 1,120
-     - 2,240
+     - 2,466.6
+   * - two partitions high, 2 × 1,130.7
+     - 2,261.3
    * - band
      - 300
    * - margins
      - 20
    * - die height
-     - 2,560
+     - 2,581.3
 
-The die is then 2.55 by 2.56 mm (6.53 mm², an estimate), near square. The
-statement expects about 6.3 mm². We are 3.6% larger because the band and the
-strip are set by the SRAM rows and the keep-out rather than by the top's cell
-area. The top's 16,000 cells (about 0.29 mm², an estimate) then take about a
-third of its free area of 0.89 mm².
+The die is then 2.47 by 2.58 mm (6.37 mm², an estimate), with a height 5%
+over its width. The statement expects about 6.3 mm². The top's 16,000 cells
+(about 0.29 mm², an estimate) take about a third of its free area of
+0.88 mm², because the band and the strip are set by the SRAM rows and the
+keep-out rather than by the top's cell area.
 
 
 Power
