@@ -1,0 +1,133 @@
+Kangtega-ACQ design review
+==========================
+
+Before design work the plan was reviewed by engineers who had no part in it
+and were given only the statement of work and the plan. They worked concrete
+cases through it and recomputed its budgets, and reported only faults that
+they could show. Each finding below is fixed in the specification or the
+interface specification. The first ten come from that review, and the last
+from a second review of the revised plan. Later changes to the architecture
+get the same review, and their findings join this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The last segment holds 63 chips, and a code generator that steps two
+       chips a cycle passes only even chip counts. Each block would start one
+       chip late, the peak would move a chip a block and the differential
+       product would lose about 6 dB.
+     - high
+     - The code period equals the block, so each block restarts the
+       generator from the state saved at the dwell start.
+     - bench run phase, and the model checks of the code period and of the
+       reported phase and bin in tests/test_model.py
+   * - 2
+     - Scan enable changed inside a staggered frame. With domain edges at 0,
+       8, 16, 24 and 32 ns and scan enable arriving about 18 ns into the
+       frame, the last two partitions would capture instead of shifting their
+       last bit, while both sign-off modes showed slack.
+     - high
+     - ``u_test`` samples ``scan_en`` once per frame and puts an empty frame
+       on each side of the capture frame. The internal scan enable changes
+       only in empty frames, and the capture mode times it as a multicycle
+       path with its reason.
+     - RTL assertion in ``u_test`` that ``scan_en_int`` changes only in
+       empty frames, and the scan shift simulation of shift, capture and
+       shift through every chain (planned, not yet run)
+   * - 3
+     - The differential sum overflowed. A full-scale product of
+       2 × 30,720² = 1.89e9 rounded to 24 bits is 7.37e6, so a 32-bit sum
+       saturated after 291 of the 1,023 products that a dwell allows.
+     - low
+     - Products are rounded to 22 bits, which keeps 1,023 full-scale products
+       below 2^31.
+     - model checks of full-scale products with 22-bit and 24-bit rounding in
+       tests/test_model.py, and bench run saturate
+   * - 4
+     - A stalled report lost results. With N = 2 and ``rpt_ready`` held low,
+       the next read-out would either overwrite the eight unsent entries or
+       wait while the next dwell overwrote the 512x64.
+     - medium
+     - A report buffer takes the eight entries and a read-out waits for it.
+       The sequencer holds the last segment of a dwell's second block until
+       the previous read-out is complete, so the stall reaches ``smp_ready``.
+     - bench run stall, with N = 2 and ``rpt_ready`` low for 40,000 cycles
+   * - 5
+     - Differential writes still in flight at the end of the half-rate
+       segment met the read-out on the single-port 512x64 a few cycles into
+       the next block.
+     - medium
+     - Pipelines drain during tap loads, and a read-out starts only when the
+       differential pipeline is empty. The drain is in the cycle budget.
+     - RTL assertions in the SRAM wrappers that no read and write come in one
+       cycle, active in every bench run
+   * - 6
+     - ``rst_n`` alone in mid-block shifted every later block, because the
+       stream had no block marker. After a reset at word 300 the next word
+       was taken as word 0 and every reported phase was off by 1,200
+       half-chips.
+     - medium
+     - ``smp_first`` marks word 0 of each block, and after ``rst_n`` the
+       buffer discards words until it arrives.
+     - bench run rst_clk, with ``rst_n`` alone at several word positions and
+       ``smp_first`` in the first cycle after release
+   * - 7
+     - The ring cannot be stalled, so the configuration held for the crossing
+       changed under an open request, and a reset of one side alone left the
+       engine and the register file disagreeing.
+     - medium
+     - A snapshot is loaded only while the handshake is idle, and a later
+       write sets a dirty bit that sends it again. The ``clk`` side asks for
+       a copy after its reset and at every dwell start. The interface
+       specification states what each reset alone does.
+     - bench runs ring, rst_clk, rst_ring and rst_all
+   * - 8
+     - Paths between the top and the partitions have about 0.1 ns of hold
+       margin at the fast corner before skew, and only mean latency was
+       balanced. Delay cells on about 380 crossing bits and on the top SRAMs'
+       inputs would take about 3% of the top's cell area.
+     - medium
+     - Crossing registers at both levels are balanced within 0.1 ns of one
+       target at every corner, most of the top's insertion is spent before
+       the root gates, and hold repair is sized at both corners. The hold
+       share is reported per level.
+     - flat timing script at both corners, and the hold-buffer share per
+       level (both planned, not yet run)
+   * - 9
+     - The 512x64 read path left about 0.47 ns after its derated access of
+       6.8 ns, the scan bypass multiplexer and the flop setup, which is less
+       than the 0.6 ns of skew that was allowed.
+     - medium
+     - The macro and its 64 capture flops hang on one clock branch with at
+       most 0.15 ns of skew between them.
+     - partition timing at the slow corner, read from the worst SRAM read
+       path (not yet run)
+   * - 10
+     - A 1.3 mm² partition is not at 62% if utilization counts the macros.
+       62% of 1.316 mm² leaves 0.19 mm² for about 26,000 cells, 7.3 µm²
+       each.
+     - medium
+     - Utilization is the standard-cell area over the core less the macros
+       and their halos, which matches the statement's figures. Our own
+       script measures it.
+     - floorplan check (planned, not yet run)
+   * - 11
+     - A dwell start discarded a partly received block. With exactly N blocks
+       sent per dwell and a pause in the source, the next dwell received
+       N − 1 blocks and never reported.
+     - high
+     - Words are discarded up to ``smp_first`` only after ``rst_n`` or a
+       misaligned ``smp_first``. A dwell start leaves the buffer alone and
+       takes the next complete block.
+     - bench run dwell_gap
+
+When this table was written, the model checks in tests/test_model.py passed.
+The bench and the assertion in ``u_test`` were still being written, so no
+bench run had yet been made against the whole engine.
