@@ -40,7 +40,7 @@ get the same review, and their findings join this table.
        path with its reason.
      - RTL assertion in ``u_test`` that ``scan_en_int`` changes only in
        empty frames, and the scan shift simulation of shift, capture and
-       shift through every chain (planned, not yet run)
+       shift through all chains (planned, not yet run)
    * - 3
      - The differential sum overflowed. A full-scale product of
        2 × 30,720² = 1.89e9 rounded to 24 bits is 7.37e6, so a 32-bit sum
@@ -67,11 +67,11 @@ get the same review, and their findings join this table.
      - Pipelines drain during tap loads, and a read-out starts only when the
        differential pipeline is empty. The drain is in the cycle budget.
      - RTL assertions in the SRAM wrappers that no read and write come in one
-       cycle, active in every bench run
+       cycle, active in all bench runs
    * - 6
-     - ``rst_n`` alone in mid-block shifted every later block, because the
+     - ``rst_n`` alone in mid-block shifted all later blocks, because the
        stream had no block marker. After a reset at word 300 the next word
-       was taken as word 0 and every reported phase was off by 1,200
+       was taken as word 0 and each reported phase was off by 1,200
        half-chips.
      - medium
      - ``smp_first`` marks word 0 of each block, and after ``rst_n`` the
@@ -85,7 +85,7 @@ get the same review, and their findings join this table.
      - medium
      - A snapshot is loaded only while the handshake is idle, and a later
        write sets a dirty bit that sends it again. The ``clk`` side asks for
-       a copy after its reset and at every dwell start. The interface
+       a copy after its reset and at each dwell start. The interface
        specification states what each reset alone does.
      - bench runs ring, rst_clk, rst_ring and rst_all
    * - 8
@@ -95,7 +95,7 @@ get the same review, and their findings join this table.
        inputs would take about 3% of the top's cell area.
      - medium
      - Crossing registers at both levels are balanced within 0.1 ns of one
-       target at every corner, most of the top's insertion is spent before
+       target at each corner, most of the top's insertion is spent before
        the root gates, and hold repair is sized at both corners. The hold
        share is reported per level.
      - flat timing script at both corners, and the hold-buffer share per
@@ -115,13 +115,13 @@ get the same review, and their findings join this table.
        each.
      - medium
      - Utilization is the standard-cell area over the core less the macros
-       and their halos, which matches the statement's figures. Our own
-       script measures it.
+       and their halos, which matches the statement's figures. A script of
+       ours measures it.
      - floorplan check (planned, not yet run)
    * - 11
      - A dwell start discarded a partly received block. With exactly N blocks
        sent per dwell and a pause in the source, the next dwell received
-       N − 1 blocks and never reported.
+       N − 1 blocks and gave no report.
      - high
      - Words are discarded up to ``smp_first`` only after ``rst_n`` or a
        misaligned ``smp_first``. A dwell start leaves the buffer alone and

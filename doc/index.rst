@@ -4,7 +4,7 @@ Kangtega-ACQ documents
 - `Specification <specification.html>`__ gives the design, its data flow and
   cycle budget, number formats, floorplan, clocking, power and timing
   budgets.
-- `Interface <interface.html>`__ gives what is seen at every port and
+- `Interface <interface.html>`__ gives what is seen at each port and
   register, the effect of each reset, and the outcome wherever two requests
   meet.
 - `Design review <design_review.html>`__ lists the findings of the plan's

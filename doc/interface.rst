@@ -5,7 +5,7 @@ The engine takes sample blocks on a valid/ready stream at the west edge and
 gives one report per dwell on a second stream at the east edge, both on
 ``clk``. It is configured and polled through a register ring at the south edge
 on ``ring_clk``, and tested through a test access port and scan ports, also at
-the south edge. This note gives what is seen at every port and register, the
+the south edge. This note gives what is seen at each port and register, the
 reset behaviour of each domain, and the outcome wherever two requests can
 meet. The design behind it is in the specification.
 
@@ -162,8 +162,8 @@ the rest of the period. All budgets hold at the slow corner with OCV, with a
 setup uncertainty of 240 ps and a hold uncertainty of 50 ps. The resets are
 asserted asynchronously and released through synchronizers, so they carry no
 budget. The stream and ring ports are timed in the functional and BIST modes,
-the scan ports in the shift and capture modes, and the TAP ports in every
-mode. The tester samples ``tdo`` on the rising edge of ``tck``, and its budget
+the scan ports in the shift and capture modes, and the TAP ports in all
+modes. The tester samples ``tdo`` on the rising edge of ``tck``, and its budget
 counts back from that edge.
 
 
@@ -288,9 +288,9 @@ consecutive valid word is a new header.
    * - [7:0]
      - register address
 
-- Every word leaves on ``ring_out_*`` one ``ring_clk`` cycle after it
+- Each word leaves on ``ring_out_*`` one ``ring_clk`` cycle after it
   arrives. Outside reset ``ring_out_valid`` is ``ring_in_valid`` delayed by
-  one cycle, so the node never adds a slot, and removes one only while it
+  one cycle, so the node adds no slot, and removes one only while it
   recovers from reset (see "Release").
 - A write or read frame with node 1 leaves as a response frame (type 2'b11,
   same node and address) in the same two slots. For a write, the data word
@@ -357,8 +357,8 @@ Register map
      - 0
      - [15:0] reports sent since ``rst_n``
 
-The registers hold what was written, and the engine maps the values as
-follows.
+Bits that are not listed read 0. The registers hold what was written, and
+the engine maps the values as follows.
 
 - N is clamped to 2 to 1,024, so 0 and 1 run as 2 and values above 1,024 run
   as 1,024.
@@ -389,11 +389,11 @@ the ``clk`` domain.
 - The ``clk`` side asks for a copy by a four-phase request and acknowledge,
   with two-flop synchronizers each way. The ring side loads its snapshot
   register when it sees the request rise, and holds it until the request
-  falls, so a copy is never a mixture of two states of the registers.
+  falls, so a copy is not a mixture of two states of the registers.
 - Any write to a RW register sets a dirty bit in the ring domain, and so does
   the release of ``ring_rst_n``. When the ``clk`` side sees the dirty bit, it
   asks again.
-- The ``clk`` side also asks after its own reset, and at every dwell start,
+- The ``clk`` side also asks after its reset, and at each dwell start,
   where it waits for that copy before the dwell's first block.
 - RUN acts as soon as the copy holds it. The other fields are taken at a dwell
   start and held for the whole dwell, so a write during a dwell takes effect
@@ -511,7 +511,7 @@ Resets
 
 Each reset is asserted asynchronously, which clears its domain's control
 registers at once without a clock. It is released through a two-flop
-synchronizer in its own domain. No port accepts a transfer while the logic
+synchronizer in that domain. No port accepts a transfer while the logic
 behind it is in reset.
 
 .. list-table::
@@ -560,7 +560,7 @@ rule has one edge at which either outcome is allowed.
 - After ``ring_rst_n``, words at edges 1 and 2 of ``ring_clk`` are dropped,
   and words from edge 4 on are handled. The node then takes a header only
   after a cycle with ``ring_in_valid`` low, so the rest of a frame cut by the
-  reset is dropped and never read as a header.
+  reset is dropped and not read as a header.
 - After ``trst_n``, the controller stays in Test-Logic-Reset at edges 1 and 2
   of ``tck`` and follows ``tms`` from edge 4.
 
@@ -569,10 +569,20 @@ Lengths
 
 A reset clears its registers asynchronously and needs no clock edge to do so.
 Its minimum length covers the spread of the reset tree with a wide margin.
-No handshake needs the reset to last, because both crossings restart by their
-four-phase protocol after release. A side that comes out of reset waits for
-the other side's signal to return to idle before it asks again. All three
-resets together put the whole engine in its reset state, with RUN = 0.
+The crossings also need the far side to see a handshake cut short by the
+reset before the near side asks again.
+
+- A ``ring_rst_n`` of 4 ``ring_clk`` cycles (80 ns) outlasts the ``clk``
+  side's reaction to a falling request, which takes at most 4 ``clk`` cycles
+  (32 ns).
+- After ``rst_n`` the ``clk`` side waits 15 cycles (120 ns) before it asks or
+  answers, which outlasts the ring side's reaction of at most 4 ``ring_clk``
+  cycles (80 ns). The length of ``rst_n`` itself therefore need not cover it.
+- ``trst_n`` crosses only through the synchronized mode bits, which need no
+  handshake.
+
+All three resets together put the whole engine in its reset state, with
+RUN = 0.
 
 
 Partition ports
@@ -698,16 +708,16 @@ The top keeps these sequence rules, and the partition may rely on them.
 
 - A segment is TAPS / 4 consecutive ``seg_load`` cycles, followed by the sweep
   of cells 0 to 511 in order. A full-rate sweep issues one cell a cycle, and
-  the last segment one every second cycle.
+  the last segment one every two cycles.
 - ``seg_half`` comes only with the last load of a block (word 511).
-- ``seg_shift`` comes with every odd cell (b = 1) and shifts after that cell.
+- ``seg_shift`` comes with each odd cell (b = 1) and shifts after that cell.
 - At least 4 idle cycles separate a sweep's last cell from the next segment's
   first load.
 - At least 16 idle cycles follow a block's last cell before ``pk_start`` or
   the next block.
-- ``pk_start`` comes only while ``pk_busy`` is low, and never during a last
+- ``pk_start`` comes only while ``pk_busy`` is low, and not during a last
   segment or the drain after a block. A last segment starts only once a
-  running read-out has ended, so the two never overlap.
+  running read-out has ended, so the two do not overlap.
 - ``seg_phase_rst`` comes once at each dwell start, before the first load.
   ``cfg_freq0`` and ``cfg_freq1`` are stable from then until the dwell's last
   cell.
@@ -766,11 +776,11 @@ Requests that meet
        used by the next. Between the two the order is free.
    * - Two writes to one register in consecutive frames
      - Both are done in order, and each response carries the value that its
-       own write stored.
+       write stored.
    * - A read of a register in the frame after a write to it
      - Returns the written value.
    * - A ring read of STATUS or DWELLS while status is in flight
-     - Returns the last complete copy, never a mixture of two copies.
+     - Returns the last complete copy, not a mixture of two copies.
    * - RUN cleared during a dwell
      - The dwell completes its N blocks and reports, and no new dwell starts.
        RUN written back to 1 before the dwell ends lets the next dwell start
@@ -787,7 +797,7 @@ Requests that meet
        sequencer holds the last segment of its second block until the
        read-out is complete.
    * - A read and a write to one SRAM in one cycle
-     - Never issued. Each SRAM wrapper asserts it in simulation.
+     - Not issued by the design. Each SRAM wrapper asserts it in simulation.
    * - ``smp_first`` at a position other than 0, or missing at position 0
      - As in "Alignment". ALIGN_ERRORS counts each case.
    * - A dwell start while a block is partly received
@@ -807,7 +817,7 @@ Requests that meet
    * - Inject changed while run stays 1
      - Not defined. Inject is written with the rising run or before it.
    * - Scan mode entered while the engine runs
-     - Scan mode reclocks every domain, clocks the ring domain from
+     - Scan mode reclocks all domains, clocks the ring domain from
        ``clk_top`` and disables the SRAMs, so all functional state, the ring
        registers included, is undefined. Scan mode is entered only with the
        engine idle, and ``rst_n`` and ``ring_rst_n`` are applied after it

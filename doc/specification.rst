@@ -11,8 +11,8 @@ dwell the engine reports its eight largest cells.
 
 The engine is built in IHP SG13G2 and runs at 125 MHz. The top level
 ``acq_top`` holds four copies of the hardened partition ``acq_part``
-(instances ``u_part0`` to ``u_part3``), four SRAMs and about 16,000 cells of
-its own. Each partition covers two Doppler bins by 256 code phases (512 cells)
+(instances ``u_part0`` to ``u_part3``), four SRAMs and about 16,000 further
+cells. Each partition covers two Doppler bins by 256 code phases (512 cells)
 and holds five SRAMs and about 30,500 cells. In all the engine has 24 SRAMs
 and about 138,000 cells.
 
@@ -41,15 +41,15 @@ missing taps are zero.
   for these 32 load cycles. We use no shadow tap registers, because a second
   set would add 2,560 scan flops to each partition to save 512 cycles a block.
 - The sweep then issues one cell per cycle. Cells alternate between the two
-  bins, and the local code advances one half-chip after every second cell.
+  bins, and the local code advances one half-chip after each odd cell.
   The adder tree gives one partial sum per cycle, which is added into the
   cell's coherent sum. A full-rate sweep takes 512 cycles.
 - In the last segment the coherent unit also reads the prior block's sum,
   and the differential unit multiplies the current sum by the conjugate of
   the prior one and accumulates the product in the 512x64. That SRAM is
-  single ported and needs a read and a write for every cell, so the last
+  single ported and needs a read and a write for each cell, so the last
   sweep issues one cell every two cycles (1,024 cycles).
-- Pipelines are never frozen. Accesses still in flight at the end of a sweep
+- No pipeline is frozen. Accesses still in flight at the end of a sweep
   complete during the next tap load, and the read-out of the 512x64 starts
   only once the differential pipeline is empty.
 
@@ -107,6 +107,8 @@ A dwell start adds two serial steps before its first block.
   cycles.
 - ``u_code`` seeks from chip 0 to the start phase at 8 half-chips a cycle.
   The largest start phase, 2,045 half-chips, takes 256 cycles.
+- The sequencer spends a few cycles between these steps, for which we allow
+  8.
 
 .. list-table::
    :header-rows: 1
@@ -124,15 +126,15 @@ A dwell start adds two serial steps before its first block.
      - 256
    * - block, worst case
      - 9,472
-   * - dwell start (fetch 42, seek 256), at most
-     - 298
+   * - dwell start (fetch 42, seek 256, sequencing 8), at most
+     - 306
    * - interval between block starts, worst case
-     - 9,770
+     - 9,778
    * - limit
      - 10,000
 
 Inside a dwell blocks start at most 9,472 cycles apart, and across a dwell
-boundary at most 9,770. That leaves 230 cycles (2.3%) under the limit. In time
+boundary at most 9,778. That leaves 222 cycles (2.2%) under the limit. In time
 the worst interval is 78 µs for 1 ms of signal, so the engine runs about 13
 times faster than the samples were recorded.
 
@@ -148,7 +150,7 @@ run as ``FIGURE block_cycles N``, and the top's limits hold that figure to
 Number formats and units
 ------------------------
 
-Every quantity below is bit exact. The reference model, the RTL and the bench
+The quantities below are bit exact. The reference model, the RTL and the bench
 follow these definitions. The packing of samples into stream words, and of
 results into report words, is given in the interface specification.
 
@@ -163,9 +165,9 @@ Carrier and mixer
 ~~~~~~~~~~~~~~~~~
 
 Each bin b (0 to 7) has a signed 16-bit carrier word FREQ_b and a 16-bit phase
-accumulator. The accumulator is cleared at every dwell start and runs on
+accumulator. The accumulator is cleared at each dwell start and runs on
 across block starts. It advances once per real sample (2,046 times a block),
-and each sample uses the phase before its own advance. For real sample m,
+and each sample uses the phase before its advance. For real sample m,
 counted from the dwell start (m = 2046 × block + n)::
 
     phase = (m * FREQ_b) mod 2^16
@@ -375,8 +377,9 @@ Unit ports inside the top
 
 The top's datapath lives in ``acq_top.sv``, ``acq_smp_in.sv``,
 ``acq_smp_buf.sv``, ``acq_seq.sv``, ``acq_code.sv``, ``acq_bcast.sv`` and
-``acq_peak.sv``. Its control lives in ``acq_ring.sv``, ``acq_tap.sv``,
-``acq_test.sv`` and ``acq_top_bist.sv``. The March C- engine ``acq_mbist.sv``
+``acq_peak.sv``. Its control lives in ``acq_ring.sv`` (with the node, the
+register file and the crossings below it), ``acq_tap.sv``, ``acq_test.sv``
+and ``acq_top_bist.sv``. The March C- engine ``acq_mbist.sv``
 is instantiated once per SRAM by both levels' BIST units. The ports of the
 control units are fixed here so that the top can be written in parallel.
 
@@ -586,16 +589,16 @@ The three clocks are mutually asynchronous. The ring cannot be stalled, so
 configuration crosses from the ring domain to ``clk`` as a snapshot, loaded
 only while a four-phase request and acknowledge is idle. A write that lands
 during an open request sets a dirty bit, and the snapshot is sent again. The
-``clk`` side asks for a full copy after its own reset and at every dwell
-start. Status returns the same way, with the ring side asking. The TAP reaches
+``clk`` side asks for a full copy after its reset and at each dwell start.
+Status returns the same way, with the ring side asking. The TAP reaches
 ``clk`` only through quasi-static mode bits and synchronized BIST start and
 result bits. The interface specification gives the rules that these
 crossings keep.
 
-Each domain has its own reset (``rst_n``, ``ring_rst_n``, ``trst_n``),
-asserted asynchronously and released through a synchronizer in its own
-domain. The partitions get ``rst_n`` from the top's synchronizer, so it is a
-timed input there. In scan mode the synchronizers are bypassed and the tester
+Each domain has a reset of its own (``rst_n``, ``ring_rst_n``, ``trst_n``),
+asserted asynchronously and released through a synchronizer in that domain.
+The partitions get ``rst_n`` from the top's synchronizer, so it is a timed
+input there. In scan mode the synchronizers are bypassed and the tester
 controls reset.
 
 Modes
@@ -628,14 +631,15 @@ Modes
      - BIST engines run on ``clk``
 
 The five root clock gates sit in ``u_test``, placed at the centre of the top.
-They drive the top's own tree and the ``clk`` pin of each partition. In shift
-each domain gets one pulse in every five main cycles, so no two domains shift
-on the same edge. The shift rate is 25 MHz.
+They drive the top's clock tree and the ``clk`` pin of each partition. In
+shift each domain gets one pulse in each frame of five main cycles, so no two
+domains shift on the same edge. The shift rate is 25 MHz.
 
-``u_test`` samples the ``scan_en`` port once per frame. When it changes,
+``u_test`` samples the ``scan_en`` port once per frame. When it falls,
 ``u_test`` runs one empty frame with all five gates closed, then the capture
-frame, then another empty frame. The internal scan enable changes only in the
-empty frames. The capture mode times it across that frame as a multicycle
+frame, then another empty frame. When it rises again, one empty frame comes
+before shifting resumes. The internal scan enable changes only in the empty
+frames. The capture mode times it across that frame as a multicycle
 path, with its reason in the constraints and an assertion in ``u_test``. The
 constraints of the shift and capture modes create the five domain clocks as
 generated clocks on the root gates' outputs. At the partition level ``clk``
@@ -649,7 +653,7 @@ because they hold scan mode while the chains shift.
 Scan chains
 ~~~~~~~~~~~
 
-- Every chain holds at most 1,000 flops, and the chains are balanced within
+- A chain holds at most 1,000 flops, and the chains are balanced within
   10% over the whole engine.
 - Inner clock gates take the internal scan enable on their test pin.
 - Chains stay inside one domain where the flop counts allow. A chain that must
@@ -743,7 +747,7 @@ edge towards its east end):
 - The four 256x32 banks form a 2x2 block in the south-west corner, away from
   the pins. The two rows face each other across a channel of 40 µm that holds
   the coherent datapath and the multipliers. The channel opens east towards
-  the matched filter, so the partial sums never cross an SRAM on Metal1 to
+  the matched filter, so the partial sums do not cross an SRAM on Metal1 to
   Metal4.
 - The 512x64 lies along the north edge at its west end, with its pins facing
   south and ``u_diff`` in front of them.
@@ -782,7 +786,8 @@ Top outline
   20 µm to spare.
 - The partitions are placed MX, R180, R0 and MY, so all four pin clusters
   face the band near its centre. The root clock gates, the broadcast source
-  and the read-out multiplexer sit there, equally far from every partition.
+  and the read-out multiplexer sit there, equally far from all four
+  partitions.
 - The four top SRAMs form a 2x2 block at the band's west end, with their pins
   facing the logic channel between the two rows. The sample stream enters
   that channel from the west edge.
@@ -833,23 +838,23 @@ Power
 
 - A partition routes signals on Metal1 to Metal5 and carries its grid on
   Metal5 and TopMetal1. Its supply pins are on TopMetal1. Metal5 straps cross
-  every SRAM and join its upright Metal4 supply pins.
+  each SRAM and join its upright Metal4 supply pins.
 - The top routes signals on Metal1 to Metal5 too, and adds TopMetal2 straps
   over the whole die, joined to the partitions' TopMetal1 pins and to the
-  top's own grid. They are fed by six taps per rail, three on the west edge
-  and three on the east.
+  top's grid in the band and the strip. They are fed by six taps per rail,
+  three on the west edge and three on the east.
 
 The statement allows a static drop of 2% per rail at 1.25 times the load.
 Static drop scales with current, so this is 2% / 1.25 = 1.6% at the load. The
 drops of the two levels add, so we share the 1.6% out as 0.8% for a
-partition's own grid (from its TopMetal1 pins to its cells) and 0.8% for the
+partition's grid (from its TopMetal1 pins to its cells) and 0.8% for the
 top (from the taps to the partition pins and to the top's cells). The
 sign-off limits of both levels hold static drop to 0.8%.
 
 The functional load is a last segment of a block after a dwell's first, in
 which all four partitions filter, update and multiply. Sign-off measures it
 over that window of the bench's workload run. The shift load is measured by
-our own script against the same shares.
+our shift-mode IR script against the same shares.
 
 
 Timing budgets
@@ -887,13 +892,13 @@ checked at the fast corner too.
 - Paths between the top and a partition have only about 0.1 ns of hold margin
   before skew at the fast corner. The top's crossing registers and each
   partition's pin registers are balanced within 0.1 ns of one target arrival
-  at every corner. A flat timing run across the hierarchy checks it.
+  at each corner. A flat timing run across the hierarchy checks it.
 - The SRAM data inputs need up to 0.4 ns of hold at the fast corner and about
   1.0 ns at the slow one. They are the main consumer of hold buffers, so hold
   repair is sized at both corners. Since the BIST multiplexer gives each macro
   input one timed port, repair is needed on half as many pins.
 - The SRAM read paths bind. At the slow corner the kit's Liberty gives a clock
-  to output of 6.5 ns for the 512x64 and 5.2 ns for the 256x32. Every SRAM
+  to output of 6.5 ns for the 512x64 and 5.2 ns for the 256x32. Each SRAM
   output is registered next to its macro.
 - For the 512x64, 8.0 ns less 0.24 ns of uncertainty and the derated access of
   6.8 ns leaves 0.94 ns. The scan bypass multiplexer and the flop setup take
@@ -907,7 +912,7 @@ checked at the fast corner too.
 Verification
 ------------
 
-The reference model computes every report of a case file from the number
+The reference model computes the reports of a case file from the number
 formats above. The top-level testbench is written from this specification by
 someone other than the RTL's author, and checks the engine against the model's
 reports.
@@ -946,7 +951,8 @@ instance ``dut``. Its runs are selected by plusargs, at most twelve in all.
    * - ``+test=saturate``
      - full-scale samples that reach both mixer limits
    * - ``+test=dwell_gap``
-     - exactly N blocks a dwell with a source pause, every dwell reported
+     - a stream of N blocks a dwell with a pause in the source, each dwell
+       reported
 
 The cases are written by ``tests/gen_cases.py`` into ``tests/cases/NAME/``
 and read by the bench with ``$readmemh``.
@@ -958,8 +964,8 @@ and read by the bench with ``$readmemh``.
    * - File
      - Content
    * - ``cfg.hex``
-     - 32 lines, line a holding the 16-bit value for ring address a; only RW
-       addresses are written
+     - 32 lines, line a holding the 16-bit value for ring address a, of which
+       only the RW addresses are written
    * - ``meta.hex``
      - line 0 the blocks in ``samples.hex``, line 1 the reports expected,
        line 2 N
