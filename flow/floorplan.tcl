@@ -8,10 +8,10 @@ link_design $level
 # OUTLINE
 set cell_area [standard_cell_area]
 lassign [core_size $cell_area] core_width core_height
-set core_x $core_margin
-set core_y $core_margin
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_x [expr {ceil($core_margin / 0.48) * 0.48}]
+set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_x}]
+set die_height [expr {$core_height + 2 * $core_y}]
 puts [format "Standard cells %.0f um2, core %.2f x %.2f um" $cell_area $core_width $core_height]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -38,7 +38,7 @@ foreach macro [macro_plan $core_x $core_y $core_width $core_height] {
   lassign $macro name x y orient macro_width macro_height
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   set inst [$block findInst $name]
-  $inst setPlacementStatus FIXED
+  $inst setPlacementStatus FIRM
   set halo [macro_halo [[$inst getMaster] getName]]
   lappend keepouts [clip_box [list [expr {$x - $halo}] [expr {$y - $halo}] \
     [expr {$x + $macro_width + $halo}] [expr {$y + $macro_height + $halo}]] \
@@ -47,7 +47,7 @@ foreach macro [macro_plan $core_x $core_y $core_width $core_height] {
 }
 
 # Rows end at the macros, and each halo is a hard placement blockage.
-cut_rows
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 foreach box $keepouts {
   create_blockage -region $box
 }

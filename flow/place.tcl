@@ -28,11 +28,11 @@ puts $handle [format "setup_tns_ns %.3f" [total_negative_slack -max]]
 puts $handle [format "setup_worst_slack_ns %.3f" [worst_slack -max]]
 puts $handle [format "hold_worst_slack_ns %.3f" [worst_slack -min]]
 close $handle
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 \
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 3 \
   > $build/reports/place_setup.txt
-report_checks -path_delay max -group_path_count 200 -format end -digits 3 \
+report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end -digits 3 \
   > $build/reports/place_setup_ends.txt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $build/reports/place_hold.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $build/reports/place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_electrical.txt
 
 write_db $build/place.odb

@@ -19,8 +19,10 @@ if {$enable eq "NULL"} {
 }
 
 # FLOP SWAP
-# Done on the database because the kit's scan_replace fails once a power grid
-# exists. The scan data pins stay open until the chains are stitched.
+# Each flop is built again from its scan twin under the same name, because
+# the twins have two more pins and cannot simply swap masters. This runs on the
+# database because the kit's scan_replace fails once a power grid exists. The
+# scan data pins stay open until the chains are stitched.
 set twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -38,11 +40,20 @@ foreach inst [$block getInsts] {
   if {$enable eq "NULL"} {
     error "no single scan enable net matches $scan_enable_net"
   }
-  set twin [$db findMaster [dict get $twins $master]]
-  if {![$inst swapMaster $twin]} {
-    error "cannot swap [$inst getName] to [$twin getName]"
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
   }
-  [$inst findITerm SCE] connect $enable
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name]
+  foreach {pin net} $connections {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SCE] connect $enable
   dict incr swapped $master
   incr flops
 }

@@ -10,7 +10,7 @@ proc macro_halo {master} {
 }
 
 # PINS
-set pin_pitch 1.92               ;# four Metal4 tracks
+set pin_pitch 1.44               ;# three Metal4 tracks
 set pin_corner_gap 20.0          ;# from the north-east corner of the core
 
 # SCAN

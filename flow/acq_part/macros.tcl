@@ -35,7 +35,7 @@ proc macro_plan {core_x core_y width height} {
 # The macros stay at the same corners whatever the size, so a few rounds settle it.
 proc core_size {cell_area} {
   global utilization sram_halo pin_pitch pin_corner_gap diff_master site row_height
-  set least [expr {[llength [get_ports *]] * $pin_pitch + 2 * $pin_corner_gap}]
+  set least [expr {[llength [get_ports *]] * $pin_pitch + $pin_corner_gap}]
   if {[llength [macros_of $diff_master]] > 0} {
     set least [expr {$least + [lindex [master_size $diff_master] 0] + $sram_halo}]
   }
