@@ -1,0 +1,295 @@
+set level $::env(LEVEL)
+set def_file $::env(DEF)
+set views $::env(PARTITION_VIEWS)
+set pending_file signoff/pending
+
+# DESIGN
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  read_lef $kit/sg13g2_sram/lef/$sram.lef
+}
+if {$level eq "acq_top"} {
+  read_lef $views/acq_part.lef
+}
+read_def $def_file
+
+# The flow's own settings, read as the flow reads them.
+set ::env(BUILD_DIR) [file dirname $def_file]
+set ::env(THREADS) 1
+set ::env(DONT_USE) {}
+source flow/config.tcl
+source flow/$level/config.tcl
+
+set block [ord::get_db_block]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set results {}
+
+proc result {name ok figure} {
+  global results
+  lappend results [list $name [expr {$ok ? "PASS" : "FAIL"}] $figure]
+}
+
+proc box_um {box} {
+  global dbu
+  return [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+# INSTANCES
+set die [box_um [$block getDieArea]]
+set core [box_um [$block getCoreArea]]
+lassign $core core_x1 core_y1 core_x2 core_y2
+set cell_area 0.0
+set macros {}
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  if {[string match "*fill*" [$master getName]] || [string match "*decap*" [$master getName]] || [$master isEndCap]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+}
+result placed [expr {$unplaced == 0}] "$unplaced unplaced instances"
+
+# UTILIZATION BY THE PLAN'S DEFINITION
+# Standard-cell area over the core less the macros and their halos.
+set boxes {}
+foreach inst $macros {
+  set halo [macro_halo [[$inst getMaster] getName]]
+  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+  lappend boxes [list [expr {max($x1 - $halo, $core_x1)}] [expr {max($y1 - $halo, $core_y1)}] \
+    [expr {min($x2 + $halo, $core_x2)}] [expr {min($y2 + $halo, $core_y2)}]]
+}
+set free [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1) - [union_area $boxes]}]
+set utilization [expr {100.0 * $cell_area / $free}]
+if {$level eq "acq_part"} {
+  # The target is 62% of the free core; placement adds scan and repair cells,
+  # so a band of three points either side is accepted before the clock tree.
+  result utilization [expr {abs($utilization - 62.0) <= 3.0}] [format "%.1f%% of %.0f um2 free core" $utilization $free]
+} else {
+  result utilization 1 [format "%.1f%% of %.0f um2 free core (no target at the top)" $utilization $free]
+}
+
+# MACRO ORIENTATION
+# SRAMs keep R0, MX, MY or R180 so that their Metal4 supply pins run upright.
+set bad {}
+foreach inst $macros {
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    lappend bad "[$inst getName]:$orient"
+  }
+}
+result macro_orientation [expr {[llength $bad] == 0}] "[llength $macros] macros; wrong: $bad"
+
+# ROUTING LAYERS
+set top_signal [lindex [split $signal_layers -] end]
+result routing_layers [expr {$top_signal eq "Metal5"}] "signals on $signal_layers"
+if {$level eq "acq_part"} {
+  result supply_pins [expr {$supply_pin_layers eq "TopMetal1"}] "supply pins on $supply_pin_layers"
+}
+
+# PIN SIDES
+proc pin_side {bterm} {
+  global core dbu die
+  lassign $die dx1 dy1 dx2 dy2
+  set sides {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lassign [box_um $box] x1 y1 x2 y2
+      if {abs($x1 - $dx1) < 0.01} { lappend sides west }
+      if {abs($x2 - $dx2) < 0.01} { lappend sides east }
+      if {abs($y1 - $dy1) < 0.01} { lappend sides south }
+      if {abs($y2 - $dy2) < 0.01} { lappend sides north }
+    }
+  }
+  return [lsort -unique $sides]
+}
+
+proc expected_side {name} {
+  global level
+  if {$level eq "acq_part"} {
+    return north
+  }
+  foreach {pattern side} {
+    clk west rst_n west smp_* west
+    rpt_* east
+    ring_* south tck south trst_n south tms south tdi south tdo south scan_* south
+  } {
+    if {[string match $pattern $name]} {
+      return $side
+    }
+  }
+  return unknown
+}
+
+set bad {}
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr count
+  set name [$bterm getName]
+  set sides [pin_side $bterm]
+  if {$sides ne [expected_side [regsub {\[.*} $name {}]]} {
+    lappend bad "$name:$sides"
+  }
+}
+result pin_sides [expr {[llength $bad] == 0 && $count > 0}] "$count signal pins; misplaced: [lrange $bad 0 9]"
+
+if {$level eq "acq_part"} {
+  # One cluster in the east half of the north edge.
+  set west_most $core_x2
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set west_most [expr {min($west_most, [lindex [box_um $box] 0])}]
+      }
+    }
+  }
+  set middle [expr {($core_x1 + $core_x2) / 2.0}]
+  result pin_cluster [expr {$west_most >= $middle}] [format "westmost pin at %.1f um, core middle %.1f um" $west_most $middle]
+}
+
+# PARTITION PLACES, CHANNELS AND KEEP-OUT
+if {$level eq "acq_top"} {
+  set wanted [dict create u_part0 R0 u_part1 MY u_part2 MX u_part3 R180]
+  set bad {}
+  set part_boxes [dict create]
+  foreach name [dict keys $wanted] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend bad "$name:missing"
+      continue
+    }
+    dict set part_boxes $name [box_um [$inst getBBox]]
+    if {[$inst getOrient] ne [dict get $wanted $name]} {
+      lappend bad "$name:[$inst getOrient]"
+    }
+  }
+  result partition_orientation [expr {[llength $bad] == 0}] "wrong: $bad"
+
+  if {[dict size $part_boxes] == 4} {
+    set gaps {}
+    foreach {west east} {u_part0 u_part1 u_part2 u_part3} {
+      lappend gaps [expr {[lindex [dict get $part_boxes $east] 0] - [lindex [dict get $part_boxes $west] 2]}]
+    }
+    set widest [tcl::mathfunc::max {*}$gaps]
+    result channels [expr {$widest <= 40.0 && [tcl::mathfunc::min {*}$gaps] >= 0.0}] [format "channels %s um, limit 40" $gaps]
+  }
+
+  lassign $die dx1 dy1 dx2 dy2
+  set keepout [list [expr {$dx2 - 150.0}] [expr {$dy2 - 150.0}] $dx2 $dy2]
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {[overlaps [box_um [$inst getBBox]] $keepout]} {
+      lappend inside [$inst getName]
+    }
+  }
+  set wires 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set bbox [$wire getBBox]
+    if {$bbox ne "" && $bbox ne "NULL" && [overlaps [box_um $bbox] $keepout]} {
+      incr wires
+    }
+  }
+  set blocked 0
+  foreach blockage [$block getBlockages] {
+    lassign [box_um [$blockage getBBox]] x1 y1 x2 y2
+    if {$x1 <= [lindex $keepout 0] + 0.01 && $y1 <= [lindex $keepout 1] + 0.01 && $x2 >= $dx2 - 0.01 && $y2 >= $dy2 - 0.01} {
+      set blocked 1
+    }
+  }
+  set layers {}
+  foreach obstruction [$block getObstructions] {
+    lassign [box_um [$obstruction getBBox]] x1 y1 x2 y2
+    if {$x1 <= [lindex $keepout 0] + 0.01 && $y1 <= [lindex $keepout 1] + 0.01 && $x2 >= $dx2 - 0.01 && $y2 >= $dy2 - 0.01} {
+      lappend layers [[$obstruction getBBox] getTechLayer]
+    }
+  }
+  set obstructed [llength [lsort -unique [lmap layer $layers {$layer getName}]]]
+  result keepout [expr {[llength $inside] == 0 && $wires == 0 && $blocked && $obstructed >= 7}] \
+    "[llength $inside] instances, $wires signal shapes inside; placement blockage $blocked; $obstructed layers obstructed"
+
+  set width [expr {$dx2 - $dx1}]
+  set height [expr {$dy2 - $dy1}]
+  set aspect [expr {$width / $height}]
+  result outline [expr {$aspect >= 0.9 && $aspect <= 1.1}] [format "%.0f x %.0f um, aspect %.3f" $width $height $aspect]
+}
+
+# SCAN CHAINS
+# Chains are stitched after the first global placement; until then the check
+# fails and stands in the pending list.
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set stitched 0
+foreach bterm [$block getBTerms] {
+  if {[string match "scan_out*" [$bterm getName]]} {
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match "sg13g2_sdf*" [[[$iterm getInst] getMaster] getName]]} {
+        incr stitched
+      }
+    }
+  }
+}
+result scan_chains [expr {$stitched > 0}] "$scan_flops scan flops, $stitched chains ending at scan outputs"
+
+# VERDICT
+set pending {}
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(floorplan-\S+)\s} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $handle
+}
+set failed 0
+foreach item $results {
+  lassign $item name verdict figure
+  set key floorplan-$level-$name
+  if {$verdict eq "FAIL" && $key in $pending} {
+    set verdict PENDING
+  } elseif {$verdict eq "FAIL"} {
+    incr failed
+  } elseif {$key in $pending} {
+    # A pending row under which nothing fails must go.
+    set verdict STALE
+    incr failed
+  }
+  puts [format "%-8s %-32s %s" $verdict $key $figure]
+}
+puts "floorplan check $level: $failed failed"
+exit [expr {$failed > 0}]
