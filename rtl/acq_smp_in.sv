@@ -1,4 +1,4 @@
-// Two-entry skid buffer on the sample stream at the west edge.
+// Input stage of the sample stream at the west edge, with a registered ready.
 module acq_smp_in (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,52 +17,39 @@ module acq_smp_in (
   input  logic [1:0]  room_next     // words the buffer can take next cycle, saturated at 2
 );
 
-  logic [1:0]  count;
-  logic        write_slot;
-  logic        read_slot;
-  logic [31:0] slot_data [2];
-  logic        slot_first [2];
-
-  logic        push;
-  logic        pop;
-  logic [1:0]  count_next;
+  logic push;
+  logic pop;
+  logic held_next;
 
   assign push = smp_valid && smp_ready;
   assign pop = out_valid && out_ready;
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
+  assign held_next = push || (out_valid && !pop);
 
-  // OUTPUT
-  assign out_valid = (count != 2'd0);
-  assign out_first = slot_first[read_slot];
-  assign out_data = slot_data[read_slot];
-
-  // POINTERS AND READY
-  // Ready counts the words already held against the room the buffer will have, so the
-  // stream stops exactly when both halves are full and not one word early or late.
+  // READY
+  // Ready counts the held word against the room that the buffer will have, so the
+  // stream stops exactly when both halves are full. The buffer takes the held word
+  // whenever it has room, so one register is enough to keep ready on a flop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 2'd0;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
+      out_valid <= 1'b0;
       smp_ready <= 1'b0;
     end else begin
-      count <= count_next;
-      if (push) begin
-        write_slot <= !write_slot;
-      end
-      if (pop) begin
-        read_slot <= !read_slot;
-      end
-      smp_ready <= (count_next < room_next);
+      out_valid <= held_next;
+      smp_ready <= ({1'b0, held_next} < room_next);
     end
   end
 
-  // ENTRIES
+  // WORD
   always_ff @(posedge clk) begin
     if (push) begin
-      slot_data[write_slot] <= smp_data;
-      slot_first[write_slot] <= smp_first;
+      out_first <= smp_first;
+      out_data <= smp_data;
     end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    assert ((push && out_valid && !pop) !== 1'b1) else $error("acq_smp_in: word taken while the held word stays");
   end
 
 endmodule
