@@ -298,10 +298,12 @@ module acq_seq
   logic load_next;
   logic sweep_next;
   logic start_next;
+  logic running_next;
 
   assign load_next = (state_next == S_LOAD);
   assign sweep_next = (state_next == S_SWEEP) && !skip_next;
   assign start_next = (state_next == S_START);
+  assign running_next = !(state_next == S_IDLE || state_next == S_ASK || state_next == S_CLEAR || state_next == S_FETCH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -353,7 +355,7 @@ module acq_seq
       end
 
       pk_start <= (read_state_next == R_START) ? (4'd1 << read_part_next) : 4'd0;
-      st_running <= (state_next != S_IDLE) || read_pending_next;
+      st_running <= running_next || read_pending_next;
     end
   end
 
