@@ -194,4 +194,25 @@ module acq_part_ctl (
     end
   end
 
+  // SEQUENCE CHECKS
+  // The tap and code registers may change only between sweeps, and the code shifts after every
+  // odd cell, so the pins are checked for exactly that.
+  logic [8:0] next_cell;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_cell <= 9'd0;
+    end else if (sweep_q) begin
+      next_cell <= cell_q + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(load_q === 1'b1 && next_cell !== 9'd0)) else $error("acq_part_ctl: tap load inside a sweep");
+    assert (!(sweep_q === 1'b1 && cell_q !== next_cell)) else $error("acq_part_ctl: cells out of order");
+    assert (!(sweep_q === 1'b1 && load_q === 1'b1)) else $error("acq_part_ctl: tap load and cell in one cycle");
+    assert (!(shift_q === 1'b1 && !(sweep_q === 1'b1 && cell_q[0] === 1'b1))) else $error("acq_part_ctl: code shift without an odd cell");
+    assert (!(sweep_q === 1'b1 && cell_q[0] === 1'b1 && shift_q !== 1'b1)) else $error("acq_part_ctl: odd cell without a code shift");
+  end
+
 endmodule
