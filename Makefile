@@ -59,7 +59,7 @@ FLOW_COMMON := flow/config.tcl tools/tools.mk
 define level_rules
 $(1)_dir := $(BUILD)/$(1)
 $(1)_config := flow/$(1)/config.tcl
-$(1)_floorplan := $$(wildcard flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/blockages.tcl)
+$(1)_floorplan := $$(wildcard flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/guides.tcl)
 $(1)_pdn := $$(wildcard flow/$(1)/pdn.tcl flow/$(1)/taps.tcl)
 $(1)_views := $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part.lef)
 $(1)_models := $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part_slow.lib)

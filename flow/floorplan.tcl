@@ -51,8 +51,8 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 foreach box $keepouts {
   create_blockage -region $box
 }
-if {[file exists flow/$level/blockages.tcl]} {
-  source flow/$level/blockages.tcl
+if {[file exists flow/$level/guides.tcl]} {
+  source flow/$level/guides.tcl
 }
 
 # PINS

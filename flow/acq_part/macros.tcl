@@ -3,7 +3,9 @@ set diff_master RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # The four banks form a 2x2 block in the south-west corner, away from the pins.
 # The lower row is mirrored so that both rows face the channel between them,
-# which opens east towards the matched filter. The 512x64 lies along the north
+# which opens east towards the matched filter. A second channel between the
+# columns opens it to the north too, because one mouth alone could not carry
+# the wires of the logic that fills it. The 512x64 lies along the north
 # edge at the west end with its pins facing south, where the differential unit
 # sits, and leaves the east end of that edge to the pin cluster.
 proc macro_plan {core_x core_y width height} {

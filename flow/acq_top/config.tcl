@@ -4,7 +4,7 @@ set partition_channel 20.0       ;# plain channel between neighbouring partition
 set band_height 300.0            ;# horizontal band of top logic between the partition rows
 set strip_width 170.0            ;# east strip with the keep-out, ring, TAP and test control
 set sram_channel 40.0            ;# between the facing pin edges of the buffer rows
-set sram_gap 10.0                ;# between the two buffer columns
+set sram_gap 40.0                ;# channel between the two buffer columns
 set keepout_size 150.0           ;# process monitor at the north-east corner of the die
 
 proc macro_halo {master} {
