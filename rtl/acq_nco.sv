@@ -55,6 +55,11 @@ module acq_nco (
       end
     end
 
+    // The carrier word is held for a dwell, so the registered triple is current at every load.
+    always_ff @(posedge clk) begin
+      assert (!(load === 1'b1 && thrice !== freq[b] + twice)) else $error("acq_nco: carrier word changed just before a tap load");
+    end
+
     // Only the top three bits of each sample's phase pick the carrier octant.
     always_ff @(posedge clk) begin
       octant[b][0] <= base[15:13];
