@@ -9,7 +9,9 @@ PARTITION_VIEWS := $(BUILD)/acq_part/views
 VIEW_CORNERS := slow typ fast
 
 # SOURCES
-RTL := $(shell jq -r '.files[]' design.json 2>/dev/null)
+# Files that are not written yet are left out, so that the partition can be
+# built while the top is incomplete; the top's synthesis then stops.
+RTL := $(wildcard $(shell jq -r '.files[]' design.json 2>/dev/null))
 ifeq ($(strip $(RTL)),)
 RTL := rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
