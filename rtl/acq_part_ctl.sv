@@ -195,8 +195,8 @@ module acq_part_ctl (
   end
 
   // SEQUENCE CHECKS
-  // The tap and code registers may change only between sweeps, and the code shifts after every
-  // odd cell, so the pins are checked for exactly that.
+  // The tap and code registers may change only between sweeps, the code shifts after every odd
+  // cell, and the two samples past the block end arrive as zeros. The pins are checked for each.
   logic [8:0] next_cell;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -211,6 +211,7 @@ module acq_part_ctl (
     assert (!(load_q === 1'b1 && next_cell !== 9'd0)) else $error("acq_part_ctl: tap load inside a sweep");
     assert (!(sweep_q === 1'b1 && cell_q !== next_cell)) else $error("acq_part_ctl: cells out of order");
     assert (!(sweep_q === 1'b1 && load_q === 1'b1)) else $error("acq_part_ctl: tap load and cell in one cycle");
+    assert (!(load_q === 1'b1 && half_q === 1'b1 && data_q[31:16] !== 16'd0)) else $error("acq_part_ctl: samples past the block end are not zero");
     assert (!(shift_q === 1'b1 && !(sweep_q === 1'b1 && cell_q[0] === 1'b1))) else $error("acq_part_ctl: code shift without an odd cell");
     assert (!(sweep_q === 1'b1 && cell_q[0] === 1'b1 && shift_q !== 1'b1)) else $error("acq_part_ctl: odd cell without a code shift");
   end
