@@ -43,9 +43,6 @@ module acq_peak (
   // READ-OUT MUX
   // Partitions read out one at a time, so the valid bits select and give the
   // partition number of the global cell index.
-  logic        new_valid;
-  logic [31:0] new_metric;
-  logic [10:0] new_cell;
   logic [31:0] select_metric;
   logic [8:0]  select_cell;
   logic [1:0]  select_part;
@@ -63,49 +60,62 @@ module acq_peak (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      new_valid <= 1'b0;
-    end else begin
-      new_valid <= pk_word;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    new_metric <= select_metric;
-    new_cell <= {select_part, select_cell};
-  end
-
   // SORTER
-  // Entries stay in descending order with the empty ones last. Cells arrive in ascending
-  // index, so a strict compare leaves equal metrics in ascending index.
+  // The sorter is systolic so that every compare is between two registers. A cell
+  // enters stage 0 and moves down one stage a cycle. At each stage the higher ranked of
+  // the moving cell and the entry stays and the other moves on, and the cell that
+  // leaves stage 7 is dropped. Rank compares the metric and then the inverted index,
+  // because a displaced entry must also pass an equal metric below it.
+  logic [7:0]       move_valid;
+  logic [7:0][31:0] move_metric;
+  logic [7:0][10:0] move_cell;
+  logic [7:0]       move_last;     // the dwell's last cell
   logic [7:0]       entry_valid;
   logic [7:0][31:0] entry_metric;
   logic [7:0][10:0] entry_cell;
+  logic [7:0]       take;
   logic [10:0]      cells_seen;
   logic             sorted;
-  logic [7:0]       larger;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      larger[i] = !entry_valid[i] || (new_metric > entry_metric[i]);
+      take[i] = move_valid[i] && (!entry_valid[i] || ({move_metric[i], ~move_cell[i]} > {entry_metric[i], ~entry_cell[i]}));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      move_valid <= 8'd0;
+      move_last <= 8'd0;
+      entry_valid <= 8'd0;
+      cells_seen <= 11'd0;
+      sorted <= 1'b0;
+    end else begin
+      move_valid[0] <= pk_word;
+      move_last[0] <= pk_word && (cells_seen == 11'd2047);
+      if (pk_word) begin
+        cells_seen <= cells_seen + 11'd1;
+      end
+      for (int i = 1; i < 8; i++) begin
+        move_valid[i] <= take[i - 1] ? entry_valid[i - 1] : move_valid[i - 1];
+        move_last[i] <= move_last[i - 1];
+      end
+      entry_valid <= sorted ? 8'd0 : (entry_valid | take);
+      sorted <= move_last[7];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (new_valid) begin
-      if (larger[0]) begin
-        entry_metric[0] <= new_metric;
-        entry_cell[0] <= new_cell;
-      end
-      for (int i = 1; i < 8; i++) begin
-        if (larger[i - 1]) begin
-          entry_metric[i] <= entry_metric[i - 1];
-          entry_cell[i] <= entry_cell[i - 1];
-        end else if (larger[i]) begin
-          entry_metric[i] <= new_metric;
-          entry_cell[i] <= new_cell;
-        end
+    move_metric[0] <= select_metric;
+    move_cell[0] <= {select_part, select_cell};
+    for (int i = 1; i < 8; i++) begin
+      move_metric[i] <= take[i - 1] ? entry_metric[i - 1] : move_metric[i - 1];
+      move_cell[i] <= take[i - 1] ? entry_cell[i - 1] : move_cell[i - 1];
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (take[i]) begin
+        entry_metric[i] <= move_metric[i];
+        entry_cell[i] <= move_cell[i];
       end
     end
   end
@@ -115,8 +125,9 @@ module acq_peak (
   logic [7:0][31:0] report_metric;
   logic [7:0][10:0] report_cell;
   logic [4:0]       word_index;
-  logic [15:0]      dwells;
   logic [2:0]       rank;
+  logic             report_sent;
+  logic [15:0]      dwells;
 
   always_ff @(posedge clk) begin
     if (sorted) begin
@@ -127,25 +138,21 @@ module acq_peak (
 
   assign rank = word_index[3:1];
 
+  // DWELLS counts one cycle after the last word, which keeps rpt_ready off its carry chain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= 8'd0;
-      cells_seen <= 11'd0;
-      sorted <= 1'b0;
       report_full <= 1'b0;
       word_index <= 5'd0;
+      report_sent <= 1'b0;
       dwells <= 16'd0;
       rpt_valid <= 1'b0;
       rpt_data <= 32'd0;
     end else begin
-      if (new_valid) begin
-        entry_valid <= {entry_valid[6:0], 1'b1};
-        cells_seen <= cells_seen + 11'd1;
+      report_sent <= 1'b0;
+      if (report_sent) begin
+        dwells <= dwells + 16'd1;
       end
-      sorted <= new_valid && (cells_seen == 11'd2047);
-
       if (sorted) begin
-        entry_valid <= 8'd0;
         report_full <= 1'b1;
         word_index <= 5'd0;
         rpt_valid <= 1'b1;
@@ -154,7 +161,7 @@ module acq_peak (
         if (word_index == 5'd16) begin
           report_full <= 1'b0;
           rpt_valid <= 1'b0;
-          dwells <= dwells + 16'd1;
+          report_sent <= 1'b1;
         end else begin
           word_index <= word_index + 5'd1;
           rpt_data <= word_index[0] ? report_metric[rank] : {13'd0, rank, 5'd0, report_cell[rank]};
@@ -170,8 +177,8 @@ module acq_peak (
   // CHECKS
   always_ff @(posedge clk) begin
     assert ($onehot0(in_valid) !== 1'b0) else $error("acq_peak: two partitions read out at once");
-    assert ((new_valid && new_cell != cells_seen) !== 1'b1) else $error("acq_peak: read-out cell out of order");
-    assert ((sorted && (new_valid || report_full)) !== 1'b1) else $error("acq_peak: read-out ended while the report buffer was busy");
+    assert ((pk_word && {select_part, select_cell} != cells_seen) !== 1'b1) else $error("acq_peak: read-out cell out of order");
+    assert ((sorted && (move_valid != 8'd0 || report_full)) !== 1'b1) else $error("acq_peak: read-out ended while the report buffer was busy");
   end
 
 endmodule
