@@ -17,7 +17,7 @@ module acq_mbist #(
   input  logic [DATA_W-1:0] mem_rdata
 );
 
-  // Elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 up(r0)
+  // March C- elements 0 to 5: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0)
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   logic              run_seen;
