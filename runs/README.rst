@@ -1,0 +1,47 @@
+Runs
+====
+
+Each run of the layout flow that decided something has a row in
+``runs.csv`` and a short record here. Figures come from the flow's own
+reports in ``build/LEVEL/reports/``. Setup and hold are read at the slow
+corner (1.08 V, 125 C) in the functional mode, with 5% derates early and
+late, 240 ps of setup and 50 ps of hold uncertainty.
+
+Columns
+-------
+
+============== ===========================================================
+Column         Meaning
+============== ===========================================================
+run            Number of the run, which names its record
+level          ``acq_part`` or ``acq_top``
+cells          Synthesized cells without macros (``synth_units.txt``)
+stage          Last stage reached: ``floorplan``, ``place`` (detailed
+               placement) or ``grt`` (a trial global route after placement)
+wns_ns         Worst negative setup slack, 0 when setup is met
+worst_ns       Worst setup slack
+tns_ns         Total negative setup slack
+hold_ns        Worst hold slack; before the clock tree it is read on ideal
+               clocks and only shows where hold repair will be needed
+overflow       Placement density overflow at the end of global placement,
+               or for ``grt`` the gcell edges over capacity
+drc            Router DRC count, ``-`` before detailed routing
+cell_um2       Standard-cell area at the stage reached
+util_pct       Utilization as the plan defines it: standard-cell area over
+               the core less the macros and their halos
+============== ===========================================================
+
+Timing at ``place`` is read on ideal clocks from wires estimated on the
+placement. It is not a sign-off figure, and the SRAM models are the kit's,
+so figures that rest on them are estimates.
+
+Records
+-------
+
+- ``001-partition-outline.rst``: the pin cluster set the partition's
+  width until its pitch fell to three tracks.
+- ``002-partition-bank-channel.rst``: a single mouth of the bank channel
+  overflowed in global routing, and a second channel between the columns
+  cured it.
+- ``003-partition-place.rst``: the partition at full size through detailed
+  placement, with its worst paths.

@@ -1,0 +1,10 @@
+run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_pct,note
+001a,acq_part,26499,floorplan,,,,,,-,454977,51.52,pin cluster at 1.92 um sets the width
+001b,acq_part,,place,0.000,0.457,0.000,-0.593,,-,,74.52,pins at 1.44 um; core 1041.6 x 1043.3 um
+002a,acq_part,,grt,-5.160,-5.160,,-0.618,1413,-,,,bank channel 40 um and column gap 10 um; layer adjustments
+002b,acq_part,,grt,-9.029,-9.029,,-0.618,73,-,,,same placement; no layer adjustments
+002c,acq_part,,place,-0.620,-0.620,,-0.587,,-,,74.73,50% density limit in the bank channel; global route failed
+002d,acq_part,,grt,-0.945,-0.945,,-0.610,0,-,,,column gap 40 um; no layer adjustments
+002e,acq_part,,grt,-3.211,-3.211,,-0.610,0,-,,,column gap 40 um; layer adjustments
+002f,acq_part,,grt,-2.447,-2.447,,-0.599,0,-,,,bank channel 60 um and column gap 10 um
+003,acq_part,25603,place,0.000,0.438,0.000,-0.612,0.099,-,542096,74.68,committed RTL; worst path 512x64 read
