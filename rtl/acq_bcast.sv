@@ -54,7 +54,6 @@ module acq_bcast
     logic       diff_init;
     logic       set;
     logic       phase_rst;
-    logic [3:0] pk_start;
   } control_t;
 
   control_t control;
@@ -70,20 +69,25 @@ module acq_bcast
   assign control.diff_init = seg_diff_init;
   assign control.set = seg_set;
   assign control.phase_rst = seg_phase_rst;
-  assign control.pk_start = pk_start;
 
   // ALIGNMENT TO THE SAMPLES
   control_t   control_delay1;
   control_t   control_delay2;
+  logic [3:0] start_delay1;
+  logic [3:0] start_delay2;
   logic [3:0] code_delay1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control_delay1 <= '0;
       control_delay2 <= '0;
+      start_delay1 <= 4'd0;
+      start_delay2 <= 4'd0;
     end else begin
       control_delay1 <= control;
       control_delay2 <= control_delay1;
+      start_delay1 <= pk_start;
+      start_delay2 <= start_delay1;
     end
   end
 
@@ -93,14 +97,17 @@ module acq_bcast
 
   // SHARED STAGE
   control_t    control_shared;
+  logic [3:0]  start_shared;
   logic [3:0]  code_shared;
   logic [31:0] data_shared;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control_shared <= '0;
+      start_shared <= 4'd0;
     end else begin
       control_shared <= control_delay2;
+      start_shared <= start_delay2;
     end
   end
 
@@ -117,8 +124,10 @@ module acq_bcast
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control_copy <= '0;
+      part_pk_start <= 4'd0;
     end else begin
       control_copy <= {4{control_shared}};
+      part_pk_start <= start_shared;
     end
   end
 
@@ -140,7 +149,6 @@ module acq_bcast
       part_diff_init[q] = control_copy[q].diff_init;
       part_set[q] = control_copy[q].set;
       part_phase_rst[q] = control_copy[q].phase_rst;
-      part_pk_start[q] = control_copy[q].pk_start[q];
     end
   end
 
