@@ -5,16 +5,17 @@ read_db $build/floorplan.odb
 
 # SCAN ENABLE
 set block [ord::get_db_block]
-set enable [$block findNet $scan_enable_net]
-if {$enable eq "NULL"} {
-  set found {}
-  foreach net [$block getNets] {
-    if {[string match "*$scan_enable_net" [$net getName]]} {
-      lappend found $net
-    }
+set enable NULL
+lassign $scan_enable kind name pin
+if {$kind eq "port"} {
+  set term [$block findBTerm $name]
+  if {$term ne "NULL"} {
+    set enable [$term getNet]
   }
-  if {[llength $found] == 1} {
-    set enable [lindex $found 0]
+} else {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    set enable [[$inst findITerm $pin] getNet]
   }
 }
 
@@ -38,7 +39,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {$enable eq "NULL"} {
-    error "no single scan enable net matches $scan_enable_net"
+    error "no scan enable net at $scan_enable"
   }
   set name [$inst getName]
   set connections {}

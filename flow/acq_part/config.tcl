@@ -14,7 +14,7 @@ set pin_pitch 1.44               ;# three Metal4 tracks
 set pin_corner_gap 20.0          ;# from the north-east corner of the core
 
 # SCAN
-set scan_enable_net scan_en
+set scan_enable {port scan_en}
 
 # POWER
 set supply_pin_layers TopMetal1

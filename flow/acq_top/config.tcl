@@ -20,7 +20,7 @@ set pin_pitch_horizontal 1.26    ;# three Metal3 tracks
 set pin_pitch_vertical 1.44      ;# three Metal4 tracks
 
 # SCAN
-set scan_enable_net scan_en_int
+set scan_enable {pin u_part0 scan_en}        ;# the internal scan enable, as the partitions get it
 
 # POWER
 set supply_pin_layers {}
