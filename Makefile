@@ -30,10 +30,8 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sd
   sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
 
 # CONSTRAINTS
-# Until a level's functional constraints exist, its clocks alone are timed.
-sdc_of = $(if $(wildcard constraints/$(1)/func.sdc),constraints/$(1)/func.sdc,$(BUILD)/$(1)/clocks.sdc)
-CLOCKS_acq_part := clk:8
-CLOCKS_acq_top := clk:8 ring_clk:20 tck:100
+# The flow times the functional mode with scan mode and scan enable free.
+sdc_of = constraints/$(1)/func.sdc
 
 include tools/tools.mk
 
@@ -65,15 +63,6 @@ $(1)_floorplan := $$(wildcard flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/
 $(1)_pdn := $$(wildcard flow/$(1)/pdn.tcl flow/$(1)/taps.tcl)
 $(1)_views := $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part.lef)
 $(1)_models := $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part_slow.lib)
-
-$$($(1)_dir)/clocks.sdc:
-	@mkdir -p $$(@D)
-	@for clock in $(CLOCKS_$(1)); do \
-	  echo "create_clock -name $$$${clock%%:*} -period $$$${clock##*:} [get_ports $$$${clock%%:*}]"; \
-	done > $$@
-	@if [ $(words $(CLOCKS_$(1))) -gt 1 ]; then \
-	  echo "set_clock_groups -asynchronous$(foreach clock,$(CLOCKS_$(1)), -group $(firstword $(subst :, ,$(clock))))" >> $$@; \
-	fi
 
 # SYNTHESIS
 $$($(1)_dir)/stamps/synth: FORCE $(RTL) tools/synth.tcl tools/tools.mk $$(call sdc_of,$(1))
