@@ -46,10 +46,28 @@ foreach macro [macro_plan $core_x $core_y $core_width $core_height] {
   puts "Macro $name at $x $y $orient"
 }
 
-# Rows end at the macros, and each halo is a hard placement blockage.
+# Rows end at the macros, and each halo is a hard placement blockage. Row
+# pieces left between the halos of two neighbours are removed as well, since
+# no cell may stand there and the grid would leave their rails unfed.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 foreach box $keepouts {
   create_blockage -region $box
+}
+foreach row [$block getRows] {
+  set bounds [$row getBBox]
+  set row_box [list [expr {double([$bounds xMin]) / $dbu}] [expr {double([$bounds yMin]) / $dbu}] \
+    [expr {double([$bounds xMax]) / $dbu}] [expr {double([$bounds yMax]) / $dbu}]]
+  set covered {}
+  foreach box $keepouts {
+    lassign [clip_box $box $row_box] x1 y1 x2 y2
+    if {$x1 < $x2 && $y1 < $y2} {
+      lappend covered [list $x1 $y1 $x2 $y2]
+    }
+  }
+  set row_area [expr {([lindex $row_box 2] - [lindex $row_box 0]) * ([lindex $row_box 3] - [lindex $row_box 1])}]
+  if {[llength $covered] > 0 && [union_area $covered] >= $row_area - 1e-6} {
+    odb::dbRow_destroy $row
+  }
 }
 if {[file exists flow/$level/guides.tcl]} {
   source flow/$level/guides.tcl
