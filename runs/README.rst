@@ -45,3 +45,5 @@ Records
   cured it.
 - ``003-partition-place.rst``: the partition at full size through detailed
   placement, with its worst paths.
+- ``004-top-place.rst``: the top at full size through detailed placement,
+  where the ring ports fail only as the constraints are read in the flow.

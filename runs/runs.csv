@@ -8,3 +8,4 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 002e,acq_part,,grt,-3.211,-3.211,,-0.610,0,-,,,column gap 40 um; layer adjustments
 002f,acq_part,,grt,-2.447,-2.447,,-0.599,0,-,,,bank channel 60 um and column gap 10 um
 003,acq_part,25603,place,0.000,0.438,0.000,-0.612,0.099,-,542096,74.68,committed RTL; worst path 512x64 read
+004,acq_top,12062,place,-1.793,-1.793,-331.362,0.109,0.100,-,288281,37.03,ring ports under the crossing bound with scan mode free; clock groups +1.386
