@@ -124,11 +124,18 @@ $(PARTITION_VIEWS)/acq_part.lef: $(PARTITION_VIEWS)/acq_part_slow.lib
 
 # BENCH
 # Outside sign-off: every run of the design's bench in the simulator, passed
-# when it ends with BENCH PASS.
+# when it ends with BENCH PASS. The kit's cell and SRAM models stand behind
+# the wrappers as library files, after the primitives that they use.
 BENCH_DIR := $(BUILD)/acq_top/bench
+BENCH_PRIMITIVES := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+BENCH_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
 bench: design.json
 	@mkdir -p $(BENCH_DIR)
 	@jq -r '.files[], .bench.files[]' design.json > $(BENCH_DIR)/files.f
+	@echo $(BENCH_PRIMITIVES) >> $(BENCH_DIR)/files.f
+	@for model in $(BENCH_MODELS); do echo "-v $$model"; done >> $(BENCH_DIR)/files.f
 	@jq -r '.bench.plusargs[]' design.json > $(BENCH_DIR)/runs.txt
 	@period=$$(jq -r '.clocks[0].period_ns' design.json); \
 	top=$$(jq -r '.bench.top' design.json); \
