@@ -107,6 +107,24 @@ from = ["trst_n"]
 modes = ["shift", "capture"]
 reason = "The TAP keeps its own synchronizer in scan mode, because it holds the scan mode bit."
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_cdc.cfg_req", "u_ring.u_cdc.cfg_ack", "u_ring.u_cdc.dirty", "u_ring.u_cdc.status_req", "u_ring.u_cdc.status_ack"]
+modes = ["func", "bist"]
+reason = "The requests and acknowledges of the configuration and status copies, and the dirty bit, each cross through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_cdc.snap_*"]
+modes = ["func", "bist"]
+reason = "Each snapshot is held from its load until the request falls, and the other side loads it only on its synchronized acknowledge or request."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.scan_mode", "u_tap.bist_run", "u_tap.bist_inject", "u_bist.bist_done", "u_bist.bist_fail"]
+gated_by = ["u_test.scan_en_int"]
+reason = "Scan mode and the BIST run and inject bits are quasi-static and reach the clk domain through two-flop synchronizers, and the BIST result returns to tck the same way. The stages are scan flops, whose select is the internal scan enable, static in every frame that clocks them."
+
 # POWER
 [power]
 workload = "test=workload"
