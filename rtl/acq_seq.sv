@@ -75,7 +75,7 @@ module acq_seq
   logic [SEG_W-1:0]  seg;
   logic [WORD_W-1:0] word;
   logic [8:0]        sweep_cell;
-  logic              skip;        // idle half of a half-rate sweep_cell
+  logic              skip;        // idle half of a half-rate cell
   logic [3:0]        gap;
   logic [10:0]       block;
   logic [10:0]       block_end;
