@@ -20,7 +20,7 @@ module acq_test (
     FRAME_SHIFT = 2'd0,     // domain q clocked in cycle q
     FRAME_BEFORE = 2'd1,    // empty, scan_en_int falls in cycle 2
     FRAME_CAPTURE = 2'd2,   // all domains clocked in cycle 0
-    FRAME_AFTER = 2'd3      // empty, scan_en_int takes the sampled scan_en in cycle 2
+    FRAME_AFTER = 2'd3      // empty, scan_en_int takes scan_en of cycle 0 in cycle 2
   } frame_t;
 
   logic [2:0] cycle;        // main cycle of the next rising edge within the frame
@@ -40,7 +40,7 @@ module acq_test (
   );
 
   // STAGGER SEQUENCER
-  // It is held in reset outside test mode, so that every scan session starts in the same empty frame.
+  // The frame counter runs from the release of rst_n_top, which the tester drives directly in scan mode, so it sets cycle 0. Outside test mode the frame stays empty with scan_en_int low.
   assign frame_end = (cycle == 3'd4);
 
   always_comb begin
@@ -52,15 +52,25 @@ module acq_test (
     endcase
   end
 
-  always_ff @(posedge clk or negedge test_mode) begin
-    if (!test_mode) begin
+  always_ff @(posedge clk or negedge rst_n_top) begin
+    if (!rst_n_top) begin
       cycle <= '0;
+    end else begin
+      cycle <= frame_end ? 3'd0 : cycle + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n_top) begin
+    if (!rst_n_top) begin
+      frame <= FRAME_AFTER;
+      scan_en_sample <= 1'b0;
+      scan_en_int <= 1'b0;
+    end else if (!test_mode) begin
       frame <= FRAME_AFTER;
       scan_en_sample <= 1'b0;
       scan_en_int <= 1'b0;
     end else begin
-      cycle <= frame_end ? 3'd0 : cycle + 3'd1;
-      if (cycle == 3'd1) begin
+      if (cycle == 3'd0) begin
         scan_en_sample <= scan_en;
       end
       if (cycle == 3'd2 && frame == FRAME_BEFORE) begin
@@ -76,9 +86,10 @@ module acq_test (
   end
 
   // GATE ENABLES
+  // Outside test mode the gates open once scan_en_int is low, so leaving test mode while shifting ends on a staggered edge.
   always_comb begin
     for (int domain = 0; domain < 5; domain++) begin
-      gate_enable[domain] = ~test_mode;
+      gate_enable[domain] = ~test_mode & ~scan_en_int;
       if (frame == FRAME_SHIFT && cycle == 3'(domain)) begin
         gate_enable[domain] = 1'b1;
       end
