@@ -14,4 +14,4 @@ layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(call sdc_of,$(1)) THREADS=$(TH
 
 # SIMULATION
 # $(1) file list, $(2) top, $(3) plusargs, $(4) log
-simulate = poppy sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) --cache $(dir $(1))cache $(3) > $(4) 2>&1
+simulate = poppy sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) --cache $(dir $(1))cache -nospecify $(3) > $(4) 2>&1
