@@ -20,6 +20,11 @@ if {[info exists ::env(TEST_PINS_HELD)]} {
   set_case_analysis 0 [get_ports scan_en]
   # The internal scan enable is held low while scan mode is off.
   set_case_analysis 0 [get_pins {u_test.scan_en_int*/Q}]
+} else {
+  # The ring's clock mux stays on ring_clk in the flow. With clk_top through
+  # it as well, every ring register would also be timed on clk, and the ring
+  # ports against a clock that never captures them.
+  set_case_analysis 0 [get_pins u_test.u_ring_clock_mux.u_cell/S]
 }
 
 # DRIVERS AND LOADS
