@@ -17,12 +17,15 @@ RTL := rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
 # KIT
+# The platform's files first, as sign-off reads them, then the kit's SRAM folder.
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
-SYNTH_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+kit_file = $(firstword $(wildcard $(PLATFORM)/$(1) $(KIT)/sg13g2_sram/$(1)))
+SYNTH_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(call kit_file,lib/$(sram)_slow_1p08V_125C.lib))
+SYNTH_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(SRAMS),$(call kit_file,lef/$(sram).lef))
 
 # Scan flops come only from the swap after the floorplan, delay cells only from
 # hold repair, and the clock gates only from the RTL.

@@ -4,15 +4,14 @@ set threads $::env(THREADS)
 set_thread_count $threads
 
 # KIT
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The files are those that sign-off reads: the flow's platform first, then
+# the kit's SRAM folder for macros that the platform lacks.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
-set cell_libs [dict create \
-  slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  typ $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set corners [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 set sram_corners [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 set site CoreSite
 set row_height 3.78
@@ -59,15 +58,16 @@ set hold_uncertainty 0.05
 set place_density 0.70
 
 proc read_libraries {corner} {
-  global tech_lef cell_lef kit srams cell_libs sram_corners level partition partition_views
+  global platform sram_folder tech_lef cell_lef srams corners sram_corners level partition partition_views
   read_lef $tech_lef
   read_lef $cell_lef
   foreach sram $srams {
-    read_lef $kit/sg13g2_sram/lef/$sram.lef
+    read_lef [lindex [glob -nocomplain $platform/lef/$sram.lef $sram_folder/lef/$sram.lef] 0]
   }
-  read_liberty [dict get $cell_libs $corner]
+  read_liberty $platform/lib/sg13g2_stdcell_[dict get $corners $corner].lib
   foreach sram $srams {
-    read_liberty $kit/sg13g2_sram/lib/${sram}_[dict get $sram_corners $corner].lib
+    set name ${sram}_[dict get $sram_corners $corner].lib
+    read_liberty [lindex [glob -nocomplain $platform/lib/$name $sram_folder/lib/$name] 0]
   }
   if {$level ne $partition} {
     read_lef $partition_views/$partition.lef
