@@ -47,3 +47,5 @@ Records
   placement, with its worst paths.
 - ``004-top-place.rst``: the top at full size through detailed placement,
   where the ring ports fail only as the constraints are read in the flow.
+- ``005-kit-files.rst``: the flow reads the platform's files as sign-off
+  does, and both levels meet setup at placement.

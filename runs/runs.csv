@@ -9,3 +9,7 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 002f,acq_part,,grt,-2.447,-2.447,,-0.599,0,-,,,bank channel 60 um and column gap 10 um
 003,acq_part,25603,place,0.000,0.438,0.000,-0.612,0.099,-,542096,74.68,committed RTL; worst path 512x64 read
 004,acq_top,12062,place,-1.793,-1.793,-331.362,0.109,0.100,-,288281,37.03,ring ports under the crossing bound with scan mode free; clock groups +1.386
+005a,acq_part,25600,place,0.000,0.384,0.000,-0.563,0.099,-,540733,74.54,platform LEF and Liberty; early sign-off PARTIAL
+005b,acq_top,11982,place,0.000,0.834,0.000,0.118,0.098,-,283551,36.44,ring clock mux held in the flow's constraints; early sign-off PARTIAL
+005c,acq_part,25600,grt,-2.620,-2.620,,-0.572,0,-,,,trial global route without adjustments
+005d,acq_top,11982,grt,0.000,0.971,,0.029,0,-,,,trial global route without adjustments
