@@ -10,11 +10,8 @@ VIEW_CORNERS := slow typ fast
 
 # SOURCES
 # Files that are not written yet are left out, so that the partition can be
-# built while the top is incomplete; the top's synthesis then stops.
-RTL := $(wildcard $(shell jq -r '.files[]' design.json 2>/dev/null))
-ifeq ($(strip $(RTL)),)
-RTL := rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-endif
+# built while the top is incomplete. The top's synthesis then stops.
+RTL := $(wildcard $(shell jq -r '.files[]' design.json))
 
 # KIT
 # The platform's files first, as sign-off reads them, then the kit's SRAM folder.
@@ -33,7 +30,6 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sd
   sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
 
 # CONSTRAINTS
-# The flow times the functional mode with scan mode and scan enable free.
 sdc_of = constraints/$(1)/func.sdc
 
 include tools/tools.mk
