@@ -21,7 +21,7 @@ set partition acq_part
 set partition_views $::env(PARTITION_VIEWS)
 
 # CELLS
-# The list is shared with synthesis: scan flops come only from the swap and
+# Synthesis bars the same cells, so scan flops come only from the swap and
 # delay cells only from hold repair.
 set dont_use $::env(DONT_USE)
 

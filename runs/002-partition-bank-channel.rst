@@ -5,13 +5,10 @@ The four 256x32 banks form a 2x2 block in the partition's south-west
 corner. Both rows face a 40 um channel, which held the only way out for
 their pins. Placement timing was met (worst setup slack +0.40 ns), but a
 trial global route after detailed placement overflowed at the channel's
-east mouth, and its detours broke timing by several nanoseconds.
-
-::
-
-  [WARNING GRT-9016] 1413 gcell edges exceed the adjusted capacity by 3634 tracks,
-  and 72 have more wires than free tracks; the tightest area is near (734.4, 158.4) um.
-  wns -5.16
+east mouth, and its detours broke timing by several nanoseconds. The router
+found 1,413 gcell edges over their adjusted capacity, by 3,634 tracks in
+all, with the tightest area near (734, 158) um at the channel's mouth, and
+the worst setup slack on its routes was -5.16 ns.
 
 Diagnosis
 ---------
@@ -26,7 +23,8 @@ Metal5 over them. Logic north of the block was reached only round the
 block's east end, so some BIST compare nets grew to 0.2 to 0.3 pF.
 
 A density limit of 50% in the channel made it worse. The logic moved
-out, and the router counted 731 nets across the mouth against 198 tracks.
+out, 731 nets then had to cross the mouth where the router counted 198
+tracks, and global routing failed.
 
 Fix
 ---
