@@ -47,7 +47,7 @@ set_input_delay {*}$top -min 0.0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$top -max 8.0 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$top -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 
-# Scan enable, south edge, sampled once per frame on clk
+# Scan enable, south edge
 set_input_delay {*}$top -max 16.0 [get_ports scan_en]
 set_input_delay {*}$top -min 0.0 [get_ports scan_en]
 
@@ -98,6 +98,14 @@ set_output_delay {*}$top -min 0.0 [get_ports {scan_out[24] scan_out[25] scan_out
 # domain edge lies three cycles before the move.
 set_multicycle_path 3 -setup -start -from [get_cells {u_test.scan_en_int*}] -to [get_clocks {clk_top clk_part*}]
 set_multicycle_path 5 -hold -start -from [get_cells {u_test.scan_en_int*}] -to [get_clocks {clk_top clk_part*}]
+
+# SCAN ENABLE PORT
+# u_test loads scan_en only on the edge of cycle 0 of each frame, which is
+# where clk_top rises, so a change that the tester launches from one clk_top
+# edge is taken at the next, one frame later. The hold check stays on the
+# launching edge.
+set_multicycle_path 5 -setup -end -from [get_ports scan_en] -to [get_cells {u_test.scan_en_sample*}]
+set_multicycle_path 4 -hold -end -from [get_ports scan_en] -to [get_cells {u_test.scan_en_sample*}]
 
 # RESETS
 # The tester drives rst_n and ring_rst_n straight to the registers through
