@@ -1,0 +1,460 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# SCAN ENABLE
+lassign $scan_enable kind name pin
+if {$kind eq "port"} {
+  set enable [[$block findBTerm $name] getNet]
+} else {
+  set enable [[[$block findInst $name] findITerm $pin] getNet]
+}
+
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Net at the far end of a chain of buffers and inverter pairs, so that a
+# buffered enable still counts as the enable. An odd count of inverters gives
+# the source a trailing "inverted".
+proc scan_source {net} {
+  set inverted 0
+  while {1} {
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$inverted ? [list $net inverted] : $net}]
+}
+
+set enable_source [scan_source $enable]
+
+# CLOCK DOMAINS
+# A flop's domain is the root that clocks it in scan mode: a clock gate whose
+# test pin is not on the scan enable (a root gate of the stagger sequencer), or
+# a port. Inner gates are open while shifting, so they are traced through, and
+# the ring clock mux is traced to the input that comes from a root gate.
+proc scan_clock_root {net} {
+  global scan_roots enable_source
+  set id [$net getId]
+  if {[info exists scan_roots($id)]} {
+    return $scan_roots($id)
+  }
+  set root [list none [$net getName]]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set root [list port [$bterm getName]]
+    }
+  }
+  set driver [scan_driver $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    switch -glob $master {
+      sg13g2_buf_* {
+        set root [scan_clock_root [[$inst findITerm A] getNet]]
+      }
+      sg13g2_inv_* {
+        set root [concat [scan_clock_root [[$inst findITerm A] getNet]] inverted]
+      }
+      sg13g2_slgcp_* {
+        set test [[$inst findITerm SCE] getNet]
+        if {$test ne "NULL" && [scan_source $test] eq $enable_source} {
+          set root [scan_clock_root [[$inst findITerm CLK] getNet]]
+        } else {
+          set root [list gate [$inst getName]]
+        }
+      }
+      sg13g2_mux2_* {
+        set gated {}
+        foreach input {A0 A1} {
+          set input_root [scan_clock_root [[$inst findITerm $input] getNet]]
+          if {[lindex $input_root 0] eq "gate"} {
+            lappend gated $input_root
+          }
+        }
+        if {[llength $gated] == 1} {
+          set root [lindex $gated 0]
+        } else {
+          set root [list mux [$inst getName]]
+        }
+      }
+      default {
+        set root [list cell [$inst getName]]
+      }
+    }
+  }
+  set scan_roots($id) $root
+  return $root
+}
+
+# FLOPS BY DOMAIN
+set flops_by_root [dict create]
+set plain {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_*df* $master]} {
+    continue
+  }
+  if {![string match sg13g2_sdf* $master]} {
+    lappend plain [$inst getName]
+    continue
+  }
+  dict lappend flops_by_root [scan_clock_root [[$inst findITerm CLK] getNet]] $inst
+}
+if {[llength $plain] > 0} {
+  error "flops without a scan twin: [lrange $plain 0 9]"
+}
+
+# The root gates clock every chain where they exist. Flops on the port clock
+# make the domain clocks, and the TAP holds scan mode, so both stay off. A
+# level without root gates shifts on its clock port alone.
+set gate_roots [lsearch -all -inline -index 0 [dict keys $flops_by_root] gate]
+if {[llength $gate_roots] > 0} {
+  set scan_domains $gate_roots
+  set off_chain_reasons {
+    clk "stagger sequencer and test mode synchronizer, which make the domain clocks"
+    tck "test access port, which holds scan mode while the chains shift"
+  }
+} else {
+  set scan_domains [dict keys $flops_by_root]
+  set off_chain_reasons {}
+}
+if {[llength $scan_domains] != 1} {
+  error "scan flops in [llength $scan_domains] domains ($scan_domains); the chains would cross stagger phases"
+}
+set domain [lindex $scan_domains 0]
+set off_chain {}
+dict for {root insts} $flops_by_root {
+  if {$root eq $domain} {
+    continue
+  }
+  lassign $root root_kind root_name
+  if {$root_kind ne "port" || ![dict exists $off_chain_reasons $root_name]} {
+    error "[llength $insts] flops on $root, which is no scan domain"
+  }
+  foreach inst $insts {
+    lappend off_chain [list $inst $root_name]
+  }
+}
+
+# SYNCHRONIZERS
+# A first stage is followed on its chain by its own second stage, so that its
+# output still drives that stage alone.
+set second_stage [dict create]
+foreach inst [dict get $flops_by_root $domain] {
+  if {![string match *sync.stage1* [$inst getName]]} {
+    continue
+  }
+  set next {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend next [$iterm getInst]
+    }
+  }
+  if {[llength $next] != 1} {
+    error "synchronizer stage [$inst getName] drives [llength $next] flops"
+  }
+  dict set second_stage [lindex $next 0] $inst
+}
+
+# Units that the ordering keeps whole, each at the centre of its cells
+proc scan_centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+set units {}
+foreach inst [dict get $flops_by_root $domain] {
+  if {[string match *sync.stage1* [$inst getName]]} {
+    continue
+  }
+  if {[dict exists $second_stage $inst]} {
+    set cells [list [dict get $second_stage $inst] $inst]
+  } else {
+    set cells [list $inst]
+  }
+  lappend units [concat [scan_centre $cells] [list $cells]]
+}
+
+# ORDER
+# A serpentine over lanes of whole rows. The lane height and direction that
+# give the shortest path are taken, because flops gather in the datapaths and
+# leave the macro areas empty.
+proc scan_serpentine {units lane axis} {
+  set keyed {}
+  foreach unit $units {
+    lassign $unit x y
+    if {$axis eq "y"} {
+      lassign [list $y $x] x y
+    }
+    set band [expr {$y / $lane}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $unit]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc scan_path_length {units} {
+  set length 0
+  set previous {}
+  foreach unit $units {
+    lassign $unit x y
+    if {$previous ne ""} {
+      lassign $previous px py
+      set length [expr {$length + abs($x - $px) + abs($y - $py)}]
+    }
+    set previous $unit
+  }
+  return $length
+}
+
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+set best {}
+foreach axis {x y} {
+  for {set rows 1} {$rows <= 16} {incr rows} {
+    set order [scan_serpentine $units [expr {$rows * $row_pitch}] $axis]
+    set length [scan_path_length $order]
+    if {$best eq "" || $length < [lindex $best 0]} {
+      set best [list $length $rows $axis $order]
+    }
+  }
+}
+lassign $best length lane_rows lane_axis order
+puts [format "Scan order: lanes of %d rows along %s, %.0f um" $lane_rows $lane_axis [expr {double($length) / $dbu}]]
+
+# SCAN PORTS
+# Scan inputs that already reach a partition's pin, perhaps through the
+# placer's buffers, belong to the partition's own chains.
+proc scan_reaches_block {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set output [[$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] getNet]
+      if {$output ne "NULL" && [scan_reaches_block $output]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set ports_in {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] && ![scan_reaches_block [$bterm getNet]]} {
+    lappend ports_in [$bterm getName]
+  }
+}
+set ports_in [lsort -dictionary $ports_in]
+set chain_count [llength $ports_in]
+set total [llength [dict get $flops_by_root $domain]]
+if {$chain_count == 0} {
+  error "no scan_in ports"
+}
+if {$total > 1000 * $chain_count} {
+  error "$total scan flops do not fit $chain_count chains of 1,000"
+}
+
+# CHAINS
+# The path is cut into consecutive pieces of equal length, so each chain
+# covers a band of the level.
+set pieces {}
+set piece {}
+set flops 0
+set remaining $total
+foreach unit $order {
+  if {[llength $piece] == 0} {
+    set target [expr {round(double($remaining) / ($chain_count - [llength $pieces]))}]
+  }
+  lappend piece $unit
+  incr flops [llength [lindex $unit 2]]
+  if {$flops >= $target && [llength $pieces] < $chain_count - 1} {
+    lappend pieces $piece
+    incr remaining -$flops
+    set piece {}
+    set flops 0
+  }
+}
+lappend pieces $piece
+
+proc scan_port_centre {name} {
+  global block
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The tie and buffers that held an output port low go once the port has a chain.
+proc scan_prune {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      odb::dbNet_destroy $net
+    } else {
+      lappend inputs $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set driver [scan_driver $net]
+    if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1 && $driver ne "NULL"} {
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_tie* $master]} {
+        scan_prune [$driver getInst]
+      }
+    }
+  }
+}
+
+proc scan_place {inst near} {
+  $inst setLocation {*}[$near getLocation]
+  $inst setPlacementStatus PLACED
+}
+
+# STITCH
+set buffer [$db findMaster sg13g2_buf_2]
+set reports {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port_in [lindex $ports_in $chain]
+  set port_out [regsub scan_in $port_in scan_out]
+  if {[$block findBTerm $port_out] eq "NULL"} {
+    error "no $port_out for $port_in"
+  }
+  set units [lindex $pieces $chain]
+  set entry [scan_port_centre $port_in]
+  set exit [scan_port_centre $port_out]
+  set forward [expr {[scan_distance $entry [lindex $units 0]] + [scan_distance [lindex $units end] $exit]}]
+  set backward [expr {[scan_distance $entry [lindex $units end]] + [scan_distance [lindex $units 0] $exit]}]
+  if {$backward < $forward} {
+    set units [lreverse $units]
+  }
+  set cells {}
+  foreach unit $units {
+    lappend cells {*}[lindex $unit 2]
+  }
+
+  set net [[$block findBTerm $port_in] getNet]
+  foreach inst $cells {
+    set data [$inst findITerm SCD]
+    if {[$data getNet] ne "NULL"} {
+      $data disconnect
+    }
+    $data connect $net
+    set output [$inst findITerm Q]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$inst getName]_scan]
+      $output connect $net
+    }
+  }
+
+  set port [$block findBTerm $port_out]
+  set old [$port getNet]
+  $port disconnect
+  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+    odb::dbNet_destroy $old
+  } else {
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        $iterm disconnect
+        scan_prune $inst
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  set out_net [odb::dbNet_create $block $port_out]
+  if {$out_net eq "NULL"} {
+    set out_net [odb::dbNet_create $block ${port_out}_chain]
+  }
+  $port connect $out_net
+  set last [lindex $cells end]
+  set port_buffer [odb::dbInst_create $block $buffer scan_out_buffer_[regsub -all {\D} $port_out {}]]
+  [$port_buffer findITerm A] connect $net
+  [$port_buffer findITerm X] connect $out_net
+  scan_place $port_buffer $last
+
+  set wire [expr {[scan_path_length $units] + [scan_distance $entry [lindex $units 0]] + [scan_distance [lindex $units end] $exit]}]
+  lappend reports [list [regsub -all {\D} $port_in {}] $port_in $port_out [llength $cells] [expr {double($wire) / $dbu}]]
+}
+
+# FLOPS OFF THE CHAINS
+# Their scan enable and scan data are tied low, so they keep their function
+# while the chains shift.
+set tie [$db findMaster sg13g2_tielo]
+set index 0
+foreach item $off_chain {
+  lassign $item inst root_name
+  set tie_inst [odb::dbInst_create $block $tie scan_tie_$index]
+  set tie_net [odb::dbNet_create $block scan_tie_net_$index]
+  [$tie_inst findITerm L_LO] connect $tie_net
+  foreach pin {SCE SCD} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $tie_net
+  }
+  scan_place $tie_inst $inst
+  incr index
+}
+global_connect
+
+# REPORT
+file mkdir $build/reports
+set handle [open $build/reports/scan_chains.txt w]
+puts $handle "level $level"
+puts $handle "domain [lindex $domain 1]"
+puts $handle "scan_enable [$enable_source getName]"
+foreach item $reports {
+  lassign $item chain port_in port_out count wire
+  puts $handle [format "chain %d %s %s %d %.0f" $chain $port_in $port_out $count $wire]
+  puts [format "Scan chain %d: %d flops, %.0f um" $chain $count $wire]
+}
+foreach item $off_chain {
+  lassign $item inst root_name
+  puts $handle "off_chain [$inst getName] $root_name [dict get $off_chain_reasons $root_name]"
+}
+close $handle
+puts "Stitched $total flops into $chain_count chains, [llength $off_chain] flops off the chains"
