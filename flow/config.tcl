@@ -124,6 +124,34 @@ proc clip_box {box core} {
   return [list [expr {max($x1, $cx1)}] [expr {max($y1, $cy1)}] [expr {min($x2, $cx2)}] [expr {min($y2, $cy2)}]]
 }
 
+# Scan twins of the flops that synthesis maps
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# The outline is sized on the cells as they stand after the scan swap, so that
+# utilization holds once the wider scan flops are in.
+proc planned_cell_area {} {
+  global scan_twins
+  set db [ord::get_db]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad]} {
+      continue
+    }
+    if {[dict exists $scan_twins [$master getName]]} {
+      set master [$db findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {$area / $dbu / $dbu}]
+}
+
 proc standard_cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {

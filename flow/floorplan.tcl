@@ -6,13 +6,13 @@ read_verilog $build/synth.v
 link_design $level
 
 # OUTLINE
-set cell_area [standard_cell_area]
+set cell_area [planned_cell_area]
 lassign [core_size $cell_area] core_width core_height
 set core_x [expr {ceil($core_margin / 0.48) * 0.48}]
 set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_y}]
-puts [format "Standard cells %.0f um2, core %.2f x %.2f um" $cell_area $core_width $core_height]
+puts [format "Standard cells with scan flops %.0f um2, core %.2f x %.2f um" $cell_area $core_width $core_height]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]

@@ -24,18 +24,12 @@ if {$kind eq "port"} {
 # the twins have two more pins and cannot simply swap masters. This runs on the
 # database because the kit's scan_replace fails once a power grid exists. The
 # scan data pins stay open until the chains are stitched.
-set twins {
-  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-}
 set db [ord::get_db]
 set swapped [dict create]
 set flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![dict exists $twins $master]} {
+  if {![dict exists $scan_twins $master]} {
     continue
   }
   if {$enable eq "NULL"} {
@@ -50,7 +44,7 @@ foreach inst [$block getInsts] {
     }
   }
   odb::dbInst_destroy $inst
-  set flop [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name]
+  set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
   foreach {pin net} $connections {
     [$flop findITerm $pin] connect $net
   }
@@ -62,7 +56,7 @@ foreach inst [$block getInsts] {
 file mkdir $build/reports
 set handle [open $build/reports/scan_swap.txt w]
 foreach {master count} $swapped {
-  puts $handle "$master [dict get $twins $master] $count"
+  puts $handle "$master [dict get $scan_twins $master] $count"
 }
 puts $handle "total $flops"
 close $handle
