@@ -154,3 +154,36 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
 FORCE:
+
+# FLOORPLAN CHECK
+# The placed levels against the floorplan and scan targets, and once against a
+# copy of the top with planted faults, which the check must reject.
+FLOORPLAN_CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+.PHONY: check-floorplan check-floorplan-fault docs
+check-floorplan: check-floorplan-fault
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  LEVEL=$$level DEF=$(BUILD)/$$level/place.def PARTITION_VIEWS=$(PARTITION_VIEWS) $(FLOORPLAN_CHECK) \
+	    > $(BUILD)/$$level/reports/floorplan_check.txt 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|PENDING|STALE) |^floorplan check' $(BUILD)/$$level/reports/floorplan_check.txt; \
+	done; \
+	test $$failed -eq 0
+
+check-floorplan-fault: $(BUILD)/acq_top/place.def
+	@OUT=$(BUILD)/acq_top/fault.def PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	  openroad -no_init -no_splash -exit scripts/floorplan_fault.tcl > $(BUILD)/acq_top/logs/floorplan_fault.log 2>&1
+	@if LEVEL=acq_top DEF=$(BUILD)/acq_top/fault.def PARTITION_VIEWS=$(PARTITION_VIEWS) $(FLOORPLAN_CHECK) \
+	    > $(BUILD)/acq_top/reports/floorplan_fault.txt 2>&1; then \
+	  echo "floorplan check passed a top with planted faults"; exit 1; \
+	fi
+	@grep -q '^FAIL .*partition_orientation' $(BUILD)/acq_top/reports/floorplan_fault.txt
+	@grep -q '^FAIL .*keepout' $(BUILD)/acq_top/reports/floorplan_fault.txt
+	@echo "floorplan check rejects the planted faults (partition orientation, keep-out)"
+
+# DOCUMENTS
+docs:
+	@mkdir -p $(BUILD)/doc
+	@for file in doc/*.rst runs/*.rst tools/*.rst; do \
+	  python3 -m docutils --report=2 --halt=2 --exit-status=2 $$file $(BUILD)/doc/$$(basename $$file .rst).html || exit 1; \
+	done
+	@echo "documents parse"

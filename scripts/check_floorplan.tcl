@@ -3,24 +3,22 @@ set def_file $::env(DEF)
 set views $::env(PARTITION_VIEWS)
 set pending_file signoff/pending
 
+# The flow's own settings and views, read as the flow reads them
+set ::env(BUILD_DIR) [file dirname $def_file]
+set ::env(THREADS) 1
+set ::env(DONT_USE) {}
+source flow/config.tcl
+
 # DESIGN
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_lef $kit/sg13g2_sram/lef/$sram.lef
+read_lef $tech_lef
+read_lef $cell_lef
+foreach sram $srams {
+  read_lef [lindex [glob -nocomplain $platform/lef/$sram.lef $sram_folder/lef/$sram.lef] 0]
 }
 if {$level eq "acq_top"} {
   read_lef $views/acq_part.lef
 }
 read_def $def_file
-
-# The flow's own settings, read as the flow reads them.
-set ::env(BUILD_DIR) [file dirname $def_file]
-set ::env(THREADS) 1
-set ::env(DONT_USE) {}
-source flow/config.tcl
-source flow/$level/config.tcl
 
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
