@@ -126,6 +126,9 @@ gated_by = ["u_test.scan_en_int"]
 reason = "Scan mode and the BIST run and inject bits are quasi-static and reach the clk domain through two-flop synchronizers, and the BIST result returns to tck the same way. The stages are scan flops, whose select is the internal scan enable, static in every frame that clocks them."
 
 # POWER
+# The grid's only block pins are the six supply taps of each rail, three on
+# the west edge and three on the east at ends of TopMetal2 straps, so the
+# drop is fed there without sources.
 [power]
 workload = "test=workload"
 from_ns = "lastseg_from_ns"
