@@ -23,8 +23,9 @@ if {[info exists ::env(TEST_PINS_HELD)]} {
 } else {
   # The ring's clock mux stays on ring_clk in the flow. With clk_top through
   # it as well, every ring register would also be timed on clk, and the ring
-  # ports against a clock that never captures them.
-  set_case_analysis 0 [get_pins u_test.u_ring_clock_mux.u_cell/S]
+  # ports against a clock that never captures them. Synthesis names the pin
+  # behind the kept test control module, and the layout by its flat name.
+  set_case_analysis 0 [get_pins -quiet {u_test.u_ring_clock_mux.u_cell/S u_test/u_ring_clock_mux.u_cell/S}]
 }
 
 # DRIVERS AND LOADS
