@@ -140,8 +140,8 @@ every output a load of 20 fF.
   are timed at 40% of ``clk`` (3.2 ns). The sign-off configuration of the top
   adds these entries, and one that gives the clock and reset ports their
   driver.
-- ``scan_in[6q+i]`` and ``scan_out[6q+i]`` are timed against ``clk_part`` q,
-  and ``scan_in[24+j]`` and ``scan_out[24+j]`` against ``clk_top``, at 16 ns.
+- ``scan_in[7q+i]`` and ``scan_out[7q+i]`` are timed against ``clk_part`` q,
+  and ``scan_in[28+j]`` and ``scan_out[28+j]`` against ``clk_top``, at 16 ns.
 - ``tdo`` leaves a falling-edge flop and the tester samples it on the rising
   edge of ``tck``. Its output delay therefore counts back from the rising
   edge, which leaves 10 ns after the falling edge.

@@ -145,13 +145,13 @@ Top ports
      - 16 ns (40% of 40 ns)
    * - ``scan_in``
      - in
-     - 28
+     - 32
      - domain of the chain
      - south
      - 16 ns (40% of 40 ns)
    * - ``scan_out``
      - out
-     - 28
+     - 32
      - domain of the chain
      - south
      - 16 ns (40% of 40 ns)
@@ -491,9 +491,9 @@ functional ports have no meaning in scan mode.
 - In a shift frame ``clk_top`` rises in cycle 0 and ``clk_part`` q in cycle
   q + 1. At its domain's edge each chain samples its ``scan_in`` and shifts
   one bit, and its ``scan_out`` changes after that edge.
-- ``scan_in[6q+i]`` and ``scan_out[6q+i]`` are chain i of ``u_part`` q on
-  ``clk_part`` q (q = 0 to 3, i = 0 to 5). ``scan_in[24+j]`` and
-  ``scan_out[24+j]`` are chain j of the top on ``clk_top`` (j = 0 to 3).
+- ``scan_in[7q+i]`` and ``scan_out[7q+i]`` are chain i of ``u_part`` q on
+  ``clk_part`` q (q = 0 to 3, i = 0 to 6). ``scan_in[28+j]`` and
+  ``scan_out[28+j]`` are chain j of the top on ``clk_top`` (j = 0 to 3).
 - ``scan_en`` is sampled in cycle 0 of each frame. When it is first seen low
   after shifting, the engine runs an empty frame (no domain is clocked), a
   capture frame in which all five domains rise in cycle 0, and a second empty
@@ -701,7 +701,7 @@ one domain pulse. The rules below hold at the partition's pins.
      - not registered
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 6
+     - 7
      - scan chains (``SCAN_PART``)
 
 The top keeps these sequence rules, and the partition may rely on them.

@@ -660,9 +660,13 @@ Scan chains
   cross domains runs from a later stagger phase into an earlier one (from
   ``u_part3`` towards the top), so the receiving domain shifts first, and it
   passes a lockup latch on the sender's clock.
-- ``acq_pkg`` declares 6 chains per partition (``SCAN_PART``) and 4 in the
-  top (``SCAN_TOP``), 28 in all. These allow up to 6,000 flops in a partition
-  and 4,000 in the top. The counts are fixed after the first synthesis.
+- ``acq_pkg`` declares 7 chains per partition (``SCAN_PART``) and 4 in the
+  top (``SCAN_TOP``), 32 in all. The counts were fixed after the first
+  synthesis, which gave 4,958 scan flops in a partition and 2,940 in the top
+  (its 3,007 flops less the TAP's 54 and the stagger sequencer's 13, which
+  stay off the chains). Chains of about 708 and 735 flops are then within 4%
+  of each other, where 6 chains per partition (826) would have been 12% longer
+  than the top's.
 
 Scan and the memory BIST of all 24 SRAMs run from the test access port.
 

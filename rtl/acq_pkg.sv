@@ -10,7 +10,7 @@ package acq_pkg;
   localparam int CELLS = 512;
 
   // TEST ACCESS
-  localparam int SCAN_PART = 6;
+  localparam int SCAN_PART = 7;
   localparam int SCAN_TOP = 4;
   localparam int SCAN_CHAINS = 4 * SCAN_PART + SCAN_TOP;
   localparam logic [31:0] IDCODE = 32'h1ACA_0001;

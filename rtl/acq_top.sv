@@ -329,8 +329,8 @@ module acq_top
     .bist_fail(part_fail[0]),
     .test_mode(test_mode),
     .scan_en(scan_en_int),
-    .scan_in(scan_in[5:0]),
-    .scan_out(scan_out[5:0])
+    .scan_in(scan_in[0*SCAN_PART +: SCAN_PART]),
+    .scan_out(scan_out[0*SCAN_PART +: SCAN_PART])
   );
 
   acq_part u_part1 (
@@ -362,8 +362,8 @@ module acq_top
     .bist_fail(part_fail[1]),
     .test_mode(test_mode),
     .scan_en(scan_en_int),
-    .scan_in(scan_in[11:6]),
-    .scan_out(scan_out[11:6])
+    .scan_in(scan_in[1*SCAN_PART +: SCAN_PART]),
+    .scan_out(scan_out[1*SCAN_PART +: SCAN_PART])
   );
 
   acq_part u_part2 (
@@ -395,8 +395,8 @@ module acq_top
     .bist_fail(part_fail[2]),
     .test_mode(test_mode),
     .scan_en(scan_en_int),
-    .scan_in(scan_in[17:12]),
-    .scan_out(scan_out[17:12])
+    .scan_in(scan_in[2*SCAN_PART +: SCAN_PART]),
+    .scan_out(scan_out[2*SCAN_PART +: SCAN_PART])
   );
 
   acq_part u_part3 (
@@ -428,8 +428,8 @@ module acq_top
     .bist_fail(part_fail[3]),
     .test_mode(test_mode),
     .scan_en(scan_en_int),
-    .scan_in(scan_in[23:18]),
-    .scan_out(scan_out[23:18])
+    .scan_in(scan_in[3*SCAN_PART +: SCAN_PART]),
+    .scan_out(scan_out[3*SCAN_PART +: SCAN_PART])
   );
 
   // PEAK SORTER AND REPORT
