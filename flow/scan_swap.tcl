@@ -27,9 +27,20 @@ if {$kind eq "port"} {
 set db [ord::get_db]
 set swapped [dict create]
 set flops 0
+set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $scan_twins $master]} {
+    continue
+  }
+  set off_chain 0
+  foreach pattern $non_scan {
+    if {[string match $pattern [$inst getName]]} {
+      set off_chain 1
+    }
+  }
+  if {$off_chain} {
+    incr kept
     continue
   }
   if {$enable eq "NULL"} {
@@ -59,6 +70,7 @@ foreach {master count} $swapped {
   puts $handle "$master [dict get $scan_twins $master] $count"
 }
 puts $handle "total $flops"
+puts $handle "non-scan $kept"
 close $handle
 puts "Swapped $flops flops for scan flops"
 if {$flops > 0} {

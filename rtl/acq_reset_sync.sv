@@ -19,7 +19,13 @@ module acq_reset_sync (
     end
   end
 
-  // The tester drives reset directly in scan mode.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // The tester drives reset directly in scan mode. The bypass is one kit mux,
+  // so that with scan mode held off the raw reset reaches only the two stages.
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage2),
+    .A1(rst_n_in),
+    .S(test_mode),
+    .X(rst_n_out)
+  );
 
 endmodule

@@ -13,6 +13,9 @@ proc macro_halo {master} {
 set pin_pitch 1.44               ;# three Metal4 tracks
 set pin_corner_gap 20.0          ;# from the north-east corner of the core
 
+# NON-SCAN FLOPS
+set non_scan {}
+
 # SCAN
 set scan_enable {port scan_en}
 

@@ -19,6 +19,11 @@ proc macro_halo {master} {
 set pin_pitch_horizontal 1.26    ;# three Metal3 tracks
 set pin_pitch_vertical 1.44      ;# three Metal4 tracks
 
+# NON-SCAN FLOPS
+# The TAP keeps test access during scan, and u_test makes the domain clocks,
+# the internal scan enable and the reset bypass, so neither joins a chain.
+set non_scan {u_tap.* u_test.*}
+
 # SCAN
 set scan_enable {pin u_part0 scan_en}        ;# the internal scan enable, as the partitions get it
 
