@@ -34,20 +34,51 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8, "target_ns": 8},
-    {"port": "ring_clk", "period_ns": 20, "target_ns": 20},
-    {"port": "tck", "period_ns": 100, "target_ns": 100}
+    {
+      "port": "clk",
+      "period_ns": 8,
+      "target_ns": 8
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "tck",
+      "period_ns": 100,
+      "target_ns": 100
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "acq_tb",
-    "files": ["tb/acq_tb.sv"],
+    "files": [
+      "tb/acq_port_checker.sv",
+      "tb/acq_ring_checker.sv",
+      "tb/acq_tap_checker.sv",
+      "tb/acq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=phase",
@@ -64,13 +95,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/acq_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "acq_part"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "acq_part"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/config.tcl",
-    "sdc": ["constraints/acq_top/func.sdc"]
+    "sdc": [
+      "constraints/acq_top/func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_block_cycles", "claimed": null},
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []

@@ -16,9 +16,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8, "target_ns": 8}
+    {
+      "port": "clk",
+      "period_ns": 8,
+      "target_ns": 8
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "acq_tb",
     "files": [
@@ -40,10 +48,15 @@
       "rtl/acq_bcast.sv",
       "rtl/acq_peak.sv",
       "rtl/acq_top.sv",
+      "tb/acq_port_checker.sv",
+      "tb/acq_ring_checker.sv",
+      "tb/acq_tap_checker.sv",
       "tb/acq_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
@@ -61,13 +74,21 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/acq_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/config.tcl",
-    "sdc": ["constraints/acq_part/func.sdc"]
+    "sdc": [
+      "constraints/acq_part/func.sdc"
+    ]
   },
-  "goal": {"figure": "cell_area_um2", "claimed": null},
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []
