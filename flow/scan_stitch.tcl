@@ -102,54 +102,26 @@ proc scan_clock_root {net} {
 }
 
 # FLOPS BY DOMAIN
+# Flops that the swap kept plain are the level's non-scan flops. Every scan
+# flop must share one domain, or a chain would cross stagger phases.
 set flops_by_root [dict create]
-set plain {}
+set non_scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_*df* $master]} {
     continue
   }
-  if {![string match sg13g2_sdf* $master]} {
-    lappend plain [$inst getName]
-    continue
-  }
-  dict lappend flops_by_root [scan_clock_root [[$inst findITerm CLK] getNet]] $inst
-}
-if {[llength $plain] > 0} {
-  error "flops without a scan twin: [lrange $plain 0 9]"
-}
-
-# The root gates clock every chain where they exist. Flops on the port clock
-# make the domain clocks, and the TAP holds scan mode, so both stay off. A
-# level without root gates shifts on its clock port alone.
-set gate_roots [lsearch -all -inline -index 0 [dict keys $flops_by_root] gate]
-if {[llength $gate_roots] > 0} {
-  set scan_domains $gate_roots
-  set off_chain_reasons {
-    clk "stagger sequencer and test mode synchronizer, which make the domain clocks"
-    tck "test access port, which holds scan mode while the chains shift"
-  }
-} else {
-  set scan_domains [dict keys $flops_by_root]
-  set off_chain_reasons {}
-}
-if {[llength $scan_domains] != 1} {
-  error "scan flops in [llength $scan_domains] domains ($scan_domains); the chains would cross stagger phases"
-}
-set domain [lindex $scan_domains 0]
-set off_chain {}
-dict for {root insts} $flops_by_root {
-  if {$root eq $domain} {
-    continue
-  }
-  lassign $root root_kind root_name
-  if {$root_kind ne "port" || ![dict exists $off_chain_reasons $root_name]} {
-    error "[llength $insts] flops on $root, which is no scan domain"
-  }
-  foreach inst $insts {
-    lappend off_chain [list $inst $root_name]
+  set root [scan_clock_root [[$inst findITerm CLK] getNet]]
+  if {[string match sg13g2_sdf* $master]} {
+    dict lappend flops_by_root $root $inst
+  } else {
+    lappend non_scan_flops [list $inst $root]
   }
 }
+if {[dict size $flops_by_root] != 1} {
+  error "scan flops in [dict size $flops_by_root] domains: [dict keys $flops_by_root]"
+}
+set domain [lindex [dict keys $flops_by_root] 0]
 
 # SYNCHRONIZERS
 # A first stage is followed on its chain by its own second stage, so that its
@@ -419,26 +391,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend reports [list [regsub -all {\D} $port_in {}] $port_in $port_out [llength $cells] [expr {double($wire) / $dbu}]]
 }
 
-# FLOPS OFF THE CHAINS
-# Their scan enable and scan data are tied low, so they keep their function
-# while the chains shift.
-set tie [$db findMaster sg13g2_tielo]
-set index 0
-foreach item $off_chain {
-  lassign $item inst root_name
-  set tie_inst [odb::dbInst_create $block $tie scan_tie_$index]
-  set tie_net [odb::dbNet_create $block scan_tie_net_$index]
-  [$tie_inst findITerm L_LO] connect $tie_net
-  foreach pin {SCE SCD} {
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-    $iterm connect $tie_net
-  }
-  scan_place $tie_inst $inst
-  incr index
-}
 global_connect
 
 # REPORT
@@ -452,9 +404,9 @@ foreach item $reports {
   puts $handle [format "chain %d %s %s %d %.0f" $chain $port_in $port_out $count $wire]
   puts [format "Scan chain %d: %d flops, %.0f um" $chain $count $wire]
 }
-foreach item $off_chain {
-  lassign $item inst root_name
-  puts $handle "off_chain [$inst getName] $root_name [dict get $off_chain_reasons $root_name]"
+foreach item $non_scan_flops {
+  lassign $item inst root
+  puts $handle "non_scan [$inst getName] [lindex $root 1]"
 }
 close $handle
-puts "Stitched $total flops into $chain_count chains, [llength $off_chain] flops off the chains"
+puts "Stitched $total flops into $chain_count chains, [llength $non_scan_flops] non-scan flops"

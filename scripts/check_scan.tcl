@@ -429,25 +429,34 @@ foreach chain $chains {
 result synchronizers [expr {[llength $bad] == 0}] "$checked first stages on chains[some {not followed by their second stage} $bad]"
 
 # EVERY FLOP ONCE
+# Each scan flop is on one chain. A plain flop is allowed only where the
+# level's settings name it as non-scan.
 set missing {}
-set enabled_off {}
-set off_chain [dict create]
+set unlisted {}
+set non_scan_count [dict create]
 dict for {inst root} $flop_domain {
   if {[dict exists $on_chain $inst]} {
     continue
   }
-  if {$root in $scan_domains} {
+  if {[is_scan_flop $inst]} {
     lappend missing [$inst getName]
     continue
   }
-  dict incr off_chain [domain_name $root]
-  if {[is_scan_flop $inst] && [on_enable [$inst findITerm SCE]]} {
-    lappend enabled_off [$inst getName]
+  set listed 0
+  foreach pattern $non_scan {
+    if {[string match $pattern [$inst getName]]} {
+      set listed 1
+    }
+  }
+  if {$listed} {
+    dict incr non_scan_count [domain_name $root]
+  } else {
+    lappend unlisted [$inst getName]
   }
 }
-set summary [lmap {name count} $off_chain {expr {"$count on $name"}}]
-result coverage [expr {[llength $missing] == 0 && [llength $enabled_off] == 0}] \
-  "[dict size $on_chain] flops on chains[some {off the chains} $summary][some {scan domain flops on no chain} $missing][some {off-chain flops on the scan enable} $enabled_off]"
+set summary [lmap {name count} $non_scan_count {expr {"$count on $name"}}]
+result coverage [expr {[llength $missing] == 0 && [llength $unlisted] == 0 && [dict size $on_chain] > 0}] \
+  "[dict size $on_chain] flops on chains[some {non-scan flops} $summary][some {scan flops on no chain} $missing][some {plain flops not listed as non-scan} $unlisted]"
 
 # SCAN ENABLE
 set bad 0
