@@ -398,7 +398,7 @@ file mkdir $build/reports
 set handle [open $build/reports/scan_chains.txt w]
 puts $handle "level $level"
 puts $handle "domain [lindex $domain 1]"
-puts $handle "scan_enable [$enable_source getName]"
+puts $handle "scan_enable [[lindex $enable_source 0] getName]"
 foreach item $reports {
   lassign $item chain port_in port_out count wire
   puts $handle [format "chain %d %s %s %d %.0f" $chain $port_in $port_out $count $wire]

@@ -280,7 +280,6 @@ if {$level eq "acq_top"} {
 set chains {}
 set on_chain [dict create]
 set lockups_used 0
-set faults {}
 set crossing_faults {}
 set ports_in [ports_like scan_in*]
 foreach port_in $ports_in {
