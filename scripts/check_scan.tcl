@@ -12,7 +12,6 @@ set ::env(BUILD_DIR) [file dirname $layout]
 set ::env(THREADS) 1
 set ::env(DONT_USE) {}
 source flow/config.tcl
-source flow/$level/config.tcl
 read_libraries $corner
 if {[file extension $layout] eq ".odb"} {
   read_db $layout

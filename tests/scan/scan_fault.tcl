@@ -3,7 +3,6 @@ set ::env(BUILD_DIR) [file dirname $::env(DEF)]
 set ::env(THREADS) 1
 set ::env(DONT_USE) {}
 source flow/config.tcl
-source flow/acq_part/config.tcl
 read_libraries $corner
 read_def $::env(DEF)
 set block [ord::get_db_block]
