@@ -187,3 +187,15 @@ docs:
 	  python3 -m docutils --report=2 --halt=2 --exit-status=2 $$file $(BUILD)/doc/$$(basename $$file .rst).html || exit 1; \
 	done
 	@echo "documents parse"
+
+# PICTURES
+# The small pictures that the README shows, made from the placed DEFs.
+.PHONY: pictures
+pictures: place
+	@mkdir -p doc/images
+	@for level in $(LEVELS); do \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level STAGE=place PARTITION_VIEWS=$(PARTITION_VIEWS) WIDTH=560 \
+	    OUT=doc/images/$$level.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/render.tcl > $(BUILD)/$$level/logs/picture.log 2>&1 || exit 1; \
+	done
+	@ls -l doc/images

@@ -13,4 +13,12 @@ if {$level ne "acq_part"} {
 }
 read_def $build/$::env(STAGE).def
 
-save_image -width 1400 $build/$::env(STAGE).png
+set width 1400
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
+set out $build/$::env(STAGE).png
+if {[info exists ::env(OUT)]} {
+  set out $::env(OUT)
+}
+save_image -width $width $out
