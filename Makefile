@@ -93,7 +93,7 @@ $$($(1)_dir)/pdn.odb: $$($(1)_dir)/stamps/pdn
 	$$(call layout,$(1),flow/pdn.tcl,$$(@D)/logs/pdn.log)
 
 # PLACEMENT
-$$($(1)_dir)/stamps/place: FORCE $$($(1)_dir)/pdn.odb flow/place.tcl $(FLOW_COMMON) $$($(1)_config) \
+$$($(1)_dir)/stamps/place: FORCE $$($(1)_dir)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $$($(1)_config) \
     $$(call sdc_of,$(1))
 	$$(call stamp,$(DONT_USE))
 $$($(1)_dir)/place.odb: $$($(1)_dir)/stamps/place
@@ -199,3 +199,42 @@ pictures: place
 	    openroad -no_init -no_splash -exit flow/render.tcl > $(BUILD)/$$level/logs/picture.log 2>&1 || exit 1; \
 	done
 	@ls -l doc/images
+
+# SCAN CHAINS
+# The chain check on both placed levels, then on a partition copy with a cut
+# and a joined chain, which it must reject; the gate-level flush likewise.
+SCAN_CHECK = openroad -no_init -no_splash -exit scripts/check_scan.tcl
+SCAN_FAULT := $(BUILD)/scan_fault
+SCAN_SIM := $(BUILD)/acq_top/scan
+.PHONY: check-scan scan-fault scan-sim
+check-scan: scan-fault
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  LEVEL=$$level LAYOUT=$(BUILD)/$$level/place.def PARTITION_VIEWS=$(PARTITION_VIEWS) $(SCAN_CHECK) \
+	    > $(BUILD)/$$level/reports/scan_check.txt 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|PENDING|STALE) |^scan check' $(BUILD)/$$level/reports/scan_check.txt; \
+	done; \
+	test $$failed -eq 0
+	@if LEVEL=acq_part LAYOUT=$(SCAN_FAULT)/acq_part/place.def PARTITION_VIEWS=$(PARTITION_VIEWS) $(SCAN_CHECK) \
+	    > $(SCAN_FAULT)/check.txt 2>&1; then \
+	  echo "scan check passed a partition with a cut and a joined chain"; exit 1; \
+	fi
+	@grep -q '^FAIL .*-ports ' $(SCAN_FAULT)/check.txt
+	@grep -q '^FAIL .*-length ' $(SCAN_FAULT)/check.txt
+	@echo "scan check rejects the cut and the joined chain"
+
+scan-fault: $(BUILD)/acq_part/place.def
+	@mkdir -p $(SCAN_FAULT)/acq_part/reports
+	@cp $(BUILD)/acq_part/reports/scan_chains.txt $(SCAN_FAULT)/acq_part/reports/
+	@DEF=$< OUT=$(SCAN_FAULT)/acq_part/place.def NETLIST=$(SCAN_FAULT)/acq_part/place.v PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	  openroad -no_init -no_splash -exit tests/scan/scan_fault.tcl > $(SCAN_FAULT)/fault.log 2>&1
+
+scan-sim: scan-fault $(BUILD)/acq_top/place.def
+	@tclsh tests/scan/prepare.tcl $(SCAN_SIM) $(BUILD)/acq_top $(BUILD)/acq_part
+	@tclsh tests/scan/prepare.tcl $(SCAN_SIM)/fault $(BUILD)/acq_top $(SCAN_FAULT)/acq_part
+	@if $(call simulate,$(SCAN_SIM)/fault/files.f,scan_tb,+chains=$(SCAN_SIM)/fault/chains.hex,$(SCAN_SIM)/fault/scan.log); then \
+	  echo "scan flush passed a partition with a cut and a joined chain"; exit 1; \
+	fi
+	@$(call simulate,$(SCAN_SIM)/files.f,scan_tb,+chains=$(SCAN_SIM)/chains.hex,$(SCAN_SIM)/scan.log); status=$$?; \
+	  grep -v '^ *Time:' $(SCAN_SIM)/scan.log | tail -n 4; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $(SCAN_SIM)/scan.log)" = "SCAN PASS"

@@ -7,6 +7,10 @@ read_constraints $::env(SDC)
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS
+# Stitched by location once the flops have their global places.
+source flow/scan_stitch.tcl
+
 # REPAIR
 # The scan enable reaches every flop, so it gets its buffer tree here.
 estimate_parasitics -placement

@@ -241,28 +241,6 @@ if {$level eq "acq_top"} {
   result outline [expr {$aspect >= 0.9 && $aspect <= 1.1}] [format "%.0f x %.0f um, aspect %.3f" $width $height $aspect]
 }
 
-# SCAN CHAINS
-# Chains are stitched after the first global placement; until then the check
-# fails and stands in the pending list.
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
-    incr scan_flops
-  }
-}
-set stitched 0
-foreach bterm [$block getBTerms] {
-  if {[string match "scan_out*" [$bterm getName]]} {
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match "sg13g2_sdf*" [[[$iterm getInst] getMaster] getName]]} {
-        incr stitched
-      }
-    }
-  }
-}
-result scan_chains [expr {$stitched > 0}] "$scan_flops scan flops, $stitched chains ending at scan outputs"
-
 # VERDICT
 set pending {}
 if {[file exists $pending_file]} {

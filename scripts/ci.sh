@@ -37,6 +37,8 @@ step flow make place
 step part-early signoff run signoff/acq_part.toml --early build/acq_part/place.def --out build/ci/acq_part.early
 step top-early signoff run signoff/acq_top.toml --early build/acq_top/place.def --out build/ci/acq_top.early
 step floorplan make check-floorplan
+step scan make check-scan
+step scan-sim make scan-sim
 
 echo "ci:$failures"
 echo "ci: $passed passed, $failed failed"
