@@ -837,6 +837,49 @@ over its width. The statement expects about 6.3 mm². The top's 16,000 cells
 keep-out rather than by the top's cell area.
 
 
+Measured size
+~~~~~~~~~~~~~
+
+The first synthesis at full size (``TAPS`` = 128, run 003 onwards in the run
+table) came in below the statement's estimates, at every level and in every
+unit. ``TAPS`` already stands at the top of its accepted range, so it cannot
+move the size towards the estimate. We therefore take the synthesized counts
+as the planned size, and the floorplan above is sized from them, not from the
+estimate. Nothing was padded or removed to reach a figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Estimate (cells)
+     - Synthesized (cells)
+     - Largest unit
+   * - partition
+     - 30,500
+     - 25,587
+     - ``u_pmf`` 14,302 (56%)
+   * - top, own logic
+     - 16,000
+     - 11,793
+     - ``u_peak`` 5,352
+   * - engine
+     - 138,000
+     - 114,141
+     -
+
+- The matched filter takes just over half of a partition, as the statement
+  expects. The differential unit (about 6,900 cells with its four 16x16
+  multipliers) is the next largest.
+- A partition has 4,958 flops and the top 3,007, so scan flops make about one
+  cell in five of a partition.
+- After the scan swap and placement a partition holds 540,132 µm² of cells
+  in a core of 1,099.7 by 1,100.0 µm, 64% of its free area. With its margins
+  the partition is 1,108.3 by 1,115.1 µm (1.24 mm²), and the top's die is
+  2,426.9 by 2,555.3 µm (6.20 mm²), near the statement's 6.3 mm².
+- The outline is sized on the cell area with every flop counted at its scan
+  twin's size, because the swap widens the flops after the floorplan.
+
 Power
 -----
 
