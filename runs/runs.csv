@@ -13,3 +13,5 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 005b,acq_top,11982,place,0.000,0.834,0.000,0.118,0.098,-,283551,36.44,ring clock mux held in the flow's constraints; early sign-off PARTIAL
 005c,acq_part,25600,grt,-2.620,-2.620,,-0.572,0,-,,,trial global route without adjustments
 005d,acq_top,11982,grt,0.000,0.971,,0.029,0,-,,,trial global route without adjustments
+006a,acq_part,25587,place,0.000,0.370,0.000,-0.564,0.098,-,540132,64.37,outline sized with scan twins; 7 chains stitched
+006b,acq_top,11793,place,0.000,0.960,0.000,0.084,0.100,-,280913,34.02,TAP and test control off the chains; 4 chains stitched
