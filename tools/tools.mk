@@ -15,3 +15,10 @@ layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(call sdc_of,$(1)) THREADS=$(TH
 # SIMULATION
 # $(1) file list, $(2) top, $(3) plusargs, $(4) log
 simulate = poppy sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) --cache $(dir $(1))cache -nospecify $(3) > $(4) 2>&1
+
+# EQUIVALENCE
+# $(1) level, $(2) netlist, $(3) working folder, $(4) clocks, $(5) black boxes,
+# $(6) 1 to hold the scan flops' enable pins low, $(7) unit of a planted fault
+equivalence = EQ_RTL="$(RTL)" EQ_LIBS="$(SYNTH_LIBS)" EQ_CLOCKS="$(4)" EQ_BOXES="$(5)" \
+  EQ_HOLD_SCAN_ENABLE=$(6) EQ_BUDGET_S=$(EQUIVALENCE_BUDGET_S) \
+  tclsh tools/eqcheck_job.tcl $(1) $(2) $(3) $(7)
