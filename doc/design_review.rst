@@ -40,7 +40,7 @@ get the same review, and their findings join this table.
        path with its reason.
      - RTL assertion in ``u_test`` that ``scan_en_int`` changes only in
        empty frames, and the scan shift simulation of shift, capture and
-       shift through all chains (planned, not yet run)
+       shift through all chains (``make scan-sim`` on the placed netlists, run 006, passes)
    * - 3
      - The differential sum overflowed. A full-scale product of
        2 × 30,720² = 1.89e9 rounded to 24 bits is 7.37e6, so a 32-bit sum
@@ -117,7 +117,8 @@ get the same review, and their findings join this table.
      - Utilization is the standard-cell area over the core less the macros
        and their halos, which matches the statement's figures. A script of
        ours measures it.
-     - floorplan check (planned, not yet run)
+     - floorplan check (``make check-floorplan``), which measures 64.4% on
+       the placed partition of run 006
    * - 11
      - A dwell start discarded a partly received block. With exactly N blocks
        sent per dwell and a pause in the source, the next dwell received
@@ -128,6 +129,35 @@ get the same review, and their findings join this table.
        takes the next complete block.
      - bench run dwell_gap
 
-When this table was written, the model checks in tests/test_model.py passed.
-The bench and the assertion in ``u_test`` were still being written, so no
-bench run had yet been made against the whole engine.
+   * - 12
+     - Found in the first placement. The outline was sized on the
+       synthesized cells, and the scan swap then widened all 4,958 flops, so
+       the placed partition stood at 74.5% against the 62% target.
+     - medium
+     - The floorplan counts each flop at its scan twin's size.
+     - floorplan check, run 006
+   * - 13
+     - Found at the first synthesis. Six chains per partition would carry
+       826 flops against the top's 735, 12% apart, over the 10% balance.
+     - low
+     - Seven chains per partition (708 flops) and four in the top (735).
+     - chain check (``make check-scan``), run 006
+   * - 14
+     - Found by the crossing check. Synthesis built the reset synchronizers'
+       scan bypass from gates whose consensus term kept the raw reset in the
+       cone of 890 registers with scan mode held off.
+     - medium
+     - The bypass is one kit multiplexer cell.
+     - sign-off crossings check (to be rerun on the routed layout)
+   * - 15
+     - Found by the crossing check. The scan swap had made the TAP's and the
+       stagger sequencer's flops scan flops, so the internal scan enable of
+       the ``clk`` domain selected the TAP's state in capture.
+     - medium
+     - The TAP and ``u_test`` stay plain flops and off the chains.
+     - chain check, run 006, and the sign-off crossings check (to be rerun)
+
+The bench runs named above pass at RTL in the sign-off command's bench check
+(all eleven runs, commit 4bb1d67 onwards), and the assertions in the SRAM
+wrappers and in ``u_test`` run in every one of them. Entries marked as not
+yet run wait for the routed layout.
