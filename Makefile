@@ -238,3 +238,80 @@ scan-sim: scan-fault $(BUILD)/acq_top/place.def
 	@$(call simulate,$(SCAN_SIM)/files.f,scan_tb,+chains=$(SCAN_SIM)/chains.hex,$(SCAN_SIM)/scan.log); status=$$?; \
 	  grep -v '^ *Time:' $(SCAN_SIM)/scan.log | tail -n 4; \
 	  test $$status -eq 0 && test "$$(tail -n 1 $(SCAN_SIM)/scan.log)" = "SCAN PASS"
+
+# FOUR-STATE RESET CHECK
+# The top from an all-unknown start, on the RTL and on the netlists: no control
+# signal at the ports or the partition pins may stay unknown once the resets
+# have acted. Once on a top copy with one reset pin tied off, which must fail.
+XCHECK_DIR := $(BUILD)/checks/xcheck
+XCHECK_PART_NETLIST ?= $(BUILD)/acq_part/place.v
+XCHECK_TOP_NETLIST ?= $(BUILD)/acq_top/place.v
+XCHECK_FAULT_REGISTER := u_peak.rpt_valid
+xcheck_files = tclsh tests/xcheck/files.tcl $(XCHECK_DIR)/$(1)/files.f tests/xcheck/xcheck_tb.sv $(2)
+xcheck_run = $(call simulate,$(XCHECK_DIR)/$(1)/files.f,xcheck_tb,,$(XCHECK_DIR)/$(1)/xcheck.log); status=$$?; \
+  tclsh tests/xcheck/verdict.tcl $(XCHECK_DIR)/$(1)/xcheck.log $(2) > $(XCHECK_DIR)/$(1)/verdict.txt; verdict=$$?
+.PHONY: xcheck xcheck-fault
+xcheck: xcheck-fault
+	@failed=0; \
+	for run in rtl netlist; do \
+	  if [ $$run = rtl ]; then $(call xcheck_files,rtl) || exit 1; \
+	  else $(call xcheck_files,netlist,$(XCHECK_PART_NETLIST) $(XCHECK_TOP_NETLIST)) || exit 1; fi; \
+	  $(call xcheck_run,$$run,$$run); \
+	  cat $(XCHECK_DIR)/$$run/verdict.txt; \
+	  if [ $$status -ne 0 ] || [ $$verdict -ne 0 ]; then echo "xcheck $$run failed ($(XCHECK_DIR)/$$run/xcheck.log)"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+xcheck-fault:
+	@mkdir -p $(XCHECK_DIR)/fault
+	@tclsh tests/xcheck/reset_fault.tcl $(XCHECK_TOP_NETLIST) $(XCHECK_DIR)/fault/acq_top.v '$(XCHECK_FAULT_REGISTER)'
+	@$(call xcheck_files,fault,$(XCHECK_PART_NETLIST) $(XCHECK_DIR)/fault/acq_top.v)
+	@$(call xcheck_run,fault,netlist); \
+	if [ $$status -eq 0 ] && [ $$verdict -eq 0 ]; then echo "xcheck passed a top whose $(XCHECK_FAULT_REGISTER) has no reset"; exit 1; fi; \
+	grep -q '^FAIL .*xcheck-netlist-$(lastword $(subst ., ,$(XCHECK_FAULT_REGISTER))) ' $(XCHECK_DIR)/fault/verdict.txt
+	@echo "xcheck finds $(XCHECK_FAULT_REGISTER) unknown when its reset pin is tied off"
+
+# MEMORY BIST
+# All 24 SRAMs tested from the TAP on the netlists with the kit's SRAM models,
+# without and with inject. Once on a top copy with one SRAM data bit tied low,
+# which must report fail.
+BIST_DIR := $(BUILD)/checks/bist
+BIST_PART_NETLIST ?= $(BUILD)/acq_part/place.v
+BIST_TOP_NETLIST ?= $(BUILD)/acq_top/place.v
+BIST_FAULT_MACRO := u_smp_buf.u_sram1.u_macro
+.PHONY: bist-sim bist-fault
+bist-sim: bist-fault
+	@tclsh tests/xcheck/files.tcl $(BIST_DIR)/netlist/files.f tests/bist/bist_tb.sv $(BIST_PART_NETLIST) $(BIST_TOP_NETLIST)
+	@$(call simulate,$(BIST_DIR)/netlist/files.f,bist_tb,,$(BIST_DIR)/netlist/bist.log); status=$$?; \
+	  grep -v '^ *Time:' $(BIST_DIR)/netlist/bist.log | tail -n 6; \
+	  test $$status -eq 0 && test "$$(tail -n 1 $(BIST_DIR)/netlist/bist.log)" = "BIST PASS"
+
+bist-fault:
+	@tclsh tests/bist/sram_fault.tcl $(BIST_TOP_NETLIST) $(BIST_DIR)/fault/acq_top.v $(BIST_FAULT_MACRO)
+	@tclsh tests/xcheck/files.tcl $(BIST_DIR)/fault/files.f tests/bist/bist_tb.sv $(BIST_PART_NETLIST) $(BIST_DIR)/fault/acq_top.v
+	@if $(call simulate,$(BIST_DIR)/fault/files.f,bist_tb,,$(BIST_DIR)/fault/bist.log); then \
+	  echo "BIST passed a top with a stuck data bit in $(BIST_FAULT_MACRO)"; exit 1; \
+	fi
+	@grep -q 'run: MBIST register {fail, done, inject, run} = 1101' $(BIST_DIR)/fault/bist.log
+	@echo "BIST reports fail for a stuck data bit in $(BIST_FAULT_MACRO)"
+
+# EQUIVALENCE
+# The last netlist of the flow at each level against the RTL, the top with the
+# partition as a black box. Once on a partition copy with one gate changed,
+# which must be found unequal.
+EQUIVALENCE_DIR := $(BUILD)/checks/eqcheck
+EQUIVALENCE_BUDGET_S := 1200
+latest_netlist = $(firstword $(shell ls -t $(wildcard $(foreach stage,final route cts place,$(BUILD)/$(1)/$(stage).v)) /dev/null 2>/dev/null | grep -v '^/dev/null$$'))
+EQUIVALENCE_PART_NETLIST ?= $(call latest_netlist,acq_part)
+EQUIVALENCE_TOP_NETLIST ?= $(call latest_netlist,acq_top)
+EQUIVALENCE_FAULT_UNIT := u_pmf
+.PHONY: eqcheck eqcheck-fault
+eqcheck: eqcheck-fault
+	@$(call equivalence,acq_part,$(EQUIVALENCE_PART_NETLIST),$(EQUIVALENCE_DIR)/acq_part,$(shell jq -r '.clocks[].port' designs/acq_part.json),,0)
+	@$(call equivalence,acq_top,$(EQUIVALENCE_TOP_NETLIST),$(EQUIVALENCE_DIR)/acq_top,$(shell jq -r '.clocks[].port' design.json),acq_part,1)
+
+eqcheck-fault:
+	@$(call equivalence,acq_part,$(EQUIVALENCE_PART_NETLIST),$(EQUIVALENCE_DIR)/acq_part_fault,$(shell jq -r '.clocks[].port' designs/acq_part.json),,0,$(EQUIVALENCE_FAULT_UNIT)); \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on a partition with a changed gate, expected 1"; exit 1; fi
+	@echo "equivalence finds the changed gate in $(EQUIVALENCE_FAULT_UNIT)"

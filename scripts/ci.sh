@@ -40,6 +40,11 @@ step floorplan make check-floorplan
 step scan make check-scan
 step scan-sim make scan-sim
 
+# OWN CHECKS ON THE NETLISTS
+step xcheck make xcheck
+step bist-sim make bist-sim
+step eqcheck make eqcheck
+
 echo "ci:$failures"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
