@@ -297,21 +297,25 @@ bist-fault:
 
 # EQUIVALENCE
 # The last netlist of the flow at each level against the RTL, the top with the
-# partition as a black box. Once on a partition copy with one gate changed,
-# which must be found unequal.
+# partition as a black box. Once on a copy of each level with one gate
+# changed, which must be found unequal.
 EQUIVALENCE_DIR := $(BUILD)/checks/eqcheck
 EQUIVALENCE_BUDGET_S := 1200
 latest_netlist = $(firstword $(shell ls -t $(wildcard $(foreach stage,final route cts place,$(BUILD)/$(1)/$(stage).v)) /dev/null 2>/dev/null | grep -v '^/dev/null$$'))
 EQUIVALENCE_PART_NETLIST ?= $(call latest_netlist,acq_part)
 EQUIVALENCE_TOP_NETLIST ?= $(call latest_netlist,acq_top)
-EQUIVALENCE_FAULT_UNIT := u_pmf
+EQUIVALENCE_PART_FAULT := u_pmf
+EQUIVALENCE_TOP_FAULT := u_smp_buf
 .PHONY: eqcheck eqcheck-fault
 eqcheck: eqcheck-fault
 	@$(call equivalence,acq_part,$(EQUIVALENCE_PART_NETLIST),$(EQUIVALENCE_DIR)/acq_part,$(shell jq -r '.clocks[].port' designs/acq_part.json),,0)
 	@$(call equivalence,acq_top,$(EQUIVALENCE_TOP_NETLIST),$(EQUIVALENCE_DIR)/acq_top,$(shell jq -r '.clocks[].port' design.json),acq_part,1)
 
 eqcheck-fault:
-	@$(call equivalence,acq_part,$(EQUIVALENCE_PART_NETLIST),$(EQUIVALENCE_DIR)/acq_part_fault,$(shell jq -r '.clocks[].port' designs/acq_part.json),,0,$(EQUIVALENCE_FAULT_UNIT)); \
+	@$(call equivalence,acq_part,$(EQUIVALENCE_PART_NETLIST),$(EQUIVALENCE_DIR)/acq_part_fault,$(shell jq -r '.clocks[].port' designs/acq_part.json),,0,$(EQUIVALENCE_PART_FAULT)); \
 	status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on a partition with a changed gate, expected 1"; exit 1; fi
-	@echo "equivalence finds the changed gate in $(EQUIVALENCE_FAULT_UNIT)"
+	@$(call equivalence,acq_top,$(EQUIVALENCE_TOP_NETLIST),$(EQUIVALENCE_DIR)/acq_top_fault,$(shell jq -r '.clocks[].port' design.json),acq_part,1,$(EQUIVALENCE_TOP_FAULT)); \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on a top with a changed gate, expected 1"; exit 1; fi
+	@echo "equivalence finds the changed gates in $(EQUIVALENCE_PART_FAULT) and $(EQUIVALENCE_TOP_FAULT)"
