@@ -1,0 +1,8 @@
+# EXTRACTION RULES
+# Estimates on placements and global routes foretell extraction by the
+# platform's rules, which read about 0.2 ns worse than the layer values alone.
+set_extraction_rules_file -flow $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# CROSSTALK
+# No limit asks for buffers against switching neighbours, so repairs add none.
+set_signoff_parts -noise_cures 0
