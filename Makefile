@@ -34,16 +34,24 @@ sdc_of = constraints/$(1)/func.sdc
 
 include tools/tools.mk
 
-.PHONY: all synth place part-synth part-place top-synth top-place bench clean FORCE
+.PHONY: all synth place route gds final part-synth part-place part-route part-gds top-synth top-place top-route \
+  top-gds bench clean FORCE
 all: place
 
 synth: part-synth top-synth
 place: part-place top-place
+route: part-route top-route
+gds: part-gds top-gds
+final: gds
 part-synth: $(BUILD)/acq_part/synth.v
 top-synth: $(BUILD)/acq_top/synth.v
-part-place: $(BUILD)/acq_part/place.def $(BUILD)/acq_part/place.png \
-  $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/acq_part_$(corner).lib)
+part-place: $(BUILD)/acq_part/place.def $(BUILD)/acq_part/place.png
 top-place: $(BUILD)/acq_top/place.def $(BUILD)/acq_top/place.png
+part-route: $(BUILD)/acq_part/final.def \
+  $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/acq_part_$(corner).lib)
+top-route: $(BUILD)/acq_top/final.def
+part-gds: $(BUILD)/acq_part/final.gds
+top-gds: $(BUILD)/acq_top/final.gds
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
 # changes, so a stage is redone for new content and never for a new date.
@@ -54,6 +62,16 @@ define stamp
 endef
 
 FLOW_COMMON := flow/config.tcl tools/tools.mk
+# The layout tool's own settings for the stages from the clock tree on
+LAYOUT_HOOKS := tools/hooks
+STAGE_COMMON := $(FLOW_COMMON) flow/corners.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+
+# GDS
+# The platform's standard cells and SRAMs, and the kit's SRAM folder for the
+# 256x32, which the platform lacks. The top adds the routed partition.
+STREAM_MAP := $(PLATFORM)/sg13g2.map
+STREAM_LEFS := $(SYNTH_LEFS)
+STREAM_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(call kit_file,gds/$(sram).gds))
 
 define level_rules
 $(1)_dir := $(BUILD)/$(1)
@@ -62,6 +80,9 @@ $(1)_floorplan := $$(wildcard flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/
 $(1)_pdn := $$(wildcard flow/$(1)/pdn.tcl flow/$(1)/taps.tcl)
 $(1)_views := $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part.lef)
 $(1)_models := $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part_slow.lib)
+$(1)_corner_models := $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part_slow.lib $(PARTITION_VIEWS)/acq_part_fast.lib)
+$(1)_stream_lefs := $(STREAM_LEFS) $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part.lef)
+$(1)_stream_cells := $(STREAM_CELLS) $(if $(filter acq_top,$(1)),$(BUILD)/acq_part/final.gds)
 
 # SYNTHESIS
 $$($(1)_dir)/stamps/synth: FORCE $(RTL) tools/synth.tcl tools/tools.mk $$(call sdc_of,$(1))
@@ -106,14 +127,53 @@ $$($(1)_dir)/place.def: $$($(1)_dir)/place.odb
 $$($(1)_dir)/place.png: $$($(1)_dir)/place.def flow/render.tcl
 	LEVEL=$(1) BUILD_DIR=$$(@D) STAGE=place PARTITION_VIEWS=$(PARTITION_VIEWS) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/render.tcl > $$(@D)/logs/render.log 2>&1
+
+# CLOCK TREE
+$$($(1)_dir)/stamps/cts: FORCE $$($(1)_dir)/place.odb flow/cts.tcl $(STAGE_COMMON) $$($(1)_config) \
+    $$(wildcard flow/$(1)/cts.tcl) $$(call sdc_of,$(1)) $$($(1)_corner_models)
+	$$(call stamp,$(DONT_USE))
+$$($(1)_dir)/cts.odb: $$($(1)_dir)/stamps/cts
+	$$(call layout,$(1),flow/cts.tcl,$$(@D)/logs/cts.log,LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+	@cat $$(@D)/reports/cts_timing.txt
+
+# GLOBAL ROUTE
+$$($(1)_dir)/stamps/grt: FORCE $$($(1)_dir)/cts.odb flow/grt.tcl $(STAGE_COMMON) $$($(1)_config) \
+    $$(wildcard flow/$(1)/grt.tcl) $$(call sdc_of,$(1))
+	$$(call stamp,$(DONT_USE))
+$$($(1)_dir)/grt.odb: $$($(1)_dir)/stamps/grt
+	$$(call layout,$(1),flow/grt.tcl,$$(@D)/logs/grt.log,LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+	@cat $$(@D)/reports/grt_timing.txt
+
+# DETAILED ROUTE
+$$($(1)_dir)/stamps/route: FORCE $$($(1)_dir)/grt.odb flow/route.tcl $(STAGE_COMMON) $$($(1)_config) $$(call sdc_of,$(1))
+	$$(call stamp,$(DONT_USE))
+$$($(1)_dir)/route.odb: $$($(1)_dir)/stamps/route
+	$$(call layout,$(1),flow/route.tcl,$$(@D)/logs/route.log,LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+	@cat $$(@D)/reports/route_summary.txt
+
+# FILL AND FINAL VIEWS
+$$($(1)_dir)/stamps/finish: FORCE $$($(1)_dir)/route.odb flow/finish.tcl $(STAGE_COMMON) $$($(1)_config) $$(call sdc_of,$(1))
+	$$(call stamp)
+$$($(1)_dir)/final.odb: $$($(1)_dir)/stamps/finish
+	$$(call layout,$(1),flow/finish.tcl,$$(@D)/logs/finish.log,LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+	@cat $$(@D)/reports/final_timing.txt $$(@D)/reports/final_summary.txt
+$$($(1)_dir)/final.def $$($(1)_dir)/final.v $$($(1)_dir)/final.spef: $$($(1)_dir)/final.odb
+	@test -f $$@
+
+# GDS
+$$($(1)_dir)/final.gds: $$($(1)_dir)/final.def flow/gds.py $$($(1)_stream_lefs) $$($(1)_stream_cells)
+	python3 flow/gds.py --def $$< --map $(STREAM_MAP) $$(foreach lef,$$($(1)_stream_lefs),--lef $$(lef)) \
+	  $$(foreach cells,$$($(1)_stream_cells),--gds $$(cells)) --out $$@ > $$(@D)/logs/gds.log 2>&1
+	@tail -n 1 $$(@D)/logs/gds.log
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # PARTITION VIEWS
-# One corner a session, or every view takes the slow clock-to-output.
-$(BUILD)/acq_part/stamps/views: FORCE $(BUILD)/acq_part/place.odb flow/views.tcl $(FLOW_COMMON) flow/acq_part/config.tcl \
-    $(call sdc_of,acq_part)
+# From the routed partition, one corner a session, or every view takes the
+# slow clock-to-output.
+$(BUILD)/acq_part/stamps/views: FORCE $(BUILD)/acq_part/final.odb $(BUILD)/acq_part/final.spef flow/views.tcl \
+    $(FLOW_COMMON) flow/acq_part/config.tcl $(call sdc_of,acq_part)
 	$(call stamp,$(VIEW_CORNERS))
 $(PARTITION_VIEWS)/acq_part_%.lib: $(BUILD)/acq_part/stamps/views
 	@mkdir -p $(@D)

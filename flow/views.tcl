@@ -2,7 +2,7 @@ source flow/config.tcl
 
 set corner $::env(CORNER)
 read_libraries $corner
-read_db $build/place.odb
+read_db $build/final.odb
 
 # CONSTRAINTS FOR THE VIEWS
 # The driving cells name the slow library and would enter every arc of the
@@ -18,9 +18,10 @@ foreach line $lines {
   }
 }
 close $handle
+set ::clock_tree_built 1
 read_sdc $partition_views/views.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
 
 # VIEWS
 write_timing_model -library_name ${level}_$corner $partition_views/${level}_$corner.lib

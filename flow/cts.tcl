@@ -1,0 +1,42 @@
+source flow/config.tcl
+source flow/corners.tcl
+
+read_corner_libraries $timing_corners
+read_db $build/place.odb
+read_constraints $::env(SDC)
+stage_hook cts
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster of sinks
+# may be larger.
+set cluster_size 8
+set tree_skew 0.1
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+if {[file exists flow/$level/cts.tcl]} {
+  source flow/$level/cts.tcl
+}
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $tree_skew -buf_list $tree_buffers \
+  -root_buf sg13g2_buf_16
+report_cts -out_file $build/reports/cts_tree.txt
+
+# CONSTRAINTS ON THE TREE
+read_constraints_after_tree $::env(SDC)
+estimate_parasitics -placement
+report_stage cts_tree
+
+# REPAIR
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+report_stage cts
+report_utilization $build/reports/cts_utilization.txt
+write_db $build/cts.odb
+write_def $build/cts.def
