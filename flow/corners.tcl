@@ -33,25 +33,22 @@ proc read_corner_libraries {names} {
   }
 }
 
+# Settings and commands that belong to the layout tool itself, for every
+# stage or for one. The common ones follow each reading of the constraints,
+# whose wire values would replace them.
+proc stage_hook {name} {
+  if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(LAYOUT_HOOKS)/$name.tcl]
+  }
+}
+
 # The constraints are read again once the tree stands, so that the port
 # budgets count from the registers' mean clock arrival.
 proc read_constraints_after_tree {sdc} {
   set ::clock_tree_built 1
   read_constraints $sdc
   set_propagated_clock [all_clocks]
-}
-
-# Settings and commands that belong to the layout tool itself, for every
-# stage and for this one.
-proc stage_hook {name} {
-  if {![info exists ::env(LAYOUT_HOOKS)]} {
-    return
-  }
-  foreach file [list common.tcl $name.tcl] {
-    if {[file exists $::env(LAYOUT_HOOKS)/$file]} {
-      uplevel #0 [list source $::env(LAYOUT_HOOKS)/$file]
-    }
-  }
+  stage_hook common
 }
 
 # CLOCK ARRIVALS
@@ -118,7 +115,7 @@ proc report_stage {stage} {
     puts $handle [format "hold_worst_slack_ns/%s %.3f" $corner [worst_slack -min -scene $corner]]
     puts $handle [format "hold_tns_ns/%s %.3f" $corner [total_negative_slack -min -scene $corner]]
   }
-  foreach clock [lsort [get_name [all_clocks]]] {
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     foreach corner $timing_corners {
       lassign [spread [clock_arrivals $clock $corner]] low high mean
       puts $handle [format "clock_latency_ns/%s/%s %.3f %.3f %.3f" $clock $corner $low $mean $high]

@@ -4,6 +4,7 @@ source flow/corners.tcl
 read_corner_libraries $timing_corners
 read_db $build/place.odb
 read_constraints $::env(SDC)
+stage_hook common
 stage_hook cts
 
 # CLOCK TREE
