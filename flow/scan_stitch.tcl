@@ -339,6 +339,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$backward < $forward} {
     set units [lreverse $units]
   }
+  # The chain ends on a flop with a working reset, so that its scan output is
+  # known once reset has acted; the nearest such lone flop moves to the end.
+  for {set index [expr {[llength $units] - 1}]} {$index >= 0} {incr index -1} {
+    set members [lindex $units $index 2]
+    if {[llength $members] != 1} {
+      continue
+    }
+    set reset [[lindex $members 0] findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+      continue
+    }
+    # Repair buffers and inverters stand between a tied reset pin and its tie.
+    set driver [scan_driver [$reset getNet]]
+    while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      set driver [scan_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set units [concat [lreplace $units $index $index] [list [lindex $units $index]]]
+    break
+  }
   set cells {}
   foreach unit $units {
     lappend cells {*}[lindex $unit 2]
