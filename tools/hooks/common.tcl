@@ -6,3 +6,7 @@ set_extraction_rules_file -flow $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patte
 # CROSSTALK
 # No limit asks for buffers against switching neighbours, so repairs add none.
 set_signoff_parts -noise_cures 0
+
+# PORT BUFFERS
+# The buffers at the ports stay through every repair, as sign-off asks.
+set_opt_config -keep_port_buffers 1
