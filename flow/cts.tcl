@@ -7,6 +7,11 @@ read_constraints $::env(SDC)
 stage_hook common
 stage_hook cts
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and the logic.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster of sinks
 # may be larger.
@@ -28,7 +33,7 @@ report_stage cts_tree
 
 # REPAIR
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -24,7 +24,7 @@ report_stage grt_route
 # REPAIR ON THE ROUTES
 # Limits and setup keep a margin for what detailed routing adds.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
