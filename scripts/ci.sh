@@ -31,7 +31,11 @@ step part-function signoff run signoff/acq_part.toml --only lock,design,bench,mu
 step top-function signoff run signoff/acq_top.toml --only lock,design,bench,mutants --out build/ci/acq_top.function
 
 # FLOW AT FULL SIZE
-step flow make place
+step flow make final
+
+# ROUTED LEVELS: ROUTER RULES, OPENS, ANTENNAS, SLACK AND CONSTRAINTS
+step part-layout signoff run signoff/acq_part.toml --only routing,antenna,slack,constrained --out build/ci/acq_part.layout
+step top-layout signoff run signoff/acq_top.toml --only routing,antenna,slack,constrained --out build/ci/acq_top.layout
 
 # CONSTRAINTS AND FLOORPLAN ON THE PLACED LEVELS
 step part-early signoff run signoff/acq_part.toml --early build/acq_part/place.def --out build/ci/acq_part.early
