@@ -15,3 +15,5 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 005d,acq_top,11982,grt,0.000,0.971,,0.029,0,-,,,trial global route without adjustments
 006a,acq_part,25587,place,0.000,0.370,0.000,-0.564,0.098,-,540132,64.37,outline sized with scan twins; 7 chains stitched
 006b,acq_top,11793,place,0.000,0.960,0.000,0.084,0.100,-,280913,34.02,TAP and test control off the chains; 4 chains stitched
+007,acq_part,25587,route,0.000,0.335,0.000,0.022,0,0,559686,,first whole sign-off: fails clocks (235 ps slew), gatesim, record
+007b,acq_top,11793,route,0.000,0.755,0.000,-0.056,0,0,,,routing and slack checks only: hold on scan inputs into partitions
