@@ -379,3 +379,114 @@ eqcheck-fault:
 	status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on a top with a changed gate, expected 1"; exit 1; fi
 	@echo "equivalence finds the changed gates in $(EQUIVALENCE_PART_FAULT) and $(EQUIVALENCE_TOP_FAULT)"
+
+# CLOCK CHECKS
+# Insertion delay, skew, the 512x64 branch, the registers at the partition's
+# edge and the hold cells of each routed level at the slow and fast corner,
+# the top in its flat view with every partition copy. Once on a partition
+# copy with planted faults, alone and in the top, which the check must reject.
+TIMING_DIR := $(BUILD)/timing
+TIMING_CORNERS := slow fast
+TIMING_MODES := func shift capture bist
+TIMING_FAULT := $(TIMING_DIR)/fault
+ROUTED := $(foreach level,$(LEVELS),$(foreach file,final.def final.v final.spef,$(BUILD)/$(level)/$(file)))
+VERDICT_LINES := '^(PASS|FAIL|PENDING|STALE) '
+.PHONY: check-clocks check-clocks-fault flat-timing flat-timing-fault ir-shift ir-shift-fault
+
+check-clocks: check-clocks-fault
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  mkdir -p $(TIMING_DIR)/$$level; \
+	  for corner in $(TIMING_CORNERS); do \
+	    log=$(TIMING_DIR)/$$level/clocks_$$corner.log; \
+	    $(call layout,$$level,scripts/check_clocks.tcl,$$log,CORNER=$$corner PARTITION_LAYOUT=$(BUILD)/acq_part) || failed=1; \
+	    grep -E $(VERDICT_LINES)'|^clock check' $$log || echo "clock check $$level $$corner gave no verdict ($$log)"; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+$(TIMING_FAULT)/acq_part/final.spef: $(ROUTED) scripts/clock_fault.tcl
+	@mkdir -p $(@D)
+	@tclsh scripts/clock_fault.tcl $(BUILD)/acq_part $(@D)
+
+check-clocks-fault: $(TIMING_FAULT)/acq_part/final.spef
+	@if $(call layout,acq_part,scripts/check_clocks.tcl,$(TIMING_FAULT)/clocks_acq_part.log,CORNER=slow LAYOUT=$(TIMING_FAULT)/acq_part); then \
+	  echo "clock check passed a partition with planted faults"; exit 1; \
+	fi
+	@for item in parasitics coverage insertion-clk skew-clk sram512-u_diff-u_sram pin_registers; do \
+	  grep -q "^FAIL .*-acq_part-slow-$$item " $(TIMING_FAULT)/clocks_acq_part.log || { echo "missed $$item"; exit 1; }; \
+	done
+	@grep -q '^FAIL .*-acq_part-hold_cells ' $(TIMING_FAULT)/clocks_acq_part.log
+	@if $(call layout,acq_top,scripts/check_clocks.tcl,$(TIMING_FAULT)/clocks_acq_top.log,CORNER=slow PARTITION_LAYOUT=$(TIMING_FAULT)/acq_part); then \
+	  echo "clock check passed a top with a faulty partition"; exit 1; \
+	fi
+	@for item in insertion-clk_part0 skew-clk_part3 sram512-u_part1-u_diff-u_sram crossing_registers; do \
+	  grep -q "^FAIL .*-acq_top-slow-$$item " $(TIMING_FAULT)/clocks_acq_top.log || { echo "missed $$item"; exit 1; }; \
+	done
+	@grep -q '^FAIL .*-acq_top-hold_cells-engine ' $(TIMING_FAULT)/clocks_acq_top.log
+	@echo "clock check rejects the planted faults at both levels"
+
+# FLAT TIMING
+# The top with the routed netlist and parasitics of every partition copy, in
+# each mode at the slow and fast corner, one corner a session. Once with the
+# faulty partition copy, whose slack and parasitics it must reject.
+flat-timing: flat-timing-fault
+	@failed=0; \
+	mkdir -p $(TIMING_DIR)/acq_top; \
+	for mode in $(TIMING_MODES); do \
+	  for corner in $(TIMING_CORNERS); do \
+	    log=$(TIMING_DIR)/acq_top/flat_$${mode}_$$corner.log; \
+	    $(call layout,acq_top,scripts/flat_timing.tcl,$$log,CORNER=$$corner MODE=$$mode \
+	      REPORT_DIR=$(TIMING_DIR)/acq_top/flat PARTITION_LAYOUT=$(BUILD)/acq_part) || failed=1; \
+	    grep -E $(VERDICT_LINES)'|^flat timing' $$log || echo "flat timing $$mode $$corner gave no verdict ($$log)"; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+flat-timing-fault: $(TIMING_FAULT)/acq_part/final.spef
+	@for corner in $(TIMING_CORNERS); do \
+	  log=$(TIMING_FAULT)/flat_func_$$corner.log; \
+	  if $(call layout,acq_top,scripts/flat_timing.tcl,$$log,CORNER=$$corner MODE=func \
+	      REPORT_DIR=$(TIMING_FAULT)/flat PARTITION_LAYOUT=$(TIMING_FAULT)/acq_part); then \
+	    echo "flat timing passed a top with a faulty partition"; exit 1; \
+	  fi; \
+	  for item in parasitics setup hold; do \
+	    grep -q "^FAIL .*flat-func-$$corner-$$item " $$log || { echo "missed $$item at $$corner"; exit 1; }; \
+	  done; \
+	done
+	@echo "flat timing rejects the faulty partition at both corners"
+
+# SHIFT-MODE DROP
+# Static drop of each rail at 1.25 times the shift load, the partition fed
+# along its TopMetal1 pins and the top at its six taps with every partition
+# copy drawing the partition's own shift power. Once on copies with most of
+# the partition's pins and the top's east taps taken away.
+IR_CORNER := slow
+IR_FAULT := $(TIMING_FAULT)/ir
+ir-shift: ir-shift-fault
+	@failed=0; \
+	$(call layout,acq_part,scripts/ir_shift.tcl,$(TIMING_DIR)/acq_part/ir_shift.log,CORNER=$(IR_CORNER) \
+	  REPORT_DIR=$(TIMING_DIR)/acq_part/ir) || failed=1; \
+	grep -E $(VERDICT_LINES)'|^shift drop' $(TIMING_DIR)/acq_part/ir_shift.log || echo "no verdict for the partition"; \
+	$(call layout,acq_top,scripts/ir_shift.tcl,$(TIMING_DIR)/acq_top/ir_shift.log,CORNER=$(IR_CORNER) \
+	  REPORT_DIR=$(TIMING_DIR)/acq_top/ir PARTITION_RESULT=$(TIMING_DIR)/acq_part/ir/ir_shift.txt) || failed=1; \
+	grep -E $(VERDICT_LINES)'|^shift drop' $(TIMING_DIR)/acq_top/ir_shift.log || echo "no verdict for the top"; \
+	test $$failed -eq 0
+
+ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq_part_$(IR_CORNER).lib
+	@mkdir -p $(IR_FAULT)
+	@for level in $(LEVELS); do \
+	  $(call layout,$$level,scripts/ir_fault.tcl,$(IR_FAULT)/fault_$$level.log,OUT=$(IR_FAULT)/$$level) || exit 1; \
+	done
+	@if $(call layout,acq_part,scripts/ir_shift.tcl,$(IR_FAULT)/acq_part.log,CORNER=$(IR_CORNER) \
+	    LAYOUT=$(IR_FAULT)/acq_part REPORT_DIR=$(IR_FAULT)/acq_part/report); then \
+	  echo "drop check passed a partition fed at one pin shape a rail"; exit 1; \
+	fi
+	@grep -q '^FAIL .*ir-shift-acq_part-VDD ' $(IR_FAULT)/acq_part.log
+	@if $(call layout,acq_top,scripts/ir_shift.tcl,$(IR_FAULT)/acq_top.log,CORNER=$(IR_CORNER) LAYOUT=$(IR_FAULT)/acq_top \
+	    REPORT_DIR=$(IR_FAULT)/acq_top/report PARTITION_RESULT=$(IR_FAULT)/acq_part/report/ir_shift.txt); then \
+	  echo "drop check passed a top without its east taps"; exit 1; \
+	fi
+	@grep -q '^FAIL .*ir-shift-acq_top-VSS ' $(IR_FAULT)/acq_top.log
+	@grep -q '^FAIL .*ir-shift-VDD ' $(IR_FAULT)/acq_top.log
+	@echo "drop check rejects the partition with one pin shape a rail and the top without its east taps"
