@@ -49,6 +49,10 @@ step xcheck make xcheck
 step bist-sim make bist-sim
 step eqcheck make eqcheck
 
+# OWN CHECKS ON THE ROUTED LEVELS
+step clocks make check-clocks
+step flat-timing make flat-timing
+
 echo "ci:$failures"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
