@@ -18,45 +18,63 @@ The picture is the placed top (`make pictures`, from the run of commit
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size with scan chains stitched; clock trees, routing, GDS and the full
-sign-off in every mode are the open work. RTL is not frozen.
+The design is **not signed off**. Both levels are synthesized, placed with
+scan chains, clock-tree built, routed with no router violation and streamed to
+GDS at full size (`make final`, a few minutes at four threads). The partition
+has had one whole sign-off run in every mode: 26 checks pass and clocks,
+gatesim and record fail (run 007). The top has had only its routing, antenna,
+slack and constraint checks. RTL is not frozen.
 
 - Closed: specification and interface (`doc/`), reference model and cases,
-  full RTL of both levels, the self-checking bench (11 runs, all pass at RTL),
-  constraints of all four modes at both levels, synthesis and the flow through
-  detailed placement with scan stitching, the floorplan and scan checks and the
-  gate-level scan flush.
-- Open: clock tree, routing, GDS, partition views from a routed partition, the
-  whole sign-off run, mutants (two short of each bar), flat timing, IR drop,
-  memory BIST and the four-state check on netlists, equivalence in CI.
-  `signoff/pending` lists every known miss with its figure.
+  full RTL of both levels, the self-checking bench (11 runs, all pass, mutants
+  and coverage over their bars at both levels), constraints of all four modes
+  at both levels, the flow from synthesis to GDS, and the project's own
+  floorplan, scan, scan-flush, four-state reset, netlist BIST and equivalence
+  checks.
+- Open: the partition's clock slew and gate-level runs, the top's fast-corner
+  hold on the scan inputs into the partitions, the top's whole sign-off, flat
+  timing, per-domain skew and shift-mode IR drop by our own scripts, and RTL
+  freeze. `signoff/pending` lists every known miss with its figure.
 
 ## Targets and measured results
 
-Figures at placement are read by the flow's own timing at the slow corner
-(1.08 V, 125 C) in the functional mode with 5% derates and 240/50 ps
-uncertainty, on ideal clocks and estimated wires. They are not sign-off
-figures. Run numbers refer to `runs/runs.csv`; all figures come from commit
-`e056448` unless a row says otherwise.
+Routed figures come from sign-off's own timing on extracted parasitics at
+commit `81e392a` (run 007); placement figures from the flow's estimates at
+commit `e056448` (run 006). The SRAMs use the kit's models, so figures that
+rest on their timing are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup | 8 ns, slack >= 0 | partition +0.370 ns, top +0.960 ns at placement | 006 |
-| Hold, fast and slow corners | slack >= 0 | not judged: no clock tree yet (partition reads -0.564 ns on ideal clocks at the SRAM inputs) | open |
-| Block interval | at most 10,000 cycles | 9,396 cycles (`FIGURE block_cycles`, bench run `workload`) | sign-off bench at `4bb1d67` |
-| Partition utilization (cells over core less macros and halos) | 62% | 64.4% placed (61.9% target at floorplan) | 006 |
+| Main clock, setup, every mode and corner | 8 ns, slack >= 0 | partition +0.335 ns, top +0.755 ns | 007 |
+| Hold, every mode and corner | slack >= 0 | partition +0.022 ns; top -0.056 ns (scan inputs into partitions, fast corner) | 007 |
+| Block interval | at most 10,000 cycles | 9,396 cycles (`FIGURE block_cycles`, bench run `workload`) | sign-off bench |
+| Partition utilization (cells over core less macros and halos) | 62% | 64.4% placed | 006 |
 | Channels between partitions | at most 40 um | 20 um | 006 |
-| North-east keep-out 150 x 150 um | no cells or signal wires | none; placement blockage and obstructions on all seven layers | 006 |
+| North-east keep-out 150 x 150 um | no cells or signal wires | none | 006 |
 | Outline | near square | 2,427 x 2,555 um (6.20 mm2), aspect 0.95 | 006 |
-| Scan chains | at most 1,000 flops, balanced within 10% | 32 chains of 708 to 735 flops, 3.8% apart; no lockups needed | 006 |
-| Routing layers | signals Metal1 to Metal5, supply up to TopMetal1 / TopMetal2 | set in the flow; no routing yet | open |
-| Skew, insertion delay | 0.6 ns, 5.1 ns per domain | not built yet | open |
-| Hold buffers | under 2% of cell area | not built yet | open |
-| Static IR drop | 2% at 1.25 times load, per rail | not run | open |
-| Coverage | 90% lines and branches | passed (`signoff --only coverage`) | sign-off at `4bb1d67` |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 13 of 20 | sign-off at `4bb1d67`; pending |
+| Scan chains | at most 1,000 flops, balanced within 10% | 32 chains of 708 to 735 flops, 3.8% apart | 006 |
+| Router violations, opens, antennas | none | none at either level | 007 |
+| Partition insertion delay, skew | 5.1 ns, 0.6 ns | 1.34 ns, 0.21 ns | 007 |
+| Clock slew at the typical corner | 150 ps | 235 ps at one partition flop (fixed in the flow since, not yet re-signed) | 007 |
+| Hold buffers | under 2% of cell area | partition 0.41%, top 0.45% (flow report) | 007 |
+| Static IR drop, partition share | 0.8% | 0.07% (functional load) | 007 |
+| Static IR drop at 1.25 times the shift load | 2% | not run | open |
+| DRC and LVS, partition | clean | clean | 007 |
+| Coverage | 90% lines and branches | lines 96.8%, branches 93.3% | sign-off bench |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 and 15; partition passes | sign-off bench |
 | Synthesized size | statement: 30,500 a partition, 16,000 top | 25,587 a partition, 11,793 top, 114,141 in all | 006 |
+
+Sign-off excerpt of the partition (run 007):
+
+```
+PASS  slack        84 of 84 items passed
+PASS  routing      6 of 6 items passed
+PASS  drc          3 of 3 items passed
+PASS  lvs          11 of 11 items passed
+FAIL  clocks       16 of 20 items passed
+FAIL  gatesim      19 of 22 items passed
+SIGNOFF FAIL acq_part (not signed off): 26 passed; failed: gatesim, clocks, record
+```
 
 ## Building and testing
 
@@ -64,15 +82,16 @@ The project needs the installed tools named in `tools/README.rst`, OpenROAD,
 the IHP SG13G2 PDK under `$PDK_ROOT`, and the sign-off command `signoff`,
 which is the project's sign-off and is configured in `signoff/`.
 
-- `make synth`, `make place`: both levels through synthesis and detailed
-  placement (`build/acq_part/`, `build/acq_top/`).
+- `make synth`, `make place`, `make final`: both levels through synthesis,
+  detailed placement, and routing to GDS (`build/acq_part/`, `build/acq_top/`).
 - `make bench`: the testbench runs in the simulator outside sign-off.
 - `make check-floorplan`, `make check-scan`, `make scan-sim`: the project's own
   floorplan and scan checks, each run after a planted fault that it must reject.
 - `make docs`: every document parses.
 - Test command (what CI runs): `bash scripts/ci.sh`. It runs the model tests,
   `signoff run --only lock,design,bench,mutants` at both levels, the flow at
-  full size, `signoff run --early` on each placed level and the own checks,
+  full size to GDS, the routing, antenna, slack and constraint checks of both
+  routed levels, `signoff run --early` on each placed level and the own checks,
   and ends with a line `ci: N passed, N failed`.
 
 `build/` is meant to be a link to a folder outside the checkout. Every result
