@@ -130,7 +130,7 @@ $$($(1)_dir)/place.png: $$($(1)_dir)/place.def flow/render.tcl
 
 # CLOCK TREE
 $$($(1)_dir)/stamps/cts: FORCE $$($(1)_dir)/place.odb flow/cts.tcl $(STAGE_COMMON) $$($(1)_config) \
-    $$(wildcard flow/$(1)/cts.tcl flow/$(1)/cts_tree.tcl) $$(call sdc_of,$(1)) $$($(1)_corner_models)
+    $$(wildcard flow/$(1)/cts.tcl) $$(call sdc_of,$(1)) $$($(1)_corner_models)
 	$$(call stamp,$(DONT_USE))
 $$($(1)_dir)/cts.odb: $$($(1)_dir)/stamps/cts
 	$$(call layout,$(1),flow/cts.tcl,$$(@D)/logs/cts.log,LAYOUT_HOOKS=$(LAYOUT_HOOKS))

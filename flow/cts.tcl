@@ -30,9 +30,6 @@ report_cts -out_file $build/reports/cts_tree.txt
 read_constraints_after_tree $::env(SDC)
 estimate_parasitics -placement
 report_stage cts_tree
-if {[file exists flow/$level/cts_tree.tcl]} {
-  source flow/$level/cts_tree.tcl
-}
 
 # REPAIR
 repair_design -slew_margin 20 -cap_margin 20
