@@ -17,20 +17,24 @@ run            Number of the run, which names its record
 level          ``acq_part`` or ``acq_top``
 cells          Synthesized cells without macros (``synth_units.txt``)
 stage          Last stage reached: ``floorplan``, ``place`` (detailed
-               placement) or ``grt`` (a trial global route after placement)
+               placement), ``grt`` (a trial global route after placement)
+               or ``route`` (detailed route, fill and extraction)
 wns_ns         Worst negative setup slack, 0 when setup is met
 worst_ns       Worst setup slack
 tns_ns         Total negative setup slack
 hold_ns        Worst hold slack; before the clock tree it is read on ideal
                clocks and only shows where hold repair will be needed
 overflow       Placement density overflow at the end of global placement,
-               or for ``grt`` the gcell edges over capacity
+               or for ``grt`` the gcell edges over capacity; for ``route``
+               the edges of the global route with more wires than tracks
 drc            Router DRC count, ``-`` before detailed routing
 cell_um2       Standard-cell area at the stage reached
 util_pct       Utilization as the plan defines it: standard-cell area over
                the core less the macros and their halos
 ============== ===========================================================
 
+Timing at ``route`` is read at the slow corner for setup and the fast
+corner for hold, on the flow's own extraction with the platform's rules.
 Timing at ``place`` is read on ideal clocks from wires estimated on the
 placement. It is not a sign-off figure, and the SRAM models are the kit's,
 so figures that rest on them are estimates.
@@ -49,3 +53,8 @@ Records
   where the ring ports fail only as the constraints are read in the flow.
 - ``005-kit-files.rst``: the flow reads the platform's files as sign-off
   does, and both levels meet setup at placement.
+- ``008-partition-route.rst``: the partition through routing to GDS, where
+  port buffers and a fixed tree bring it through sign-off's slack,
+  electrical and clock checks.
+- ``009-top-route.rst``: the top through routing to GDS, with the root gates
+  at the centre and delay cells on the partitions' scan inputs.

@@ -17,3 +17,10 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 006b,acq_top,11793,place,0.000,0.960,0.000,0.084,0.100,-,280913,34.02,TAP and test control off the chains; 4 chains stitched
 007,acq_part,25587,route,0.000,0.335,0.000,0.022,0,0,559686,,first whole sign-off: fails clocks (235 ps slew), gatesim, record
 007b,acq_top,11793,route,0.000,0.755,0.000,-0.056,0,0,,,routing and slack checks only: hold on scan inputs into partitions
+008a,acq_part,25587,route,0.000,0.255,0.000,0.094,6,0,556181,66.18,first route; estimates after the tree on layer values alone
+008b,acq_part,25587,route,-0.300,-0.300,-4.092,0.084,6,0,552935,,estimates by the extraction rules; repair on global routes taken back on the test_mode tree
+008c,acq_part,25587,route,0.000,0.169,0.000,0.085,6,0,556934,,repair on global routes spends area on speed; sign-off 235 ps clock slew at one moved flop
+008d,acq_part,25587,route,0.000,0.323,0.000,0.092,5,0,558200,66.42,ports buffered and no register moves after the tree; sign-off slack electrical clocks pass (+0.282 / +0.045)
+009a,acq_top,11793,route,0.000,0.778,0.000,0.102,0,0,,,root gates at the partition clock pins' centre; sign-off hold -0.056 on scan inputs into partitions in shift
+009b,acq_top,11793,route,0.000,0.823,0.000,0.100,0,0,,,buffer after the top's root gate; crossing registers 0.090 ns late; taken out
+009c,acq_top,11793,route,0.000,0.797,0.000,0.104,0,0,288891,,delay cells on the 28 partition scan inputs; sign-off slack electrical clocks pass (+0.701 / +0.065)
