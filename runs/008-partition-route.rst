@@ -29,11 +29,9 @@ hold cells, ``hold*`` share      0.67%      0.69%      0.68%      0.43%      not
   went by the layer values alone, because reading the constraints again
   sourced the platform's wire values over the extraction rules.
 - 008b applies the extraction rules to every estimate. Repair on global
-  routes then met a worst path from ``test_mode`` through its buffer tree
-  to the bank capture flops, and took its own work back::
-
-    [INFO RSZ-9930] The repair is taken back (WNS -0.712, TNS -4.0, area +0.6%): timed in full, it ended worse than it began.
-    [INFO LPN-0116] The worst path runs from test_mode to u_coh.rdata_q\[102\]$_DFF_P_/D, with slack -0.494.
+  routes then met a worst path of -0.494 ns from ``test_mode`` through its
+  buffer tree to the bank capture flops (``u_coh.rdata_q``). Timed in full,
+  its result read -0.712 ns, so the repair took all its changes back.
 
 - 008c lets that repair spend more area on speed (commit e3a7f28). Slack at
   global route went from -0.552 to +0.134 ns, and the estimate now reads
@@ -68,9 +66,9 @@ Global route
 ------------
 
 With the layer adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15 above) the
-global route leaves overflow in the bank block alone::
-
-  [WARNING GRT-9016] 695 gcell edges exceed the adjusted capacity by 2057 tracks, and 5 have more wires than free tracks; the tightest area is near (446.4, 244.8) um.
+global route leaves overflow in the bank block alone. There, 695 gcell edges
+carry 2,057 wires more than their adjusted capacity, and 5 carry more wires
+than they have tracks. The tightest spot is the column gap near (446, 245) um.
 
 The five edges with more wires than tracks each carry one wire across a
 gcell of capacity 0 at a bank's pin edge, where the pin lies across the
