@@ -46,7 +46,7 @@ rest on their timing are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock, setup, every mode and corner | 8 ns, slack >= 0 | partition +0.335 ns, top +0.755 ns | 007 |
-| Hold, every mode and corner | slack >= 0 | partition +0.022 ns; top -0.056 ns (scan inputs into partitions, fast corner) | 007 |
+| Hold, every mode and corner | slack >= 0 | partition +0.022 ns (007); top +0.065 ns after delay cells on the partition scan inputs (sign-off slack check, run 009) | 007, 009 |
 | Block interval | at most 10,000 cycles | 9,396 cycles (`FIGURE block_cycles`, bench run `workload`) | sign-off bench |
 | Partition utilization (cells over core less macros and halos) | 62% | 64.4% placed | 006 |
 | Channels between partitions | at most 40 um | 20 um | 006 |
