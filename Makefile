@@ -42,7 +42,7 @@ synth: part-synth top-synth
 place: part-place top-place
 route: part-route top-route
 gds: part-gds top-gds
-final: gds
+final: gds $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/acq_part_$(corner).lib)
 part-synth: $(BUILD)/acq_part/synth.v
 top-synth: $(BUILD)/acq_top/synth.v
 part-place: $(BUILD)/acq_part/place.def $(BUILD)/acq_part/place.png
