@@ -4,6 +4,7 @@ module acq_bcast
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,  // read by the checks alone
 
   // SEQUENCER, CODE AND SAMPLE BUFFER
   input  logic               seg_load,
@@ -208,19 +209,35 @@ module acq_bcast
     end
   end
 
+  // The checks hold from the first reset on, since from a random start the
+  // registers hold arbitrary values until reset has acted. In test mode scan
+  // shifting drives the partitions' outputs and this unit's clock, so the checks
+  // stay off from then until the next reset outside test mode.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert ((part_load[0] && part_sweep[0]) !== 1'b1) else $error("acq_bcast: load and cell in one cycle");
-    assert ((part_load[0] && loads == '0 && idle_run < (after_block ? 5'd16 : 5'd4)) !== 1'b1) else $error("acq_bcast: too few idle cycles before a load");
-    assert ((part_load[0] && loads != '0 && idle_run != 5'd0) !== 1'b1) else $error("acq_bcast: tap load not consecutive");
-    assert ((part_load[0] && next_cell != 9'd0) !== 1'b1) else $error("acq_bcast: tap load inside a sweep");
-    assert ((part_sweep[0] && part_cell[0] == 9'd0 && loads != LOAD_COUNT_W'(LOAD_WORDS)) !== 1'b1) else $error("acq_bcast: sweep without a full tap load");
-    assert ((part_sweep[0] && part_cell[0] != next_cell) !== 1'b1) else $error("acq_bcast: cells out of order");
-    assert ((part_sweep[0] && part_cell[0] != 9'd0 && idle_run != (part_last[0] ? 5'd1 : 5'd0)) !== 1'b1) else $error("acq_bcast: cell rate differs from the segment's");
-    assert ((part_shift[0] == (part_sweep[0] && part_cell[0][0])) !== 1'b0) else $error("acq_bcast: code shift not with an odd cell");
-    assert ((active && !(part_load[0] && loads == '0) && flags != held) !== 1'b1) else $error("acq_bcast: segment flags changed inside a segment");
-    assert ((part_load[0] && loads == '0 && !part_first[0] && flags[2:0] != held[2:0]) !== 1'b1) else $error("acq_bcast: block flags changed inside a block");
-    assert ((part_pk_start != 4'd0 && after_block && idle_run < 5'd16) !== 1'b1) else $error("acq_bcast: read-out start too soon after a block");
-    assert ((part_pk_start != 4'd0 && part_last[0] && (loads != '0 || part_load[0])) !== 1'b1) else $error("acq_bcast: read-out start inside a last segment");
+    if (test_mode) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert ((part_load[0] && part_sweep[0]) !== 1'b1) else $error("acq_bcast: load and cell in one cycle");
+      assert ((part_load[0] && loads == '0 && idle_run < (after_block ? 5'd16 : 5'd4)) !== 1'b1) else $error("acq_bcast: too few idle cycles before a load");
+      assert ((part_load[0] && loads != '0 && idle_run != 5'd0) !== 1'b1) else $error("acq_bcast: tap load not consecutive");
+      assert ((part_load[0] && next_cell != 9'd0) !== 1'b1) else $error("acq_bcast: tap load inside a sweep");
+      assert ((part_sweep[0] && part_cell[0] == 9'd0 && loads != LOAD_COUNT_W'(LOAD_WORDS)) !== 1'b1) else $error("acq_bcast: sweep without a full tap load");
+      assert ((part_sweep[0] && part_cell[0] != next_cell) !== 1'b1) else $error("acq_bcast: cells out of order");
+      assert ((part_sweep[0] && part_cell[0] != 9'd0 && idle_run != (part_last[0] ? 5'd1 : 5'd0)) !== 1'b1) else $error("acq_bcast: cell rate differs from the segment's");
+      assert ((part_shift[0] == (part_sweep[0] && part_cell[0][0])) !== 1'b0) else $error("acq_bcast: code shift not with an odd cell");
+      assert ((active && !(part_load[0] && loads == '0) && flags != held) !== 1'b1) else $error("acq_bcast: segment flags changed inside a segment");
+      assert ((part_load[0] && loads == '0 && !part_first[0] && flags[2:0] != held[2:0]) !== 1'b1) else $error("acq_bcast: block flags changed inside a block");
+      assert ((part_pk_start != 4'd0 && after_block && idle_run < 5'd16) !== 1'b1) else $error("acq_bcast: read-out start too soon after a block");
+      assert ((part_pk_start != 4'd0 && part_last[0] && (loads != '0 || part_load[0])) !== 1'b1) else $error("acq_bcast: read-out start inside a last segment");
+    end
   end
 
 endmodule

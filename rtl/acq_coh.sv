@@ -206,9 +206,19 @@ module acq_coh (
   assign current_q = wdata_q[31:16];
 
   // SEQUENCE CHECKS
+  // The checks hold from the first reset on, since from a random start the
+  // registers hold arbitrary values until reset has acted.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar m = 0; m < 4; m++) begin : check
     property write_after_read;
-      @(posedge clk)
+      @(posedge clk) disable iff (!checks_on)
         write_q[m] && !$past(first3) |-> $past(read_q[m], 3) && $past(addr_q[m], 3) == addr_q[m];
     endproperty
 

@@ -326,10 +326,22 @@ module acq_diff (
 
   assign drain_open = drain != 4'd0;
 
+  // The checks hold from the first reset on, since from a random start the
+  // registers hold arbitrary values until reset has acted.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert (!(read_next === 1'b1 && write_next === 1'b1)) else $error("acq_diff: read and write of the 512x64 in one cycle");
-    assert (!(readout === 1'b1 && (valid0 === 1'b1 || valid3 === 1'b1))) else $error("acq_diff: read-out during a differential update");
-    assert (!(start === 1'b1 && (pending === 1'b1 || drain_open === 1'b1))) else $error("acq_diff: read-out started while differential work is in flight");
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert (!(read_next === 1'b1 && write_next === 1'b1)) else $error("acq_diff: read and write of the 512x64 in one cycle");
+      assert (!(readout === 1'b1 && (valid0 === 1'b1 || valid3 === 1'b1))) else $error("acq_diff: read-out during a differential update");
+      assert (!(start === 1'b1 && (pending === 1'b1 || drain_open === 1'b1))) else $error("acq_diff: read-out started while differential work is in flight");
+    end
   end
 
 endmodule

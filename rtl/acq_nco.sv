@@ -29,6 +29,16 @@ module acq_nco (
   assign mix0 = mix[0];
   assign mix1 = mix[1];
 
+  // The checks hold from the first reset on, since from a random start the
+  // registers hold arbitrary values until reset has acted.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : bin
     logic [15:0] phase;
     logic [15:0] base;
@@ -57,7 +67,9 @@ module acq_nco (
 
     // The carrier word is held for a dwell, so the registered triple is current at every load.
     always_ff @(posedge clk) begin
-      assert (!(load === 1'b1 && thrice !== freq[b] + twice)) else $error("acq_nco: carrier word changed just before a tap load");
+      if (checks_on) begin
+        assert (!(load === 1'b1 && thrice !== freq[b] + twice)) else $error("acq_nco: carrier word changed just before a tap load");
+      end
     end
 
     // Only the top three bits of each sample's phase pick the carrier octant.

@@ -207,13 +207,25 @@ module acq_part_ctl (
     end
   end
 
+  // The checks hold from the first reset on, since from a random start the
+  // registers hold arbitrary values until reset has acted.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert (!(load_q === 1'b1 && next_cell !== 9'd0)) else $error("acq_part_ctl: tap load inside a sweep");
-    assert (!(sweep_q === 1'b1 && cell_q !== next_cell)) else $error("acq_part_ctl: cells out of order");
-    assert (!(sweep_q === 1'b1 && load_q === 1'b1)) else $error("acq_part_ctl: tap load and cell in one cycle");
-    assert (!(load_q === 1'b1 && half_q === 1'b1 && data_q[31:16] !== 16'd0)) else $error("acq_part_ctl: samples past the block end are not zero");
-    assert (!(shift_q === 1'b1 && !(sweep_q === 1'b1 && cell_q[0] === 1'b1))) else $error("acq_part_ctl: code shift without an odd cell");
-    assert (!(sweep_q === 1'b1 && cell_q[0] === 1'b1 && shift_q !== 1'b1)) else $error("acq_part_ctl: odd cell without a code shift");
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert (!(load_q === 1'b1 && next_cell !== 9'd0)) else $error("acq_part_ctl: tap load inside a sweep");
+      assert (!(sweep_q === 1'b1 && cell_q !== next_cell)) else $error("acq_part_ctl: cells out of order");
+      assert (!(sweep_q === 1'b1 && load_q === 1'b1)) else $error("acq_part_ctl: tap load and cell in one cycle");
+      assert (!(load_q === 1'b1 && half_q === 1'b1 && data_q[31:16] !== 16'd0)) else $error("acq_part_ctl: samples past the block end are not zero");
+      assert (!(shift_q === 1'b1 && !(sweep_q === 1'b1 && cell_q[0] === 1'b1))) else $error("acq_part_ctl: code shift without an odd cell");
+      assert (!(sweep_q === 1'b1 && cell_q[0] === 1'b1 && shift_q !== 1'b1)) else $error("acq_part_ctl: odd cell without a code shift");
+    end
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module acq_peak (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,  // read by the checks alone
 
   // READ-OUT
   input  logic [3:0]       pk_valid,
@@ -175,10 +176,26 @@ module acq_peak (
   assign st_dwells = dwells;
 
   // CHECKS
+  // The checks hold from the first reset on, since from a random start the
+  // registers hold arbitrary values until reset has acted. In test mode scan
+  // shifting drives the partitions' outputs and this unit's clock, so the checks
+  // stay off from then until the next reset outside test mode.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert ($onehot0(in_valid) !== 1'b0) else $error("acq_peak: two partitions read out at once");
-    assert ((pk_word && {select_part, select_cell} != cells_seen) !== 1'b1) else $error("acq_peak: read-out cell out of order");
-    assert ((sorted && (move_valid != 8'd0 || report_full)) !== 1'b1) else $error("acq_peak: read-out ended while the report buffer was busy");
+    if (test_mode) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert ($onehot0(in_valid) !== 1'b0) else $error("acq_peak: two partitions read out at once");
+      assert ((pk_word && {select_part, select_cell} != cells_seen) !== 1'b1) else $error("acq_peak: read-out cell out of order");
+      assert ((sorted && (move_valid != 8'd0 || report_full)) !== 1'b1) else $error("acq_peak: read-out ended while the report buffer was busy");
+    end
   end
 
 endmodule

@@ -4,6 +4,7 @@ module acq_seq
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,  // read by the checks alone
 
   // CONFIGURATION
   output logic        cfg_fetch,
@@ -360,10 +361,26 @@ module acq_seq
   end
 
   // CHECKS
+  // The checks hold from the first reset on, since from a random start the
+  // registers hold arbitrary values until reset has acted. In test mode scan
+  // shifting drives the partitions' outputs and this unit's clock, so the checks
+  // stay off from then until the next reset outside test mode.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert ((dwell_done && read_pending) !== 1'b1) else $error("acq_seq: a read-out was still pending at the end of a dwell");
-    assert ((state == S_START && last_seg && block > 11'd1 && read_pending) !== 1'b1) else $error("acq_seq: a read-out was pending in a later block");
-    assert ((pk_word && read_state != R_RUN) !== 1'b1) else $error("acq_seq: a read-out word outside a read-out");
+    if (test_mode) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert ((dwell_done && read_pending) !== 1'b1) else $error("acq_seq: a read-out was still pending at the end of a dwell");
+      assert ((state == S_START && last_seg && block > 11'd1 && read_pending) !== 1'b1) else $error("acq_seq: a read-out was pending in a later block");
+      assert ((pk_word && read_state != R_RUN) !== 1'b1) else $error("acq_seq: a read-out word outside a read-out");
+    end
   end
 
 endmodule

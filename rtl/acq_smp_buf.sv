@@ -229,8 +229,24 @@ module acq_smp_buf (
   end
 
   // CHECKS
+  // The checks hold from the first reset on, since from a random start the
+  // registers hold arbitrary values until reset has acted. In test mode scan
+  // shifting drives the partitions' outputs and this unit's clock, so the checks
+  // stay off from then until the next reset outside test mode.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert ((rd_en && !full[read_half]) !== 1'b1) else $error("acq_smp_buf: read of a half that holds no block");
+    if (test_mode) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert ((rd_en && !full[read_half]) !== 1'b1) else $error("acq_smp_buf: read of a half that holds no block");
+    end
   end
 
 endmodule

@@ -48,8 +48,20 @@ module acq_smp_in (
   end
 
   // CHECKS
+  // The checks hold from the first reset on, since from a random start the
+  // registers hold arbitrary values until reset has acted.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert ((push && out_valid && !pop) !== 1'b1) else $error("acq_smp_in: word taken while the held word stays");
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert ((push && out_valid && !pop) !== 1'b1) else $error("acq_smp_in: word taken while the held word stays");
+    end
   end
 
 endmodule

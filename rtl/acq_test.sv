@@ -160,15 +160,24 @@ module acq_test (
   );
 
   // CHECKS
+  // The checks hold from four cycles after the first reset on, since from a
+  // random start the frame registers hold arbitrary values until reset has
+  // acted, and the first check looks four cycles back.
+  logic [4:0] reset_seen = '0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= {reset_seen[3:0], reset_seen[0] | !rst_n_top};
+  end
+
   // The internal scan enable may move only in the middle cycle of a frame whose five edges clock no domain. It is checked two cycles after the move, when the whole frame is past.
   property scan_enable_moves_in_empty_frame;
-    @(posedge clk) disable iff (!scan_mode)
+    @(posedge clk) disable iff (!scan_mode || !reset_seen[4])
       ($past(scan_en_int) != $past(scan_en_int, 2)) |-> ($past(cycle, 2) == 3'd2) && (gate_enable == '0) && ($past(gate_enable) == '0) && ($past(gate_enable, 2) == '0) && ($past(gate_enable, 3) == '0) && ($past(gate_enable, 4) == '0);
   endproperty
 
   assert property (scan_enable_moves_in_empty_frame) else $error("acq_test: scan_en_int changed in a frame that clocks a domain");
 
   // A shift frame clocks exactly one domain on each edge.
-  assert property (@(posedge clk) disable iff (!scan_mode) (frame == FRAME_SHIFT) |-> $onehot(gate_enable)) else $error("acq_test: shift edge clocks other than one domain");
+  assert property (@(posedge clk) disable iff (!scan_mode || !reset_seen[4]) (frame == FRAME_SHIFT) |-> $onehot(gate_enable)) else $error("acq_test: shift edge clocks other than one domain");
 
 endmodule

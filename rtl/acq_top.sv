@@ -188,6 +188,7 @@ module acq_top
   acq_seq u_seq (
     .clk(clk_top),
     .rst_n(rst_n_top),
+    .test_mode(test_mode),
     .cfg_fetch(cfg_fetch),
     .cfg_fresh(cfg_fresh),
     .cfg_run(cfg_run),
@@ -257,6 +258,7 @@ module acq_top
   acq_bcast u_bcast (
     .clk(clk_top),
     .rst_n(rst_n_top),
+    .test_mode(test_mode),
     .seg_load(seg_load),
     .seg_half(seg_half),
     .seg_sweep(seg_sweep),
@@ -436,6 +438,7 @@ module acq_top
   acq_peak u_peak (
     .clk(clk_top),
     .rst_n(rst_n_top),
+    .test_mode(test_mode),
     .pk_valid(pk_valid),
     .pk_metric(pk_metric),
     .pk_cell(pk_cell),
@@ -474,8 +477,24 @@ module acq_top
   assign scan_out[SCAN_CHAINS-1:4*SCAN_PART] = '0;
 
   // CHECKS
+  // The checks hold from the first reset on, since from a random start the
+  // registers hold arbitrary values until reset has acted. In test mode scan
+  // shifting drives the partitions' outputs and this unit's clock, so the checks
+  // stay off from then until the next reset outside test mode.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk_top) begin
-    assert ((|(part_pk_start & pk_busy)) !== 1'b1) else $error("acq_top: read-out start while a partition is busy");
+    if (test_mode) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n_top) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_top) begin
+    if (checks_on) begin
+      assert ((|(part_pk_start & pk_busy)) !== 1'b1) else $error("acq_top: read-out start while a partition is busy");
+    end
   end
 
 endmodule
