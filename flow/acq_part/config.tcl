@@ -1,8 +1,8 @@
 # FLOORPLAN
 set utilization 0.62
 set core_margin 4.0              ;# die edge to core, room for pin access
-set bank_channel 40.0            ;# between the facing pin edges of the bank rows
-set bank_gap 40.0                ;# channel between the two bank columns
+set bank_channel 60.0            ;# between the facing pin edges of the bank rows
+set bank_gap 60.0                ;# channel between the two bank columns
 
 proc macro_halo {master} {
   global sram_halo
