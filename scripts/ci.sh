@@ -52,6 +52,7 @@ step eqcheck make eqcheck
 # OWN CHECKS ON THE ROUTED LEVELS
 step clocks make check-clocks
 step flat-timing make flat-timing
+step ir-shift make ir-shift
 
 echo "ci:$failures"
 echo "ci: $passed passed, $failed failed"

@@ -1,5 +1,5 @@
 # FLOORPLAN
-set core_margin 10.0             ;# die edge to core, room for pins and supply taps
+set core_margin 50.0             ;# die edge to core, room for the supply ring
 set partition_channel 20.0       ;# plain channel between neighbouring partitions
 set band_height 300.0            ;# horizontal band of top logic between the partition rows
 set strip_width 170.0            ;# east strip with the keep-out, ring, TAP and test control
@@ -32,3 +32,6 @@ set supply_pin_layers {}
 set top_metal2_width 5.0
 set top_metal2_pitch 60.0
 set supply_taps_per_edge 3
+set ring_width 18.0
+set ring_spacing 5.0             ;# wide TopMetal2 lines need 5 um
+set ring_offset 4.0
