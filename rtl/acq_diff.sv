@@ -327,11 +327,15 @@ module acq_diff (
   assign drain_open = drain != 4'd0;
 
   // The checks hold from the first reset on, since from a random start the
-  // registers hold arbitrary values until reset has acted.
+  // registers hold arbitrary values until reset has acted. In test mode the
+  // partition's inputs follow the top's scan chains, so the checks stay off
+  // from then until the next reset outside test mode.
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
       checks_on <= 1'b1;
     end
   end

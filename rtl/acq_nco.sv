@@ -2,6 +2,7 @@
 module acq_nco (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,  // read by the checks alone
   input  logic            load,
   input  logic            half,
   input  logic            phase_rst,
@@ -30,11 +31,15 @@ module acq_nco (
   assign mix1 = mix[1];
 
   // The checks hold from the first reset on, since from a random start the
-  // registers hold arbitrary values until reset has acted.
+  // registers hold arbitrary values until reset has acted. In test mode the
+  // partition's inputs follow the top's scan chains, so the checks stay off
+  // from then until the next reset outside test mode.
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
       checks_on <= 1'b1;
     end
   end

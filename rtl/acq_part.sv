@@ -60,6 +60,7 @@ module acq_part
   acq_part_ctl u_ctl (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .seg_load(seg_load),
     .seg_half(seg_half),
     .seg_data(seg_data),
@@ -108,6 +109,7 @@ module acq_part
   acq_nco u_nco (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .load(nco_load),
     .half(nco_half),
     .phase_rst(nco_phase_rst),

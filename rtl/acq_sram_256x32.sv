@@ -50,9 +50,10 @@ module acq_sram_256x32 (
   // SCAN BYPASS
   assign rdata = test_mode ? wdata : mem_rdata;
 
-  // The port is single ported, so a read and a write in one cycle is a sequencing fault.
+  // The port is single ported, so a read and a write in one cycle is a sequencing
+  // fault. In test mode the requests follow the scan chains and the macro is off.
   always_ff @(posedge clk) begin
-    assert (!(read === 1'b1 && write === 1'b1)) else $error("acq_sram_256x32: read and write in one cycle");
+    assert (!(test_mode === 1'b0 && read === 1'b1 && write === 1'b1)) else $error("acq_sram_256x32: read and write in one cycle");
   end
 
 endmodule
