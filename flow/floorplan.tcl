@@ -73,6 +73,22 @@ if {[file exists flow/$level/guides.tcl]} {
   source flow/$level/guides.tcl
 }
 
+# SRAM EDGES
+# The SRAMs' wide Metal1 shapes at their edges need 0.22 um of space, which
+# their abstracts do not give the router, so Metal1 wires keep out of the halos.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set die [$block getDieArea]
+set halo_dbu [expr {round($sram_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set bounds [$inst getBBox]
+  odb::dbObstruction_create $block $metal1 \
+    [expr {max([$die xMin], [$bounds xMin] - $halo_dbu)}] [expr {max([$die yMin], [$bounds yMin] - $halo_dbu)}] \
+    [expr {min([$die xMax], [$bounds xMax] + $halo_dbu)}] [expr {min([$die yMax], [$bounds yMax] + $halo_dbu)}]
+}
+
 # PINS
 source flow/$level/pins.tcl
 
