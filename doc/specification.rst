@@ -718,7 +718,7 @@ floorplan check measures utilization by our definition.
 The statement's figures imply an average cell of about 18 µm². That fits a
 mix in which about one cell in seven is a scan flop (``sg13g2_sdfrbpq_1`` is
 63.5 µm²) and the rest average 10 µm². Each macro has a halo of 5 µm, which
-is cut off at the core edge, and the bank columns stand 10 µm apart. All the
+is cut off at the core edge, and the bank columns stand 60 µm apart. All the
 figures in this table are estimates until the first synthesis.
 
 .. list-table::
@@ -749,7 +749,7 @@ Inside a partition, described as ``u_part0`` sees it (R0, pins on the north
 edge towards its east end):
 
 - The four 256x32 banks form a 2x2 block in the south-west corner, away from
-  the pins. The two rows face each other across a channel of 40 µm that holds
+  the pins. The two rows face each other across a channel of 60 µm that holds
   the coherent datapath and the multipliers. The channel opens east towards
   the matched filter, so the partial sums do not cross an SRAM on Metal1 to
   Metal4.
@@ -802,8 +802,9 @@ Top outline
 - The keep-out of 150 by 150 µm at the north-east corner is kept for the
   chip's process monitor. It holds no cells and no signal wires.
 
-The outline follows from these widths, with a margin of 10 µm at each die
-edge for the pins and supply taps. It rests on the partition estimate above.
+The outline follows from these widths, with a margin at each die edge for the
+pins, the supply taps and the core ring (10 µm in the estimate below, 50 µm
+since the ring was added). It rests on the partition estimate above.
 
 .. list-table::
    :header-rows: 1
@@ -875,8 +876,9 @@ estimate. Nothing was padded or removed to reach a figure.
   cell in five of a partition.
 - After the scan swap and placement a partition holds 540,132 µm² of cells
   in a core of 1,099.7 by 1,100.0 µm, 64% of its free area. With its margins
-  the partition is 1,108.3 by 1,115.1 µm (1.24 mm²), and the top's die is
-  2,426.9 by 2,555.3 µm (6.20 mm²), near the statement's 6.3 mm².
+  the partition is 1,108.3 by 1,115.1 µm (1.24 mm²). The top's core is
+  2,406.7 by 2,532.6 µm, and with the margins of 50 µm for the core ring its
+  die is 2,507.5 by 2,638.4 µm (6.62 mm²), 5% over the statement's 6.3 mm².
 - The outline is sized on the cell area with every flop counted at its scan
   twin's size, because the swap widens the flops after the floorplan.
 
@@ -890,6 +892,10 @@ Power
   over the whole die, joined to the partitions' TopMetal1 pins and to the
   top's grid in the band and the strip. They are fed by six taps per rail,
   three on the west edge and three on the east.
+- A core ring of 18 µm bars (TopMetal1 on the west and east sides, TopMetal2
+  on the north and south) joins every TopMetal2 strap at both ends. Without
+  it the current of three taps spread through the thin TopMetal1 straps, and
+  the top's own drop in shift mode was 1.48% at 1.25 times the load.
 
 The statement allows a static drop of 2% per rail at 1.25 times the load.
 Static drop scales with current, so this is 2% / 1.25 = 1.6% at the load. The
