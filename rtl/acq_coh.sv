@@ -147,6 +147,7 @@ module acq_coh (
 
     acq_sram_256x32 u_sram (
       .clk(clk),
+      .rst_n(rst_n),
       .read(read_q[m]),
       .write(write_q[m]),
       .addr(addr_q[m]),

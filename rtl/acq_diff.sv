@@ -225,6 +225,7 @@ module acq_diff (
 
   acq_sram_512x64 u_sram (
     .clk(clk),
+    .rst_n(rst_n),
     .read(read_q),
     .write(write_q),
     .addr(addr_q),

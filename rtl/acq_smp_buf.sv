@@ -143,6 +143,7 @@ module acq_smp_buf (
 
   acq_sram_256x32 u_sram0 (
     .clk(clk),
+    .rst_n(rst_n),
     .read(bank_read[0]),
     .write(bank_write[0]),
     .addr(bank_read[0] ? rd_addr[7:0] : write_addr[7:0]),
@@ -158,6 +159,7 @@ module acq_smp_buf (
 
   acq_sram_256x32 u_sram1 (
     .clk(clk),
+    .rst_n(rst_n),
     .read(bank_read[1]),
     .write(bank_write[1]),
     .addr(bank_read[1] ? rd_addr[7:0] : write_addr[7:0]),
@@ -173,6 +175,7 @@ module acq_smp_buf (
 
   acq_sram_256x32 u_sram2 (
     .clk(clk),
+    .rst_n(rst_n),
     .read(bank_read[2]),
     .write(bank_write[2]),
     .addr(bank_read[2] ? rd_addr[7:0] : write_addr[7:0]),
@@ -188,6 +191,7 @@ module acq_smp_buf (
 
   acq_sram_256x32 u_sram3 (
     .clk(clk),
+    .rst_n(rst_n),
     .read(bank_read[3]),
     .write(bank_write[3]),
     .addr(bank_read[3] ? rd_addr[7:0] : write_addr[7:0]),

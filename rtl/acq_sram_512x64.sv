@@ -1,6 +1,7 @@
 // Single-port 512x64 SRAM with BIST access and scan bypass.
 module acq_sram_512x64 (
   input  logic        clk,
+  input  logic        rst_n,       // read by the checks alone
   input  logic        read,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -50,10 +51,26 @@ module acq_sram_512x64 (
   // SCAN BYPASS
   assign rdata = test_mode ? wdata : mem_rdata;
 
-  // The port is single ported, so a read and a write in one cycle is a sequencing
-  // fault. In test mode the requests follow the scan chains and the macro is off.
+  // CHECKS
+  // The port is single ported, so a read and a write in one cycle is a
+  // sequencing fault. The check holds from the first reset on, since from a
+  // random start the requests are arbitrary until reset has acted. In test
+  // mode the requests follow the scan chains and the macro is off, so the
+  // check stays off from then until the next reset outside test mode.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert (!(test_mode === 1'b0 && read === 1'b1 && write === 1'b1)) else $error("acq_sram_512x64: read and write in one cycle");
+    if (test_mode) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert (!(read === 1'b1 && write === 1'b1)) else $error("acq_sram_512x64: read and write in one cycle");
+    end
   end
 
 endmodule
