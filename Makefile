@@ -251,10 +251,10 @@ docs:
 # PICTURES
 # The small pictures that the README shows, made from the placed DEFs.
 .PHONY: pictures
-pictures: place
+pictures: final
 	@mkdir -p doc/images
 	@for level in $(LEVELS); do \
-	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level STAGE=place PARTITION_VIEWS=$(PARTITION_VIEWS) WIDTH=560 \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level STAGE=final PARTITION_VIEWS=$(PARTITION_VIEWS) WIDTH=900 \
 	    OUT=doc/images/$$level.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/render.tcl > $(BUILD)/$$level/logs/picture.log 2>&1 || exit 1; \
 	done
