@@ -22,9 +22,63 @@ lefdef.read_lef_with_def = False
 lefdef.map_file = args.map
 lefdef.macro_resolution_mode = 2
 lefdef.produce_cell_outlines = False
+lefdef.instance_property_name = "def_name"
 layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.top_cell()
+
+# MACRO PLACEMENT
+# The reader leaves a mirrored or rotated block without the shift that puts
+# its outline's lower left corner at the DEF location when the block's LEF
+# gives no ORIGIN, as the partition's abstract does. Every instance that is
+# not a kit standard cell is therefore placed again from the DEF and the
+# LEF's SIZE.
+sizes = {}
+for path in args.lef:
+    macro = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro is not None and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
+orientations = {"N": db.Trans.R0, "S": db.Trans.R180, "W": db.Trans.R90, "E": db.Trans.R270,
+                "FN": db.Trans.M90, "FS": db.Trans.M0, "FW": db.Trans.M45, "FE": db.Trans.M135}
+placements = {}
+def_units = 1000
+with open(args.def_file) as handle:
+    inside = False
+    for line in handle:
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            def_units = int(words[3])
+        elif words[:1] == ["COMPONENTS"]:
+            inside = True
+        elif words[:2] == ["END", "COMPONENTS"]:
+            break
+        elif inside and words[:1] == ["-"] and len(words) >= 3 and words[2] in sizes \
+                and not words[2].startswith("sg13g2_") and "(" in words:
+            at = words.index("(")
+            placements[words[1].replace("\\", "")] = (words[2], int(words[at + 1]), int(words[at + 2]), words[at + 4])
+dbu_per_micron = round(1.0 / layout.dbu)
+placed = 0
+for instance in list(top.each_inst()):
+    name = instance.property("def_name")
+    if name is None or str(name).replace("\\", "") not in placements:
+        continue
+    master, x, y, orient = placements[str(name).replace("\\", "")]
+    width, height = sizes[master]
+    rotation = db.Trans(orientations[orient], 0, 0)
+    outline = db.Box(0, 0, round(width * dbu_per_micron), round(height * dbu_per_micron)).transformed(rotation)
+    x = round(x * dbu_per_micron / def_units)
+    y = round(y * dbu_per_micron / def_units)
+    instance.trans = db.Trans(orientations[orient], x - outline.left, y - outline.bottom)
+    placed += 1
+if placed != len(placements):
+    print(f"placed {placed} of {len(placements)} macro instances of the DEF", file=sys.stderr)
+    sys.exit(1)
+print(f"placed {placed} macro instances from the DEF")
 
 # CELL LAYOUTS
 # Kit cells that two files both hold are not always drawn alike (the SRAMs of
