@@ -490,3 +490,14 @@ ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq
 	@grep -q '^FAIL .*ir-shift-acq_top-VSS ' $(IR_FAULT)/acq_top.log
 	@grep -q '^FAIL .*ir-shift-VDD ' $(IR_FAULT)/acq_top.log
 	@echo "drop check rejects the partition with one pin shape a rail and the top without its east taps"
+
+# SIGN-OFF
+# Outside CI: both levels from the committed files to GDS, the whole sign-off
+# of the partition and then of the top (which reads the partition's result),
+# and the project's own checks of the routed levels. Any failure stops it.
+OWN_CHECKS := check-floorplan check-scan scan-sim xcheck bist-sim eqcheck check-clocks flat-timing ir-shift
+.PHONY: signoff
+signoff: final
+	signoff run signoff/acq_part.toml
+	signoff run signoff/acq_top.toml
+	$(MAKE) $(OWN_CHECKS)

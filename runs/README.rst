@@ -58,3 +58,12 @@ Records
   electrical and clock checks.
 - ``009-top-route.rst``: the top through routing to GDS, with the root gates
   at the centre and delay cells on the partitions' scan inputs.
+- ``012-partition-signoff-pass.rst``: gated RTL checks, wider bank
+  channels, Metal1 kept out of the SRAM halos and a core ring at the top;
+  the partition passes its whole sign-off.
+- ``013-top-signoff-pass.rst``: the GDS merge places mirrored blocks
+  correctly, and both levels pass their whole sign-off on commit cae7929.
+
+``signoff.csv`` is written by the sign-off command (``signoff run CONFIG
+--record``) and holds the main figures of the last recorded run of each
+level, which later runs are compared with.

@@ -11,69 +11,87 @@ buffer, the C/A code generator, the peak sorter, a register ring node, an
 IEEE 1149.1 style test access port, staggered-clock scan and memory BIST of
 all 24 SRAMs.
 
-![Placed top level: four partitions around the central band, sample buffer SRAMs at its west end, keep-out at the north-east corner](doc/images/acq_top.png)
+![Routed top level: four partitions around the central band, sample buffer SRAMs at its west end, the core ring's TopMetal1 bars at the west and east edges, keep-out at the north-east corner](doc/images/acq_top.png)
 
-The picture is the placed top (`make pictures`, from the run of commit
-`e056448`).
+The pictures of the routed top (above) and partition (`doc/images/acq_part.png`)
+come from `make pictures` on the layouts of commit `cae7929`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized, placed with
-scan chains, clock-tree built, routed with no router violation and streamed to
-GDS at full size (`make final`, a few minutes at four threads). The partition
-has had one whole sign-off run in every mode: 26 checks pass and clocks,
-gatesim and record fail (run 007). The top has had only its routing, antenna,
-slack and constraint checks. RTL is not frozen.
+Both levels are **signed off**: `signoff run` in full, in every mode
+(`func`, `shift`, `capture`, `bist`), gives `SIGNOFF PASS acq_part` (28
+checks passed) and `SIGNOFF PASS acq_top` (30 checks passed, including the
+check that the partition's own run passed on the same GDS and RTL), on the
+layouts that `make final` builds from commit `cae7929` (runs 012 and 013).
+The project's own checks of the routed levels pass as well (floorplan, scan
+chains, scan flush, four-state reset, netlist BIST of all 24 SRAMs,
+equivalence, clock tree targets, flat timing in every mode at both corners,
+shift-mode IR drop). `signoff/pending` holds one project row, explained
+below.
+
+**RTL freeze** is declared at commit `2a83418`, the last change to `rtl/`.
+A later RTL change needs a reason from a report, a review or a failing test,
+recorded in `runs/`.
 
 - Closed: specification and interface (`doc/`), reference model and cases,
-  full RTL of both levels, the self-checking bench (11 runs, all pass, mutants
-  and coverage over their bars at both levels), constraints of all four modes
-  at both levels, the flow from synthesis to GDS, and the project's own
-  floorplan, scan, scan-flush, four-state reset, netlist BIST and equivalence
-  checks.
-- Open: the partition's clock slew and gate-level runs, the top's fast-corner
-  hold on the scan inputs into the partitions, the top's whole sign-off, flat
-  timing, per-domain skew and shift-mode IR drop by our own scripts, and RTL
-  freeze. `signoff/pending` lists every known miss with its figure.
+  full RTL of both levels, the self-checking bench (11 runs), constraints of
+  all four modes at both levels, the flow from synthesis to GDS with scan
+  stitched by location, clock trees, routing, views and GDS at both levels,
+  the whole sign-off of both levels, and the own checks above.
+- Open: the locked planned sizes (61,000 and 32,000 cells) are twice the
+  statement's estimates; they are kept as locked and listed as the project
+  row `limits-cells` in `signoff/pending` (the size check passes either way).
+  515 gcell edges of the partition's global route use part of the reserve
+  that the flow's layer adjustments hold back, with none over its real
+  capacity and a clean detailed route. The flow and our own timing scripts
+  read one nominal extraction; sign-off scales its own for the RC corners.
 
 ## Targets and measured results
 
-Routed figures come from sign-off's own timing on extracted parasitics at
-commit `81e392a` (run 007); placement figures from the flow's estimates at
-commit `e056448` (run 006). The SRAMs use the kit's models, so figures that
-rest on their timing are estimates.
+Figures come from the whole sign-off runs of commit `cae7929` (runs 012 and
+013, `runs/signoff.csv`) unless the row names an own check; own checks were
+run with `make` on the same layouts. The SRAMs use the kit's models, so
+figures that rest on their timing are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Main clock, setup, every mode and corner | 8 ns, slack >= 0 | partition +0.335 ns, top +0.755 ns | 007 |
-| Hold, every mode and corner | slack >= 0 | partition +0.022 ns (007); top +0.065 ns after delay cells on the partition scan inputs (sign-off slack check, run 009) | 007, 009 |
+| Main clock, setup, every mode and corner | 8 ns, slack >= 0 | partition +0.331 ns, top +0.857 ns | sign-off slack, 013 |
+| Hold, every mode and corner | slack >= 0 | partition +0.099 ns, top +0.056 ns | sign-off slack, 013 |
+| Flat timing across the hierarchy | slack >= 0 in every mode | worst setup +0.336 ns (func, slow), worst hold +0.084 ns (func, fast) | `make flat-timing` |
 | Block interval | at most 10,000 cycles | 9,396 cycles (`FIGURE block_cycles`, bench run `workload`) | sign-off bench |
-| Partition utilization (cells over core less macros and halos) | 62% | 64.4% placed | 006 |
-| Channels between partitions | at most 40 um | 20 um | 006 |
-| North-east keep-out 150 x 150 um | no cells or signal wires | none | 006 |
-| Outline | near square | 2,427 x 2,555 um (6.20 mm2), aspect 0.95 | 006 |
-| Scan chains | at most 1,000 flops, balanced within 10% | 32 chains of 708 to 735 flops, 3.8% apart | 006 |
-| Router violations, opens, antennas | none | none at either level | 007 |
-| Partition insertion delay, skew | 5.1 ns, 0.6 ns | 1.34 ns, 0.21 ns | 007 |
-| Clock slew at the typical corner | 150 ps | 235 ps at one partition flop (fixed in the flow since, not yet re-signed) | 007 |
-| Hold buffers | under 2% of cell area | partition 0.41%, top 0.45% (flow report) | 007 |
-| Static IR drop, partition share | 0.8% | 0.07% (functional load) | 007 |
-| Static IR drop at 1.25 times the shift load | 2% | not run | open |
-| DRC and LVS, partition | clean | clean | 007 |
-| Coverage | 90% lines and branches | lines 96.8%, branches 93.3% | sign-off bench |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 and 15; partition passes | sign-off bench |
-| Synthesized size | statement: 30,500 a partition, 16,000 top | 25,587 a partition, 11,793 top, 114,141 in all | 006 |
+| Partition utilization (cells over core less macros and halos) | 62% | 64.7% | `make check-floorplan` |
+| Channels between partitions | at most 40 um | 20 um | `make check-floorplan` |
+| North-east keep-out 150 x 150 um | no cells or signal wires | none | `make check-floorplan` |
+| Outline | near square | top 2,508 x 2,638 um (6.62 mm2, aspect 0.95), partition 1,108 x 1,115 um | sign-off, 013 |
+| Scan chains | at most 1,000 flops, balanced within 10% | 32 chains of 708 to 735 flops, 3.8% apart | `make check-scan` |
+| Insertion delay and skew per domain | 5.1 ns, 0.6 ns | at most 2.053 ns and 0.147 ns (slow corner) | `make check-clocks` |
+| Crossing and pin registers | within 0.1 ns of one arrival | within 0.043 ns (slow), 0.017 ns (fast) | `make check-clocks` |
+| 512x64 and its capture flops | within 0.15 ns | 0.073 ns (slow), 0.036 ns (fast) | `make check-clocks` |
+| Clock slew | 150 ps | partition 86 ps, top 77 ps | sign-off clocks, 013 |
+| Hold buffers | under 2% of cell area | partition 0.74%, top 0.26%, engine 0.68% | `make check-clocks` |
+| Router violations, DRC, LVS | none | none at either level | sign-off, 013 |
+| Static IR drop, functional load | 0.8% a level | partition 0.09%, top 0.56% | sign-off ir, 013 |
+| Static IR drop at 1.25 times the shift load | 2% (1.0% a level) | partition 0.200%, top 0.601%, sum 0.801% (VDD) | `make ir-shift` |
+| Power in the workload window | none | partition 27.4 mW, top 131.4 mW | sign-off power, 013 |
+| Coverage | 90% lines and branches | partition 97.8% and 96.9%, top 97.0% and 93.8% | sign-off coverage, 013 |
+| Mutants | sign-off's bars | 86.7% of all, 80.0% and 75.0% of control | sign-off mutants, 013 |
+| Synthesized size | statement: 30,500 a partition, 16,000 top | 25,625 a partition, 11,843 top | sign-off size, 013 |
 
-Sign-off excerpt of the partition (run 007):
+Sign-off excerpts (commit `cae7929`):
 
 ```
-PASS  slack        84 of 84 items passed
-PASS  routing      6 of 6 items passed
-PASS  drc          3 of 3 items passed
-PASS  lvs          11 of 11 items passed
-FAIL  clocks       16 of 20 items passed
-FAIL  gatesim      19 of 22 items passed
-SIGNOFF FAIL acq_part (not signed off): 26 passed; failed: gatesim, clocks, record
+PASS  slack        84 of 84 items passed, 104 s
+PASS  gatesim      22 of 22 items passed, 338 s
+PASS  drc          3 of 3 items passed, 766 s
+SIGNOFF PASS acq_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+PASS  slack        96 of 96 items passed, 82 s
+PASS  clocks       41 of 41 items passed, 115 s
+PASS  ir           2 of 2 items passed, 353 s
+PASS  lvs          11 of 11 items passed, 418 s
+PASS  drc          3 of 3 items passed, 716 s
+PASS  levels       1 of 1 items passed, 0 s
+SIGNOFF PASS acq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 ```
 
 ## Building and testing
@@ -85,14 +103,19 @@ which is the project's sign-off and is configured in `signoff/`.
 - `make synth`, `make place`, `make final`: both levels through synthesis,
   detailed placement, and routing to GDS (`build/acq_part/`, `build/acq_top/`).
 - `make bench`: the testbench runs in the simulator outside sign-off.
-- `make check-floorplan`, `make check-scan`, `make scan-sim`: the project's own
-  floorplan and scan checks, each run after a planted fault that it must reject.
+- `make check-floorplan`, `make check-scan`, `make scan-sim`, `make xcheck`,
+  `make bist-sim`, `make eqcheck`, `make check-clocks`, `make flat-timing`,
+  `make ir-shift`: the project's own checks, each run after a planted fault
+  that it must reject.
+- `make signoff`: both levels to GDS, the whole sign-off of the partition and
+  then of the top, and the own checks (outside CI, about 40 minutes).
 - `make docs`: every document parses.
 - Test command (what CI runs): `bash scripts/ci.sh`. It runs the model tests,
   `signoff run --only lock,design,bench,mutants` at both levels, the flow at
   full size to GDS, the routing, antenna, slack and constraint checks of both
   routed levels, `signoff run --early` on each placed level and the own checks,
-  and ends with a line `ci: N passed, N failed`.
+  and ends with a line `ci: N passed, N failed`. The last CI run on a clean
+  clone before these figures (commit `23c4645`) passed all 19 steps.
 
 `build/` is meant to be a link to a folder outside the checkout. Every result
 is rebuilt from committed files by `make`.
