@@ -1,5 +1,5 @@
 012 Partition signed off, shift-mode drop met, CI green
-======================================================
+=======================================================
 
 The last CI run on record stopped in the top's routing and early checks,
 because ``make final`` did not build the partition's typical-corner timing
