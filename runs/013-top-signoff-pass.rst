@@ -76,6 +76,8 @@ Not done or not checked
 - Sign-off's extraction rules are nominal only, so its minimum and maximum
   RC are the nominal capacitance times 0.88 and 1.12 (its note). The flow and
   our own timing scripts read one nominal extraction.
-- The RTL checks of the run 012 changes and the bench's report sink are seen
-  working through the gate-level runs; no deliberately broken copy was run
-  for the new gating.
+- The gated RTL checks were seen to fire on bad input in a scratch copy of
+  commit f81216e: with a check of ``u_bcast``, the write-after-read property
+  of ``u_coh`` and the 512x64 wrapper's single-port check each made to fail
+  on normal traffic, ``make bench`` failed 8 of its 11 runs with those
+  messages. The bench's paused report sink was not tested on its own.
