@@ -77,6 +77,12 @@ Top ports
      - ``clk``
      - east
      - 4.0 ns
+   * - ``rpt_first``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - 4.0 ns
    * - ``ring_clk``
      - in
      - 1
@@ -236,6 +242,12 @@ A word transfers at a rising edge of ``clk`` at which ``rpt_valid`` and
 between the words of a report. ``rpt_data`` has no meaning while
 ``rpt_valid`` is low.
 
+``rpt_first`` is high with word 0 of each report and low with every other
+word, and is held with ``rpt_data``. A receiver that sees ``rpt_first`` while
+it holds part of a report drops that part and takes the word as word 0 of a
+new report. This keeps a receiver in step after a report was cut short, for
+example by ``rst_n`` alone, because a metric word can take any value.
+
 Each dwell gives one report of 17 words, in this order:
 
 .. list-table::
@@ -341,6 +353,11 @@ Register map
      - RW
      - 0
      - [10:0] S in half-chips
+   * - 0x05
+     - COMMIT
+     - RW
+     - 0
+     - [3:0] SETS of the committed set (write: commit)
    * - 0x08 to 0x0F
      - FREQ0 to FREQ7
      - RW
@@ -350,7 +367,7 @@ Register map
      - STATUS
      - RO
      - 0
-     - [0] RUNNING, [1] REPORT_FULL, [2] ALIGNED, [15:8] ALIGN_ERRORS
+     - [0] RUNNING, [1] REPORT_FULL, [2] ALIGNED, [7:4] SET, [15:8] ALIGN_ERRORS
    * - 0x11
      - DWELLS
      - RO
@@ -359,6 +376,24 @@ Register map
 
 Bits that are not listed read 0. The registers hold what was written, and
 the engine maps the values as follows.
+
+- DWELL, PRN, CODE_PHASE and FREQ0 to FREQ7 are the search settings. The
+  engine never reads them directly. A write to COMMIT, whatever its data,
+  adds one to SETS (wrapping from 15 to 0) and copies all the settings into
+  the committed set in one ``ring_clk`` cycle, together with that SETS
+  value. The engine takes its settings only from the committed set.
+- While a copy of the configuration is in flight to the engine, the committed
+  set must not change, so a commit then waits until the copy has ended, at
+  most 8 ``ring_clk`` cycles. A setting write in that time cancels the
+  waiting commit, because the settings would no longer be the group that was
+  committed, and the committed set keeps the group before.
+- The response to a COMMIT write carries the new SETS. A read of COMMIT
+  returns the SETS value of the committed set. A host that writes groups in
+  quick succession waits until COMMIT reads back the value of its commit
+  before it writes the next group.
+- The release of ``ring_rst_n`` commits the reset values with SETS = 0.
+- CTRL is not part of the committed set. RUN acts as soon as the engine's copy
+  holds it.
 
 - N is clamped to 2 to 1,024, so 0 and 1 run as 2 and values above 1,024 run
   as 1,024.
@@ -375,6 +410,10 @@ The status fields have these meanings.
   not been sent.
 - ALIGNED is 1 while the sample buffer is aligned to ``smp_first``.
 - ALIGN_ERRORS counts misalignments of the stream, saturating at 255.
+- SET is the SETS value of the committed set that the last dwell start took.
+  It reads 0 after ``rst_n`` until a dwell starts. A host that changes a
+  search writes the settings, then COMMIT, and knows that a dwell runs the
+  new search once SET equals the SETS of its commit.
 - DWELLS counts reports whose last word has been sent, wrapping at 2^16.
 
 The engine is idle when RUNNING and REPORT_FULL are both 0.
@@ -395,9 +434,12 @@ the ``clk`` domain.
   asks again.
 - The ``clk`` side also asks after its reset, and at each dwell start,
   where it waits for that copy before the dwell's first block.
-- RUN acts as soon as the copy holds it. The other fields are taken at a dwell
-  start and held for the whole dwell, so a write during a dwell takes effect
-  at the next dwell start.
+- The copy holds RUN and the committed set with its SETS value. RUN acts as
+  soon as the copy holds it. The committed set is taken at a dwell start and
+  held for the whole dwell, so a commit during a dwell takes effect at the
+  next dwell start. A group of setting writes reaches the engine only with
+  its commit, so a dwell start takes either the whole set before the commit
+  or the whole set after it.
 - A dwell goes ahead only if the copy fetched at its start still holds
   RUN = 1. Otherwise the engine returns to idle.
 - A write reaches the ``clk`` side's copy within 20 ``ring_clk`` cycles
@@ -534,7 +576,8 @@ behind it is in reset.
        0. BIST stops and its result clears. The ring and the TAP carry on.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - Ring registers to their reset values, with RUN = 0. After release the
+     - Ring registers, the committed set and SETS to their reset values,
+       with RUN = 0. After release the
        new values reach the engine, and a running dwell finishes and reports,
        then the engine stops.
      - The ring side's copy reads 0 until the next copy arrives.
@@ -763,17 +806,22 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A ring write to a RW register during a dwell
-     - Stored at once and read back at once on the ring. The running dwell
-       keeps its configuration, and the write takes effect at the next dwell
-       start. RUN is the exception and acts within 20 ``ring_clk`` cycles.
+   * - A ring write to a search setting during a dwell
+     - Stored at once and read back at once on the ring. It reaches the
+       engine only with the next COMMIT. The running dwell keeps its
+       configuration, and a commit takes effect at the next dwell start.
+       RUN is not a search setting and acts within 20 ``ring_clk`` cycles.
+   * - A dwell start in the middle of a group of setting writes
+     - The dwell takes the last committed set, whole. The writes already
+       made wait for their commit.
    * - A ring write during an open configuration request
      - The snapshot does not change under the request. The write sets the
        dirty bit, and the copy is sent again with it.
-   * - A ring write close to a dwell start
-     - A write whose data word arrives before the dwell starts is used by that
-       dwell, and one that arrives 20 ``ring_clk`` cycles or more after it is
-       used by the next. Between the two the order is free.
+   * - A COMMIT close to a dwell start
+     - A commit whose data word arrives before the dwell starts is used by
+       that dwell, and one that arrives 20 ``ring_clk`` cycles or more after
+       it is used by the next. Between the two the order is free, and SET
+       tells which set the dwell took.
    * - Two writes to one register in consecutive frames
      - Both are done in order, and each response carries the value that its
        write stored.
@@ -836,4 +884,6 @@ Requests that meet
    * - A ring frame while ``ring_rst_n`` is low
      - Dropped, and nothing leaves in its slots.
    * - ``rst_n`` during a report
-     - ``rpt_valid`` falls at once and the rest of the report is lost.
+     - ``rpt_valid`` falls at once and the rest of the report is lost. The
+       next report starts with ``rpt_first`` high, and the receiver drops the
+       part that it holds.

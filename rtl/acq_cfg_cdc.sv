@@ -3,6 +3,10 @@ module acq_cfg_cdc (
   input  logic          ring_clk,
   input  logic          ring_rst_n,
   input  logic          reg_written,
+  input  logic          setting_written,
+  input  logic          commit,
+  input  logic [3:0]    sets,
+  output logic [3:0]    committed_sets,
   input  logic          run,
   input  logic [10:0]   dwell,
   input  logic [5:0]    prn,
@@ -41,6 +45,11 @@ module acq_cfg_cdc (
   logic [5:0]   snap_prn;
   logic [10:0]  snap_phase;
   logic [127:0] snap_freq;
+  logic [3:0]   snap_sets;
+  logic         commit_pending;
+  logic         commit_load;
+  logic         dwell_fetch;
+  logic [3:0]   dwell_set;
   logic [3:0]   settle_count;
   logic         settled;
   logic         cfg_start;
@@ -54,9 +63,9 @@ module acq_cfg_cdc (
   logic         status_ack_ring;
   logic         status_load;
   logic         status_arrive;
-  logic [10:0]  snap_status;
+  logic [14:0]  snap_status;
   logic [15:0]  snap_dwells;
-  logic [10:0]  ring_status;
+  logic [14:0]  ring_status;
   logic [15:0]  ring_dwells;
 
   // LIMITS
@@ -98,16 +107,39 @@ module acq_cfg_cdc (
     end
   end
 
+  // COMMITTED SET
+  // The search settings in the snapshot are the committed set. A commit loads
+  // them all in one cycle, but only while no copy is in flight, so they never
+  // change under a request. A setting write while a commit waits cancels it,
+  // because the set would no longer be the group that was committed. The
+  // release of ring_rst_n commits the reset values.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      commit_pending <= 1'b1;
+    end else if (commit) begin
+      commit_pending <= 1'b1;
+    end else if (setting_written || commit_load) begin
+      commit_pending <= 1'b0;
+    end
+  end
+
+  assign commit_load = commit_pending & ~cfg_req_ring & ~cfg_ack & ~setting_written;
+
   // The snapshot has no reset, so a ring reset never changes it while the engine side may be capturing it.
   always_ff @(posedge ring_clk) begin
     if (snapshot_load) begin
       snap_run <= run;
+    end
+    if (commit_load) begin
       snap_dwell <= dwell_clamped;
       snap_prn <= prn_mapped;
       snap_phase <= phase_reduced;
       snap_freq <= freq;
+      snap_sets <= sets;
     end
   end
+
+  assign committed_sets = snap_sets;
 
   // CONFIGURATION, ENGINE SIDE
   acq_sync u_cfg_ack_sync (
@@ -186,6 +218,19 @@ module acq_cfg_cdc (
     end
   end
 
+  // The set of a dwell is the one that its own start fetch brought.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_fetch <= 1'b0;
+      dwell_set <= '0;
+    end else begin
+      dwell_fetch <= cfg_fetch | (dwell_fetch & ~settings_load);
+      if (settings_load && dwell_fetch) begin
+        dwell_set <= snap_sets;
+      end
+    end
+  end
+
   // STATUS, ENGINE SIDE
   acq_sync u_status_req_sync (
     .clk(clk),
@@ -207,7 +252,7 @@ module acq_cfg_cdc (
   // No reset here either, so an engine reset never changes the snapshot while the ring side may be capturing it.
   always_ff @(posedge clk) begin
     if (status_load) begin
-      snap_status <= {st_align_errors, st_aligned, st_report_full, st_running};
+      snap_status <= {st_align_errors, dwell_set, st_aligned, st_report_full, st_running};
       snap_dwells <= st_dwells;
     end
   end
@@ -240,7 +285,7 @@ module acq_cfg_cdc (
     end
   end
 
-  assign status_word = {ring_status[10:3], 5'd0, ring_status[2:0]};
+  assign status_word = {ring_status[14:7], ring_status[6:3], 1'b0, ring_status[2:0]};
   assign dwells_word = ring_dwells;
 
 endmodule

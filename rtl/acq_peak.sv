@@ -15,6 +15,7 @@ module acq_peak (
   output logic             rpt_valid,
   input  logic             rpt_ready,
   output logic [31:0]      rpt_data,
+  output logic             rpt_first,
 
   // STATUS
   output logic             st_report_full,
@@ -148,6 +149,7 @@ module acq_peak (
       dwells <= 16'd0;
       rpt_valid <= 1'b0;
       rpt_data <= 32'd0;
+      rpt_first <= 1'b0;
     end else begin
       report_sent <= 1'b0;
       if (report_sent) begin
@@ -158,7 +160,9 @@ module acq_peak (
         word_index <= 5'd0;
         rpt_valid <= 1'b1;
         rpt_data <= {8'hAC, 8'd8, dwells};
+        rpt_first <= 1'b1;
       end else if (rpt_valid && rpt_ready) begin
+        rpt_first <= 1'b0;
         if (word_index == 5'd16) begin
           report_full <= 1'b0;
           rpt_valid <= 1'b0;

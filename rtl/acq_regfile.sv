@@ -11,12 +11,16 @@ module acq_regfile
   output logic [15:0]   access_rdata,
   input  logic [15:0]   status_word,
   input  logic [15:0]   dwells_word,
+  input  logic [3:0]    committed_sets,
   output logic          reg_written,   // a write landed on a writable register
+  output logic          setting_written,
+  output logic          commit,
   output logic          run,
   output logic [10:0]   dwell,
   output logic [5:0]    prn,
   output logic [10:0]   phase,
-  output logic [127:0]  freq
+  output logic [127:0]  freq,
+  output logic [3:0]    sets           // commit writes since ring_rst_n
 );
 
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -24,6 +28,7 @@ module acq_regfile
   localparam logic [7:0] ADDR_DWELL = 8'h02;
   localparam logic [7:0] ADDR_PRN = 8'h03;
   localparam logic [7:0] ADDR_CODE_PHASE = 8'h04;
+  localparam logic [7:0] ADDR_COMMIT = 8'h05;
   localparam logic [7:0] ADDR_FREQ = 8'h08;      // eight words, 0x08 to 0x0F
   localparam logic [7:0] ADDR_STATUS = 8'h10;
   localparam logic [7:0] ADDR_DWELLS = 8'h11;
@@ -58,6 +63,10 @@ module acq_regfile
         writable = 1'b1;
         stored_word = {5'd0, access_wdata[10:0]};
       end
+      ADDR_COMMIT: begin
+        writable = 1'b1;
+        stored_word = {12'd0, sets + 4'd1};
+      end
       default: begin
       end
     endcase
@@ -75,6 +84,7 @@ module acq_regfile
       ADDR_DWELL: current_word = {5'd0, dwell};
       ADDR_PRN: current_word = {10'd0, prn};
       ADDR_CODE_PHASE: current_word = {5'd0, phase};
+      ADDR_COMMIT: current_word = {12'd0, committed_sets};
       ADDR_STATUS: current_word = status_word;
       ADDR_DWELLS: current_word = dwells_word;
       default: begin
@@ -86,6 +96,16 @@ module acq_regfile
   assign write_enable = access & access_write & writable;
   assign access_rdata = write_enable ? stored_word : current_word;
   assign reg_written = write_enable;
+  assign commit = write_enable && access_addr == ADDR_COMMIT;
+  assign setting_written = write_enable && access_addr != ADDR_CTRL && access_addr != ADDR_COMMIT;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      sets <= '0;
+    end else if (commit) begin
+      sets <= sets + 4'd1;
+    end
+  end
 
   // REGISTERS
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin

@@ -30,6 +30,10 @@ module acq_ring (
   logic [15:0]  status_word;
   logic [15:0]  dwells_word;
   logic         reg_written;
+  logic         setting_written;
+  logic         commit;
+  logic [3:0]   sets;
+  logic [3:0]   committed_sets;
   logic         run;
   logic [10:0]  dwell;
   logic [5:0]   prn;
@@ -60,7 +64,11 @@ module acq_ring (
     .access_rdata(access_rdata),
     .status_word(status_word),
     .dwells_word(dwells_word),
+    .committed_sets(committed_sets),
     .reg_written(reg_written),
+    .setting_written(setting_written),
+    .commit(commit),
+    .sets(sets),
     .run(run),
     .dwell(dwell),
     .prn(prn),
@@ -72,6 +80,10 @@ module acq_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .reg_written(reg_written),
+    .setting_written(setting_written),
+    .commit(commit),
+    .sets(sets),
+    .committed_sets(committed_sets),
     .run(run),
     .dwell(dwell),
     .prn(prn),

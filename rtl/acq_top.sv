@@ -11,6 +11,7 @@ module acq_top
   output logic                   rpt_valid,
   input  logic                   rpt_ready,
   output logic [31:0]            rpt_data,
+  output logic                   rpt_first,
   input  logic                   ring_clk,
   input  logic                   ring_rst_n,
   input  logic                   ring_in_valid,
@@ -447,6 +448,7 @@ module acq_top
     .rpt_valid(rpt_valid),
     .rpt_ready(rpt_ready),
     .rpt_data(rpt_data),
+    .rpt_first(rpt_first),
     .st_report_full(st_report_full),
     .st_dwells(st_dwells)
   );

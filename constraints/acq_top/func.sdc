@@ -45,8 +45,8 @@ set_output_delay {*}$main -min 0.0 [get_ports smp_ready]
 # Report stream, east edge
 set_input_delay {*}$main -max 4.0 [get_ports rpt_ready]
 set_input_delay {*}$main -min 0.0 [get_ports rpt_ready]
-set_output_delay {*}$main -max 4.0 [get_ports {rpt_valid rpt_data[*]}]
-set_output_delay {*}$main -min 0.0 [get_ports {rpt_valid rpt_data[*]}]
+set_output_delay {*}$main -max 4.0 [get_ports {rpt_valid rpt_first rpt_data[*]}]
+set_output_delay {*}$main -min 0.0 [get_ports {rpt_valid rpt_first rpt_data[*]}]
 
 # Register ring, south edge
 set ring [at_mean_arrival ring_clk]

@@ -25,6 +25,7 @@ module scan_tb;
   wire                    smp_ready;
   wire                    rpt_valid;
   wire  [31:0]            rpt_data;
+  wire                    rpt_first;
   wire                    ring_out_valid;
   wire  [15:0]            ring_out_data;
   wire                    tdo;
@@ -39,6 +40,7 @@ module scan_tb;
     .rpt_valid(rpt_valid),
     .rpt_ready(1'b0),
     .rpt_data(rpt_data),
+    .rpt_first(rpt_first),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_in_valid(1'b0),

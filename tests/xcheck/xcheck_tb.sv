@@ -24,6 +24,7 @@ module xcheck_tb;
   wire                    rpt_valid;
   logic                   rpt_ready = 1'b1;
   wire  [31:0]            rpt_data;
+  wire                    rpt_first;
   logic                   ring_clk = 1'b0;
   logic                   ring_rst_n = 1'b0;
   logic                   ring_in_valid = 1'b0;
@@ -49,6 +50,7 @@ module xcheck_tb;
     .rpt_valid(rpt_valid),
     .rpt_ready(rpt_ready),
     .rpt_data(rpt_data),
+    .rpt_first(rpt_first),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .ring_in_valid(ring_in_valid),
@@ -83,7 +85,7 @@ module xcheck_tb;
   // CONTROL SIGNALS
   // Outputs of the top, then at each partition boundary the outputs and the
   // control inputs that the top drives. Data words are left out.
-  localparam int TOP_SIGNALS = 4 + SCAN_CHAINS;
+  localparam int TOP_SIGNALS = 5 + SCAN_CHAINS;
   localparam int PART_SIGNALS = 22 + SCAN_PART;
   localparam int SIGNALS = TOP_SIGNALS + PARTITIONS * PART_SIGNALS;
 
@@ -137,7 +139,8 @@ module xcheck_tb;
       1: return "rpt_valid";
       2: return "ring_out_valid";
       3: return "tdo";
-      default: return $sformatf("scan_out[%0d]", bit_index - 4);
+      4: return "rpt_first";
+      default: return $sformatf("scan_out[%0d]", bit_index - 5);
     endcase
   endfunction
 
@@ -152,7 +155,7 @@ module xcheck_tb;
   realtime                first_unknown [SIGNALS];
   realtime                last_unknown [SIGNALS];
 
-  assign top_control = {scan_out, tdo, ring_out_valid, rpt_valid, smp_ready};
+  assign top_control = {scan_out, rpt_first, tdo, ring_out_valid, rpt_valid, smp_ready};
 
   function automatic string signal_name(int index);
     if (index < TOP_SIGNALS) begin
