@@ -101,6 +101,32 @@ proc scan_clock_root {net} {
   return $root
 }
 
+# A flop behind the ring clock mux runs on the ring clock in function, so its
+# output would cross into the main clock's timing at a scan output port.
+proc scan_behind_mux {net} {
+  while {1} {
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_buf_* - sg13g2_inv_* {
+        set net [[$inst findITerm A] getNet]
+      }
+      sg13g2_slgcp_* {
+        set net [[$inst findITerm CLK] getNet]
+      }
+      sg13g2_mux2_* {
+        return 1
+      }
+      default {
+        return 0
+      }
+    }
+  }
+}
+
 # FLOPS BY DOMAIN
 # Flops that the swap kept plain are the level's non-scan flops. Every scan
 # flop must share one domain, or a chain would cross stagger phases.
@@ -340,10 +366,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set units [lreverse $units]
   }
   # The chain ends on a flop with a working reset, so that its scan output is
-  # known once reset has acted; the nearest such lone flop moves to the end.
+  # known once reset has acted, and on the main clock in function; the nearest
+  # such lone flop moves to the end.
   for {set index [expr {[llength $units] - 1}]} {$index >= 0} {incr index -1} {
     set members [lindex $units $index 2]
     if {[llength $members] != 1} {
+      continue
+    }
+    if {[scan_behind_mux [[[lindex $members 0] findITerm CLK] getNet]]} {
       continue
     }
     set reset [[lindex $members 0] findITerm RESET_B]
