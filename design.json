@@ -90,7 +90,8 @@
       "+test=tap",
       "+test=bist",
       "+test=saturate",
-      "+test=dwell_gap"
+      "+test=dwell_gap",
+      "+test=commit"
     ]
   },
   "spec": "doc/specification.rst",
