@@ -357,7 +357,7 @@ Register map
      - COMMIT
      - RW
      - 0
-     - [3:0] SETS of the committed set (write: commit)
+     - [3:0] SETS, the number of commits (write: commit)
    * - 0x08 to 0x0F
      - FREQ0 to FREQ7
      - RW
@@ -384,13 +384,11 @@ the engine maps the values as follows.
   value. The engine takes its settings only from the committed set.
 - While a copy of the configuration is in flight to the engine, the committed
   set must not change, so a commit then waits until the copy has ended, at
-  most 8 ``ring_clk`` cycles. A setting write in that time cancels the
-  waiting commit, because the settings would no longer be the group that was
-  committed, and the committed set keeps the group before.
-- The response to a COMMIT write carries the new SETS. A read of COMMIT
-  returns the SETS value of the committed set. A host that writes groups in
-  quick succession waits until COMMIT reads back the value of its commit
-  before it writes the next group.
+  most 8 ``ring_clk`` cycles. Setting writes in that time are dropped, so the
+  committed group stays whole, and each answers with the value that its
+  register keeps. A host that sees a dropped write repeats it.
+- The response to a COMMIT write carries the new SETS, and a read of COMMIT
+  returns SETS.
 - The release of ``ring_rst_n`` commits the reset values with SETS = 0.
 - CTRL is not part of the committed set. RUN acts as soon as the engine's copy
   holds it.
@@ -429,9 +427,10 @@ the ``clk`` domain.
   with two-flop synchronizers each way. The ring side loads its snapshot
   register when it sees the request rise, and holds it until the request
   falls, so a copy is not a mixture of two states of the registers.
-- Any write to a RW register sets a dirty bit in the ring domain, and so does
-  the release of ``ring_rst_n``. When the ``clk`` side sees the dirty bit, it
-  asks again.
+- A write to CTRL sets a dirty bit in the ring domain, and so does the
+  release of ``ring_rst_n``. When the ``clk`` side sees the dirty bit, it asks
+  again. The committed set needs no dirty bit, because the engine takes it
+  only with the copy that it asks for at a dwell start.
 - The ``clk`` side also asks after its reset, and at each dwell start,
   where it waits for that copy before the dwell's first block.
 - The copy holds RUN and the committed set with its SETS value. RUN acts as
@@ -815,8 +814,9 @@ Requests that meet
      - The dwell takes the last committed set, whole. The writes already
        made wait for their commit.
    * - A ring write during an open configuration request
-     - The snapshot does not change under the request. The write sets the
-       dirty bit, and the copy is sent again with it.
+     - The snapshot does not change under the request. A CTRL write sets the
+       dirty bit, and the copy is sent again with it. A COMMIT waits until the
+       request has ended, and setting writes meanwhile are dropped.
    * - A COMMIT close to a dwell start
      - A commit whose data word arrives before the dwell starts is used by
        that dwell, and one that arrives 20 ``ring_clk`` cycles or more after

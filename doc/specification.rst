@@ -587,8 +587,10 @@ Clocks, resets and modes
 
 The three clocks are mutually asynchronous. The ring cannot be stalled, so
 configuration crosses from the ring domain to ``clk`` as a snapshot, loaded
-only while a four-phase request and acknowledge is idle. A write that lands
-during an open request sets a dirty bit, and the snapshot is sent again. The
+only while a four-phase request and acknowledge is idle. The search settings
+in the snapshot are a committed set, which a commit write loads whole, so a
+dwell never starts with part of a new search. A RUN write that lands during
+an open request sets a dirty bit, and the snapshot is sent again. The
 ``clk`` side asks for a full copy after its reset and at each dwell start.
 Status returns the same way, with the ring side asking. The TAP reaches
 ``clk`` only through quasi-static mode bits and synchronized BIST start and

@@ -2,11 +2,10 @@
 module acq_cfg_cdc (
   input  logic          ring_clk,
   input  logic          ring_rst_n,
-  input  logic          reg_written,
-  input  logic          setting_written,
+  input  logic          run_written,
   input  logic          commit,
   input  logic [3:0]    sets,
-  output logic [3:0]    committed_sets,
+  output logic          commit_pending,
   input  logic          run,
   input  logic [10:0]   dwell,
   input  logic [5:0]    prn,
@@ -46,7 +45,6 @@ module acq_cfg_cdc (
   logic [10:0]  snap_phase;
   logic [127:0] snap_freq;
   logic [3:0]   snap_sets;
-  logic         commit_pending;
   logic         commit_load;
   logic         dwell_fetch;
   logic [3:0]   dwell_set;
@@ -99,7 +97,7 @@ module acq_cfg_cdc (
       dirty <= 1'b1;
     end else begin
       cfg_ack <= cfg_req_ring;
-      if (reg_written) begin
+      if (run_written) begin
         dirty <= 1'b1;
       end else if (snapshot_load) begin
         dirty <= 1'b0;
@@ -110,20 +108,19 @@ module acq_cfg_cdc (
   // COMMITTED SET
   // The search settings in the snapshot are the committed set. A commit loads
   // them all in one cycle, but only while no copy is in flight, so they never
-  // change under a request. A setting write while a commit waits cancels it,
-  // because the set would no longer be the group that was committed. The
-  // release of ring_rst_n commits the reset values.
+  // change under a request. The register file drops setting writes while a
+  // commit waits. The release of ring_rst_n commits the reset values.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       commit_pending <= 1'b1;
     end else if (commit) begin
       commit_pending <= 1'b1;
-    end else if (setting_written || commit_load) begin
+    end else if (commit_load) begin
       commit_pending <= 1'b0;
     end
   end
 
-  assign commit_load = commit_pending & ~cfg_req_ring & ~cfg_ack & ~setting_written;
+  assign commit_load = commit_pending & ~cfg_req_ring & ~cfg_ack;
 
   // The snapshot has no reset, so a ring reset never changes it while the engine side may be capturing it.
   always_ff @(posedge ring_clk) begin
@@ -138,8 +135,6 @@ module acq_cfg_cdc (
       snap_sets <= sets;
     end
   end
-
-  assign committed_sets = snap_sets;
 
   // CONFIGURATION, ENGINE SIDE
   acq_sync u_cfg_ack_sync (

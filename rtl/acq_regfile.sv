@@ -11,9 +11,8 @@ module acq_regfile
   output logic [15:0]   access_rdata,
   input  logic [15:0]   status_word,
   input  logic [15:0]   dwells_word,
-  input  logic [3:0]    committed_sets,
-  output logic          reg_written,   // a write landed on a writable register
-  output logic          setting_written,
+  input  logic          commit_pending,
+  output logic          run_written,
   output logic          commit,
   output logic          run,
   output logic [10:0]   dwell,
@@ -34,6 +33,7 @@ module acq_regfile
   localparam logic [7:0] ADDR_DWELLS = 8'h11;
 
   logic             freq_select;
+  logic             setting_select;
   logic             writable;
   logic [15:0]      stored_word;   // write data as the addressed register keeps it
   logic [15:0]      current_word;
@@ -42,6 +42,7 @@ module acq_regfile
 
   // ADDRESS DECODE
   assign freq_select = (access_addr[7:3] == ADDR_FREQ[7:3]);
+  assign setting_select = freq_select || access_addr == ADDR_DWELL || access_addr == ADDR_PRN || access_addr == ADDR_CODE_PHASE;
 
   always_comb begin
     writable = freq_select;
@@ -84,7 +85,7 @@ module acq_regfile
       ADDR_DWELL: current_word = {5'd0, dwell};
       ADDR_PRN: current_word = {10'd0, prn};
       ADDR_CODE_PHASE: current_word = {5'd0, phase};
-      ADDR_COMMIT: current_word = {12'd0, committed_sets};
+      ADDR_COMMIT: current_word = {12'd0, sets};
       ADDR_STATUS: current_word = status_word;
       ADDR_DWELLS: current_word = dwells_word;
       default: begin
@@ -93,11 +94,11 @@ module acq_regfile
   end
 
   // A write answers with the value as stored, and a dropped write with the value the register keeps.
-  assign write_enable = access & access_write & writable;
+  // Setting writes are dropped while a commit waits, so the committed group stays whole.
+  assign write_enable = access & access_write & writable & ~(commit_pending & setting_select);
   assign access_rdata = write_enable ? stored_word : current_word;
-  assign reg_written = write_enable;
+  assign run_written = write_enable && access_addr == ADDR_CTRL;
   assign commit = write_enable && access_addr == ADDR_COMMIT;
-  assign setting_written = write_enable && access_addr != ADDR_CTRL && access_addr != ADDR_COMMIT;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin

@@ -29,11 +29,10 @@ module acq_ring (
   logic [15:0]  access_rdata;
   logic [15:0]  status_word;
   logic [15:0]  dwells_word;
-  logic         reg_written;
-  logic         setting_written;
+  logic         run_written;
   logic         commit;
   logic [3:0]   sets;
-  logic [3:0]   committed_sets;
+  logic         commit_pending;
   logic         run;
   logic [10:0]  dwell;
   logic [5:0]   prn;
@@ -64,9 +63,8 @@ module acq_ring (
     .access_rdata(access_rdata),
     .status_word(status_word),
     .dwells_word(dwells_word),
-    .committed_sets(committed_sets),
-    .reg_written(reg_written),
-    .setting_written(setting_written),
+    .commit_pending(commit_pending),
+    .run_written(run_written),
     .commit(commit),
     .sets(sets),
     .run(run),
@@ -79,11 +77,10 @@ module acq_ring (
   acq_cfg_cdc u_cdc (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
-    .reg_written(reg_written),
-    .setting_written(setting_written),
+    .run_written(run_written),
     .commit(commit),
     .sets(sets),
-    .committed_sets(committed_sets),
+    .commit_pending(commit_pending),
     .run(run),
     .dwell(dwell),
     .prn(prn),
