@@ -5,8 +5,9 @@ Before design work the plan was reviewed by engineers who had no part in it
 and were given only the statement of work and the plan. They worked concrete
 cases through it and recomputed its budgets, and reported only faults that
 they could show. Each finding below is fixed in the specification or the
-interface specification. The first ten come from that review, and the last
-from a second review of the revised plan. Later changes to the architecture
+interface specification. The first ten come from that review, rows 11 and
+16 to 18 from a second review of the revised plan, and the others from our
+own runs. Later changes to the architecture
 get the same review, and their findings join this table.
 
 .. list-table::
@@ -156,6 +157,38 @@ get the same review, and their findings join this table.
      - medium
      - The TAP and ``u_test`` stay plain flops and off the chains.
      - chain check, run 006, and the sign-off crossings check (to be rerun)
+
+   * - 16
+     - Second review. A new search takes several ring writes, and the
+       engine copied the register file at each dwell start. A dwell that
+       started in the middle of the writes ran the new satellite with most of
+       the old carriers and gave eight plausible peaks of the wrong search.
+     - high
+     - The search settings reach the engine only through a commit, which
+       loads them into the committed set in one ``ring_clk`` cycle while no
+       copy is in flight. STATUS.SET gives the committed set that the last
+       dwell start took.
+     - bench run commit
+   * - 17
+     - Second review. The tester could not see the phase of the divided scan
+       clocks, since the frame was thought to start from a mode bit of the
+       TCK domain.
+     - medium
+     - Already handled. In scan mode the reset synchronizer is bypassed, and
+       the tester's own release of ``rst_n`` sets cycle 0 of the first frame,
+       so the phase of every domain clock is set at the boundary. The
+       interface specification gives the frame from that release.
+     - scan shift simulation (``make scan-sim``), which counts frames from
+       its release of ``rst_n`` and drives the chains by that count alone
+   * - 18
+     - Second review. A report has no spare bit to mark its first word, so a
+       receiver that had taken part of a report when ``rst_n`` alone was
+       asserted read metrics as cell indices from then on.
+     - medium
+     - ``rpt_first`` is high with word 0 of each report, and a receiver drops
+       a partial report when it sees it.
+     - bench run rst_clk, with ``rst_n`` alone in mid-report and a receiver
+       that does not see the reset
 
 The bench runs named above pass at RTL in the sign-off command's bench check
 (all eleven runs, commit 4bb1d67 onwards), and the assertions in the SRAM
