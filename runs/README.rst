@@ -64,6 +64,10 @@ Records
 - ``013-top-signoff-pass.rst``: the GDS merge places mirrored blocks
   correctly, and both levels pass their whole sign-off on commit cae7929.
 
+- ``014-review-commit-report-start.rst``: the commit register and report
+  start flag that a second review called for after RTL freeze, and both
+  levels signed off again on commit dc0cc81.
+
 ``signoff.csv`` is written by the sign-off command (``signoff run CONFIG
 --record``) and holds the main figures of the last recorded run of each
 level, which later runs are compared with.

@@ -1,7 +1,7 @@
 name,figure,value
 acq_part,bench_block_cycles,9396
-acq_part,bench_lastseg_from_ns,296100
-acq_part,bench_lastseg_to_ns,304140
+acq_part,bench_lastseg_from_ns,296220
+acq_part,bench_lastseg_to_ns,304260
 acq_part,cell_area_um2,560307
 acq_part,core_area_um2,1.20963e+06
 acq_part,die_area_um2,1.23589e+06
@@ -15,19 +15,19 @@ acq_part,synth_cells,25625
 acq_part,timed_endpoints,46447
 acq_part,wire_length_um,1.39e+06
 acq_top,bench_block_cycles,9396
-acq_top,bench_lastseg_from_ns,296100
-acq_top,bench_lastseg_to_ns,304140
-acq_top,cell_area_um2,290260
+acq_top,bench_lastseg_from_ns,296220
+acq_top,bench_lastseg_to_ns,304260
+acq_top,cell_area_um2,294820
 acq_top,core_area_um2,6.09526e+06
 acq_top,die_area_um2,6.61594e+06
-acq_top,excepted_endpoints,10670
+acq_top,excepted_endpoints,10720
 acq_top,exceptions,46
-acq_top,hold_slack_ns,0.056142
+acq_top,hold_slack_ns,0.068984
 acq_top,max_delays_ns,8
 acq_top,multicycles,17
 acq_top,period_ns,8
-acq_top,power_mw,131.379
-acq_top,setup_slack_ns,0.856804
-acq_top,synth_cells,11843
-acq_top,timed_endpoints,32742
-acq_top,wire_length_um,1.12408e+06
+acq_top,power_mw,131.192
+acq_top,setup_slack_ns,0.359869
+acq_top,synth_cells,11993
+acq_top,timed_endpoints,33013
+acq_top,wire_length_um,1.12663e+06
