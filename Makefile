@@ -359,19 +359,19 @@ bist-fault:
 # The last netlist of the flow at each level against the RTL, the top with the
 # partition as a black box. Once on a copy of each level with one gate
 # changed, which must be found unequal.
-EQUIVALENCE_DIR := $(BUILD)/checks/eqcheck
+EQUIVALENCE_DIR := $(BUILD)/checks/equivalence
 EQUIVALENCE_BUDGET_S := 1200
 latest_netlist = $(firstword $(shell ls -t $(wildcard $(foreach stage,final route cts place,$(BUILD)/$(1)/$(stage).v)) /dev/null 2>/dev/null | grep -v '^/dev/null$$'))
 EQUIVALENCE_PART_NETLIST ?= $(call latest_netlist,acq_part)
 EQUIVALENCE_TOP_NETLIST ?= $(call latest_netlist,acq_top)
 EQUIVALENCE_PART_FAULT := u_pmf
 EQUIVALENCE_TOP_FAULT := u_smp_buf
-.PHONY: eqcheck eqcheck-fault
-eqcheck: eqcheck-fault
+.PHONY: equivalence equivalence-fault
+equivalence: equivalence-fault
 	@$(call equivalence,acq_part,$(EQUIVALENCE_PART_NETLIST),$(EQUIVALENCE_DIR)/acq_part,$(shell jq -r '.clocks[].port' designs/acq_part.json),,0)
 	@$(call equivalence,acq_top,$(EQUIVALENCE_TOP_NETLIST),$(EQUIVALENCE_DIR)/acq_top,$(shell jq -r '.clocks[].port' design.json),acq_part,1)
 
-eqcheck-fault:
+equivalence-fault:
 	@$(call equivalence,acq_part,$(EQUIVALENCE_PART_NETLIST),$(EQUIVALENCE_DIR)/acq_part_fault,$(shell jq -r '.clocks[].port' designs/acq_part.json),,0,$(EQUIVALENCE_PART_FAULT)); \
 	status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equivalence gave exit $$status on a partition with a changed gate, expected 1"; exit 1; fi
@@ -495,7 +495,7 @@ ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq
 # Outside CI: both levels from the committed files to GDS, the whole sign-off
 # of the partition and then of the top (which reads the partition's result),
 # and the project's own checks of the routed levels. Any failure stops it.
-OWN_CHECKS := check-floorplan check-scan scan-sim xcheck bist-sim eqcheck check-clocks flat-timing ir-shift
+OWN_CHECKS := check-floorplan check-scan scan-sim xcheck bist-sim equivalence check-clocks flat-timing ir-shift
 .PHONY: signoff
 signoff: final
 	signoff run signoff/acq_part.toml

@@ -3,7 +3,7 @@
 
 We ran the project's three netlist checks for the first time: the four-state
 reset check (``make xcheck``), the memory BIST from the TAP (``make bist-sim``)
-and the equivalence of each level with the RTL (``make eqcheck``). Each runs
+and the equivalence of each level with the RTL (``make equivalence``). Each runs
 a bad input first, which must fail. The netlists were the placed ones of
 commit e056448 (``build/acq_part/place.v``, ``build/acq_top/place.v``), and
 for the partition also the first routed netlist (``final.v``), which the

@@ -47,7 +47,7 @@ step scan-sim make scan-sim
 # OWN CHECKS ON THE NETLISTS
 step xcheck make xcheck
 step bist-sim make bist-sim
-step eqcheck make eqcheck
+step equivalence make equivalence
 
 # OWN CHECKS ON THE ROUTED LEVELS
 step clocks make check-clocks

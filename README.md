@@ -113,7 +113,7 @@ which is the project's sign-off and is configured in `signoff/`.
   detailed placement, and routing to GDS (`build/acq_part/`, `build/acq_top/`).
 - `make bench`: the testbench runs in the simulator outside sign-off.
 - `make check-floorplan`, `make check-scan`, `make scan-sim`, `make xcheck`,
-  `make bist-sim`, `make eqcheck`, `make check-clocks`, `make flat-timing`,
+  `make bist-sim`, `make equivalence`, `make check-clocks`, `make flat-timing`,
   `make ir-shift`: the project's own checks, each run after a planted fault
   that it must reject.
 - `make signoff`: both levels to GDS, the whole sign-off of the partition and
