@@ -14,8 +14,8 @@ all 24 SRAMs.
 ![Routed top level: four partitions around the central band, sample buffer SRAMs at its west end, the core ring's TopMetal1 bars at the west and east edges, keep-out at the north-east corner](doc/images/acq_top.png)
 
 The pictures of the routed top (above) and partition (`doc/images/acq_part.png`)
-come from `make pictures` on the layouts of commit `cae7929`; the top's layout
-has changed only in its own logic since.
+come from `make pictures` on the layouts of commit `dc0cc81`, the signed-off
+ones.
 
 ## Status
 
