@@ -850,6 +850,19 @@ move the size towards the estimate. We therefore take the synthesized counts
 as the planned size, and the floorplan above is sized from them, not from the
 estimate. Nothing was padded or removed to reach a figure.
 
+The planned sizes are about 25,600 cells a partition and 12,000 for the top's
+own logic, 114,000 in all, which is 17% under the statement's 30,500, 16,000
+and 138,000. The matched filter comes within 7% of its share (14,246 cells
+against half of 30,500). The rest of a partition takes 11,400 cells against
+15,250, and the top's own logic 12,000 against 16,000. The synthesized cells
+average 17.5 µm² with the flops at their plain size, close to the 18 µm² of
+the estimate, so the difference lies in the number of cells and not in their
+size. The estimates were made from the plan before any RTL existed. The locked
+cell limits are ceilings at twice the planned sizes (51,200 and 24,000
+cells), not targets, and the outlines are fixed by the die area goals of each
+level (1.223 to 1.249 mm² for the
+partition, 6.550 to 6.682 mm² for the top).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
@@ -860,21 +873,21 @@ estimate. Nothing was padded or removed to reach a figure.
      - Largest unit
    * - partition
      - 30,500
-     - 25,587
-     - ``u_pmf`` 14,302 (56%)
+     - 25,625
+     - ``u_pmf`` 14,246 (56%)
    * - top, own logic
      - 16,000
-     - 11,793
-     - ``u_peak`` 5,352
+     - 11,997
+     - ``u_peak`` 5,384
    * - engine
      - 138,000
-     - 114,141
+     - 114,497
      -
 
 - The matched filter takes just over half of a partition, as the statement
-  expects. The differential unit (about 6,900 cells with its four 16x16
+  expects. The differential unit (about 7,100 cells with its four 16x16
   multipliers) is the next largest.
-- A partition has 4,958 flops and the top 3,007, so scan flops make about one
+- A partition has 4,958 flops and the top 3,030, so scan flops make about one
   cell in five of a partition.
 - After the scan swap and placement a partition holds 540,132 µm² of cells
   in a core of 1,099.7 by 1,100.0 µm, 64% of its free area. With its margins
