@@ -27,8 +27,8 @@ step docs make docs
 
 # FUNCTION AT EACH LEVEL
 step lock signoff lock
-step part-function signoff run signoff/acq_part.toml --only lock,design,bench,mutants --out build/ci/acq_part.function
-step top-function signoff run signoff/acq_top.toml --only lock,design,bench,mutants --out build/ci/acq_top.function
+step part-function signoff run signoff/acq_part.toml --only lock,design,bench,coverage,mutants --out build/ci/acq_part.function
+step top-function signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants --out build/ci/acq_top.function
 
 # FLOW AT FULL SIZE
 step flow make final
