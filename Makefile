@@ -219,20 +219,36 @@ FORCE:
 # The placed levels against the floorplan and scan targets, and once against a
 # copy of the top with planted faults, which the check must reject.
 FLOORPLAN_CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-.PHONY: check-floorplan check-floorplan-fault docs
-check-floorplan: check-floorplan-fault
+.PHONY: check-floorplan check-floorplan-fault check-utilization-fault docs
+check-floorplan: check-floorplan-fault check-utilization-fault
 	@failed=0; \
 	for level in $(LEVELS); do \
-	  LEVEL=$$level DEF=$(BUILD)/$$level/place.def PARTITION_VIEWS=$(PARTITION_VIEWS) $(FLOORPLAN_CHECK) \
-	    > $(BUILD)/$$level/reports/floorplan_check.txt 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL|PENDING|STALE) |^floorplan check' $(BUILD)/$$level/reports/floorplan_check.txt; \
+	  report=$(BUILD)/$$level/reports/floorplan_check.txt; \
+	  $(call layout,$$level,scripts/check_floorplan.tcl,$$report,STAGE=floorplan DB=$(BUILD)/$$level/scan.odb) || failed=1; \
+	  for stage in place final; do \
+	    LEVEL=$$level STAGE=$$stage DEF=$(BUILD)/$$level/$$stage.def PARTITION_VIEWS=$(PARTITION_VIEWS) $(FLOORPLAN_CHECK) \
+	      >> $$report 2>&1 || failed=1; \
+	  done; \
+	  grep -E '^(PASS|FAIL|PENDING|STALE|INFO) |^floorplan check' $$report; \
 	done; \
 	test $$failed -eq 0
+
+# The partition's sizing figure, once from a copy that lost a tenth of its cells.
+# The layout tool reads the databases, whose revision is newer than OpenROAD's.
+check-utilization-fault: $(BUILD)/acq_part/scan.odb
+	@$(call layout,acq_part,scripts/utilization_fault.tcl,$(BUILD)/acq_part/logs/utilization_fault.log,\
+	  OUT=$(BUILD)/acq_part/utilization_fault.odb)
+	@if $(call layout,acq_part,scripts/check_floorplan.tcl,$(BUILD)/acq_part/reports/utilization_fault.txt,\
+	    STAGE=floorplan DB=$(BUILD)/acq_part/utilization_fault.odb); then \
+	  echo "floorplan check passed a partition with a tenth of its cells gone"; exit 1; \
+	fi
+	@grep -q '^FAIL .*floorplan-acq_part-utilization' $(BUILD)/acq_part/reports/utilization_fault.txt
+	@echo "floorplan check rejects the partition sized for cells it does not hold"
 
 check-floorplan-fault: $(BUILD)/acq_top/place.def
 	@OUT=$(BUILD)/acq_top/fault.def PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	  openroad -no_init -no_splash -exit scripts/floorplan_fault.tcl > $(BUILD)/acq_top/logs/floorplan_fault.log 2>&1
-	@if LEVEL=acq_top DEF=$(BUILD)/acq_top/fault.def PARTITION_VIEWS=$(PARTITION_VIEWS) $(FLOORPLAN_CHECK) \
+	@if LEVEL=acq_top STAGE=place DEF=$(BUILD)/acq_top/fault.def PARTITION_VIEWS=$(PARTITION_VIEWS) $(FLOORPLAN_CHECK) \
 	    > $(BUILD)/acq_top/reports/floorplan_fault.txt 2>&1; then \
 	  echo "floorplan check passed a top with planted faults"; exit 1; \
 	fi

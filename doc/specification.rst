@@ -889,8 +889,11 @@ partition, 6.550 to 6.682 mm² for the top).
   multipliers) is the next largest.
 - A partition has 4,958 flops and the top 3,030, so scan flops make about one
   cell in five of a partition.
-- After the scan swap and placement a partition holds 540,132 µm² of cells
-  in a core of 1,099.7 by 1,100.0 µm, 64% of its free area. With its margins
+- The outline is held to 62.0% at the floorplan, within the rounding of whole
+  rows and sites. There a partition holds 520,332 µm² of synthesized cells
+  with their scan flops in a core of 1,099.7 by 1,100.0 µm, 61.9% of its free
+  area of 840,378 µm². Placement brings this to 64.7% and the routed layout,
+  with its clock tree and repair buffers, to 66.7%. With its margins
   the partition is 1,108.3 by 1,115.1 µm (1.24 mm²). The top's core is
   2,406.7 by 2,532.6 µm, and with the margins of 50 µm for the core ring its
   die is 2,507.5 by 2,638.4 µm (6.62 mm²), 5% over the statement's 6.3 mm².

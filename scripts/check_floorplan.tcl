@@ -1,24 +1,31 @@
 set level $::env(LEVEL)
-set def_file $::env(DEF)
+set stage $::env(STAGE)
+set layout_file [expr {$stage eq "floorplan" ? $::env(DB) : $::env(DEF)}]
 set views $::env(PARTITION_VIEWS)
 set pending_file signoff/pending
 
 # The flow's own settings and views, read as the flow reads them
-set ::env(BUILD_DIR) [file dirname $def_file]
+set ::env(BUILD_DIR) [file dirname $layout_file]
 set ::env(THREADS) 1
 set ::env(DONT_USE) {}
 source flow/config.tcl
 
 # DESIGN
-read_lef $tech_lef
-read_lef $cell_lef
-foreach sram $srams {
-  read_lef [lindex [glob -nocomplain $platform/lef/$sram.lef $sram_folder/lef/$sram.lef] 0]
+# The floorplan figure comes from the database after the scan swap, which
+# holds the synthesized cells with their scan flops and nothing else.
+if {$stage eq "floorplan"} {
+  read_db $layout_file
+} else {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach sram $srams {
+    read_lef [lindex [glob -nocomplain $platform/lef/$sram.lef $sram_folder/lef/$sram.lef] 0]
+  }
+  if {$level eq "acq_top"} {
+    read_lef $views/acq_part.lef
+  }
+  read_def $layout_file
 }
-if {$level eq "acq_top"} {
-  read_lef $views/acq_part.lef
-}
-read_def $def_file
 
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -63,7 +70,9 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
-result placed [expr {$unplaced == 0}] "$unplaced unplaced instances"
+if {$stage ne "floorplan"} {
+  result placed [expr {$unplaced == 0}] "$unplaced unplaced instances"
+}
 
 # UTILIZATION BY THE PLAN'S DEFINITION
 # Standard-cell area over the core less the macros and their halos.
@@ -76,12 +85,34 @@ foreach inst $macros {
 }
 set free [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1) - [union_area $boxes]}]
 set utilization [expr {100.0 * $cell_area / $free}]
-if {$level eq "acq_part"} {
-  # The target is 62% of the free core; placement adds scan and repair cells,
-  # so a band of three points either side is accepted before the clock tree.
-  result utilization [expr {abs($utilization - 62.0) <= 3.0}] [format "%.1f%% of %.0f um2 free core" $utilization $free]
+set figure [format "%.2f%% at %s, %.0f um2 of cells in %.0f um2 free core" $utilization $stage $cell_area $free]
+if {$stage ne "floorplan"} {
+  # Scan, clock and repair cells come after the outline is fixed, so the
+  # placed and final figures are reported beside the target, not held to it.
+  puts "INFO     floorplan-$level-utilization-$stage $figure"
+} elseif {$level eq "acq_part"} {
+  # The outline is sized to 62% and then rounded up to whole sites and rows,
+  # so the figure may miss 62.0 by what one row and one site column change.
+  set core_width [expr {$core_x2 - $core_x1}]
+  set core_height [expr {$core_y2 - $core_y1}]
+  set rounding [expr {$utilization * ($row_height * $core_width + 0.48 * $core_height) / $free}]
+  result utilization [expr {abs($utilization - 62.0) <= $rounding}] \
+    [format "%s, target 62.0%% within %.2f points of rounding" $figure $rounding]
 } else {
-  result utilization 1 [format "%.1f%% of %.0f um2 free core (no target at the top)" $utilization $free]
+  puts "INFO     floorplan-$level-utilization-$stage $figure (no target at the top)"
+}
+
+if {$stage ne "place"} {
+  set failed 0
+  foreach item $results {
+    lassign $item name verdict figure
+    if {$verdict eq "FAIL"} {
+      incr failed
+    }
+    puts [format "%-8s %-32s %s" $verdict floorplan-$level-$name $figure]
+  }
+  puts "floorplan check $level at $stage: $failed failed"
+  exit [expr {$failed > 0}]
 }
 
 # MACRO ORIENTATION
