@@ -1,14 +1,14 @@
 Kangtega-ACQ design review
 ==========================
 
-Before design work the plan was reviewed by engineers who had no part in it
-and were given only the statement of work and the plan. They worked concrete
-cases through it and recomputed its budgets, and reported only faults that
-they could show. Each finding below is fixed in the specification or the
-interface specification. The first ten come from that review, rows 11 and
-16 to 18 from a second review of the revised plan, and the others from our
-own runs. Later changes to the architecture
-get the same review, and their findings join this table.
+Before design work the plan was checked with nothing but the plan itself and
+the statement of work. Concrete cases were worked through it step by step
+and its budgets were recomputed, and a finding was kept only where a case
+showed the fault. Each finding below is fixed in the specification or the
+interface specification. The first ten come from that check, rows 11 and 16
+to 18 from a second pass over the revised plan in the same way, and the
+others from our own runs. Later changes to the architecture get the same
+check, and their findings join this table.
 
 .. list-table::
    :header-rows: 1
