@@ -517,3 +517,93 @@ signoff: final
 	signoff run signoff/acq_part.toml
 	signoff run signoff/acq_top.toml
 	$(MAKE) $(OWN_CHECKS)
+
+# HAND-OFF VIEWS
+# Each level's views for chip integration, from its routed layout and the
+# GDS that sign-off read. The timing models take the partition's views that
+# the top was built and signed off with. OpenROAD extracts the parasitics,
+# because the layout tool has no RC adjustment for the corners.
+HANDOFF_MODES := func shift capture bist
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+handoff_views = $(addprefix $(BUILD)/$(1)/handoff/$(1),.gds .lef .v _pg.v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
+extract = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) PARTITION_VIEWS=$(PARTITION_VIEWS) DONT_USE="$(DONT_USE)" \
+  openroad -no_init -no_splash -threads $(THREADS) -exit flow/handoff_spef.tcl > $(2) 2>&1
+
+define handoff_rules
+$(1)_handoff := $(BUILD)/$(1)/handoff
+$(1)_partition_views := $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/acq_part_$(corner).lib))
+
+$$($(1)_dir)/stamps/handoff: FORCE $$($(1)_dir)/final.odb $$($(1)_dir)/final.def $$($(1)_dir)/final.gds \
+    flow/handoff.tcl flow/handoff_spef.tcl $(FLOW_COMMON) flow/corners.tcl $$($(1)_config) \
+    $(foreach mode,$(HANDOFF_MODES),constraints/$(1)/$(mode).sdc) $(SIGNOFF_SDC) $$($(1)_partition_views)
+	$$(call stamp,$(VIEW_CORNERS) $(HANDOFF_MODES))
+
+$$($(1)_handoff)/$(1).gds: $$($(1)_dir)/stamps/handoff
+	@mkdir -p $$(@D)
+	cp $$($(1)_dir)/final.gds $$@
+
+$$($(1)_handoff)/$(1).lef: $$($(1)_dir)/stamps/handoff
+	@mkdir -p $$(@D)
+	$$(call layout,$(1),flow/handoff.tcl,$$($(1)_dir)/logs/handoff_layout.log,VIEW=layout)
+$$($(1)_handoff)/$(1).v $$($(1)_handoff)/$(1)_pg.v: $$($(1)_handoff)/$(1).lef
+	@test -f $$@
+
+$$($(1)_handoff)/$(1)_typ.spef: $$($(1)_dir)/stamps/handoff
+	@mkdir -p $$(@D)
+	$$(call extract,$(1),$$($(1)_dir)/logs/handoff_spef.log)
+$$($(1)_handoff)/$(1)_slow.spef $$($(1)_handoff)/$(1)_fast.spef: $$($(1)_handoff)/$(1)_typ.spef
+	@test -f $$@
+
+$$($(1)_handoff)/$(1)_%.lib: $$($(1)_handoff)/$(1)_%.spef
+	$$(call layout,$(1),flow/handoff.tcl,$$($(1)_dir)/logs/handoff_$$*.log,VIEW=liberty CORNER=$$*)
+
+$$($(1)_handoff)/$(1)_%.sdc: $$($(1)_handoff)/$(1)_slow.spef $$($(1)_handoff)/$(1)_fast.spef
+	$$(call layout,$(1),flow/handoff.tcl,$$($(1)_dir)/logs/handoff_$$*.log,VIEW=sdc MODE=$$* SDC=constraints/$(1)/$$*.sdc)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: views check-views check-views-fault
+views: $(HANDOFF_VIEWS)
+
+# VIEW CHECK
+# Every hand-off view is there and not empty, and no constraints file sources
+# another. Once on a copy of the list with an empty, a missing and a sourcing
+# view planted, which the check must reject.
+VIEWS_FAULT := $(BUILD)/checks/views_fault
+VIEWS_PLANTED := $(VIEWS_FAULT)/acq_part_typ.lib $(VIEWS_FAULT)/acq_top.lef $(VIEWS_FAULT)/acq_top_shift.sdc
+VIEWS_REPLACED := $(BUILD)/acq_part/handoff/acq_part_typ.lib $(BUILD)/acq_top/handoff/acq_top.lef \
+  $(BUILD)/acq_top/handoff/acq_top_shift.sdc
+# $(1) views, $(2) report
+check_views = failed=0; \
+  for view in $(1); do \
+    if [ ! -e $$view ]; then echo "FAIL missing $$view"; failed=1; \
+    elif [ ! -s $$view ]; then echo "FAIL empty $$view"; failed=1; \
+    elif [ "$${view%.sdc}" != "$$view" ] && grep -q '^[[:space:]]*source[[:space:]]' $$view; then \
+      echo "FAIL sources $$view"; failed=1; \
+    else echo "PASS $$(stat -c %s $$view) $$view"; fi; \
+  done > $(2); \
+  test $$failed -eq 0
+
+check-views: check-views-fault
+	@mkdir -p $(BUILD)/checks
+	@$(call check_views,$(HANDOFF_VIEWS),$(BUILD)/checks/views.txt); status=$$?; \
+	  cat $(BUILD)/checks/views.txt; \
+	  test $$status -eq 0 && echo "view check: $(words $(HANDOFF_VIEWS)) views" || { echo "view check failed"; exit 1; }
+
+check-views-fault: views
+	@rm -rf $(VIEWS_FAULT)
+	@mkdir -p $(VIEWS_FAULT)
+	@: > $(VIEWS_FAULT)/acq_part_typ.lib
+	@{ cat $(BUILD)/acq_top/handoff/acq_top_shift.sdc; echo "source $(SIGNOFF_SDC)"; } > $(VIEWS_FAULT)/acq_top_shift.sdc
+	@if $(call check_views,$(VIEWS_PLANTED) $(filter-out $(VIEWS_REPLACED),$(HANDOFF_VIEWS)),$(VIEWS_FAULT)/check.txt); then \
+	  echo "view check passed a list with planted faults"; exit 1; \
+	fi
+	@grep -q '^FAIL empty .*/acq_part_typ.lib$$' $(VIEWS_FAULT)/check.txt
+	@grep -q '^FAIL missing .*/acq_top.lef$$' $(VIEWS_FAULT)/check.txt
+	@grep -q '^FAIL sources .*/acq_top_shift.sdc$$' $(VIEWS_FAULT)/check.txt
+	@test $$(grep -c '^FAIL ' $(VIEWS_FAULT)/check.txt) -eq 3
+	@echo "view check rejects the empty, the missing and the sourcing view"

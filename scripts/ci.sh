@@ -32,6 +32,7 @@ step top-function signoff run signoff/acq_top.toml --only lock,design,bench,cove
 
 # FLOW AT FULL SIZE
 step flow make final
+step views make check-views
 
 # ROUTED LEVELS: ROUTER RULES, OPENS, ANTENNAS, SLACK AND CONSTRAINTS
 step part-layout signoff run signoff/acq_part.toml --only routing,antenna,slack,constrained --out build/ci/acq_part.layout

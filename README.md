@@ -111,6 +111,18 @@ which is the project's sign-off and is configured in `signoff/`.
 
 - `make synth`, `make place`, `make final`: both levels through synthesis,
   detailed placement, and routing to GDS (`build/acq_part/`, `build/acq_top/`).
+- `make views`: the hand-off views of each routed level, in
+  `build/LEVEL/handoff/` for `acq_part` and `acq_top`. They are the GDS as
+  signed off (`LEVEL.gds`), the LEF abstract with pins, obstructions by layer
+  and supply pins (`LEVEL.lef`), Liberty at the slow, typical and fast corners
+  (`LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib`), the netlist without
+  fill, without and with supply pins (`LEVEL.v`, `LEVEL_pg.v`), SPEF at
+  maximum, nominal and minimum RC (`LEVEL_slow.spef`, `LEVEL_typ.spef`,
+  `LEVEL_fast.spef`), and the constraints of each mode with every port delay
+  as a number (`LEVEL_func.sdc`, `LEVEL_shift.sdc`, `LEVEL_capture.sdc`,
+  `LEVEL_bist.sdc`). None is committed. `make check-views`, which CI runs,
+  builds them and fails on a missing or empty view, or on constraints that
+  source another file.
 - `make bench`: the testbench runs in the simulator outside sign-off.
 - `make check-floorplan`, `make check-scan`, `make scan-sim`, `make xcheck`,
   `make bist-sim`, `make equivalence`, `make check-clocks`, `make flat-timing`,
@@ -120,7 +132,7 @@ which is the project's sign-off and is configured in `signoff/`.
   then of the top, and the own checks (outside CI, about 40 minutes).
 - `make docs`: every document parses.
 - Test command (what CI runs): `bash scripts/ci.sh`. It runs the model tests,
-  `signoff run --only lock,design,bench,mutants` at both levels, the flow at
+  `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow at
   full size to GDS, the routing, antenna, slack and constraint checks of both
   routed levels, `signoff run --early` on each placed level and the own checks,
   and ends with a line `ci: N passed, N failed`.
