@@ -911,9 +911,12 @@ Power
   top's grid in the band and the strip. They are fed by six taps per rail,
   three on the west edge and three on the east.
 - A core ring of 18 µm bars (TopMetal1 on the west and east sides, TopMetal2
-  on the north and south) joins every TopMetal2 strap at both ends. Without
-  it the current of three taps spread through the thin TopMetal1 straps, and
-  the top's own drop in shift mode was 1.48% at 1.25 times the load.
+  on the south) joins every TopMetal2 strap at both ends. Without it the
+  current of three taps spread through the thin TopMetal1 straps, and the
+  top's own drop in shift mode was 1.48% at 1.25 times the load. The routed
+  ring has no north bar and its east bars end below the north-east keep-out,
+  because a north side would cross the keep-out's obstructions. The drop
+  figures are measured on the ring as built.
 
 The statement allows a static drop of 2% per rail at 1.25 times the load.
 Static drop scales with current, so this is 2% / 1.25 = 1.6% at the load. The
