@@ -12,6 +12,32 @@ switch $view {
     read_libraries slow
     read_db $build/final.odb
     write_abstract_lef -bloat_occupied_layers $handoff/$level.lef
+
+    # KEEP-OUT
+    # The abstract blocks each used layer over the whole outline, but the
+    # north-east keep-out holds none of our cells or wires and is left to the
+    # chip, so each blockage is cut into the parts west and south of it.
+    if {[info exists keepout_size]} {
+      set die [[ord::get_db_block] getDieArea]
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set width [expr {[$die dx] / double($dbu)}]
+      set height [expr {[$die dy] / double($dbu)}]
+      set west_edge [expr {$width - $keepout_size}]
+      set south_edge [expr {$height - $keepout_size}]
+      set handle [open $handoff/$level.lef]
+      set text [read $handle]
+      close $handle
+      set whole [format {RECT\s+0 0 %s %s ;} [regsub -all {\.} [format %g $width] {\.}] [regsub -all {\.} [format %g $height] {\.}]]
+      set parts [format "RECT 0 0 %g %g ;\n     RECT 0 %g %g %g ;" $width $south_edge $south_edge $west_edge $height]
+      set count [regsub -all $whole $text $parts text]
+      if {$count == 0} {
+        error "no whole-outline blockage found in $handoff/$level.lef to cut the keep-out from"
+      }
+      set handle [open $handoff/$level.lef w]
+      puts -nonewline $handle $text
+      close $handle
+      puts "keep-out cut from $count layer blockages"
+    }
     set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     write_verilog -remove_cells $fill_cells $handoff/$level.v
     write_verilog -include_pwr_gnd -remove_cells $fill_cells $handoff/${level}_pg.v
