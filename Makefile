@@ -257,12 +257,31 @@ check-floorplan-fault: $(BUILD)/acq_top/place.def
 	@echo "floorplan check rejects the planted faults (partition orientation, keep-out)"
 
 # DOCUMENTS
+# The pin table of the integration note is written from the routed top. Once
+# that layout exists, the committed table must equal a fresh one.
+PIN_DEF := $(BUILD)/acq_top/final.def
+PIN_TABLE := doc/pins.rst
+.PHONY: pin-table
+pin-table:
+	@test -f $(PIN_DEF) || { echo "no $(PIN_DEF): route the top first (make final)"; exit 1; }
+	python3 scripts/pin_table.py $(PIN_DEF) $(PIN_TABLE)
+
 docs:
 	@mkdir -p $(BUILD)/doc
 	@for file in doc/*.rst runs/*.rst tools/*.rst; do \
 	  python3 -m docutils --report=2 --halt=2 --exit-status=2 $$file $(BUILD)/doc/$$(basename $$file .rst).html || exit 1; \
 	done
 	@echo "documents parse"
+	@if [ -f $(PIN_DEF) ]; then \
+	  python3 scripts/pin_table.py $(PIN_DEF) $(BUILD)/doc/pins.fresh.rst || exit 1; \
+	  if ! diff -u $(PIN_TABLE) $(BUILD)/doc/pins.fresh.rst > $(BUILD)/doc/pins.diff; then \
+	    head -n 40 $(BUILD)/doc/pins.diff; \
+	    echo "$(PIN_TABLE) differs from a fresh table of $(PIN_DEF): run make pin-table"; exit 1; \
+	  fi; \
+	  echo "pin table matches $(PIN_DEF)"; \
+	else \
+	  echo "pin table not compared: no $(PIN_DEF)"; \
+	fi
 
 # PICTURES
 # The small pictures that the README shows, made from the placed DEFs.

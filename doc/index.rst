@@ -9,3 +9,6 @@ Kangtega-ACQ documents
   meet.
 - `Design review <design_review.html>`__ lists the findings of the plan's
   review with their fixes and the tests that cover them.
+- `Integration <integration.html>`__ gives what the receiver chip needs to
+  place, supply, clock and test the block: outline, pins, supply taps,
+  resets, test access, drop, power, port margins and views.

@@ -1,0 +1,616 @@
+Kangtega-ACQ integration
+========================
+
+``acq_top`` is a hard block of 2,507.52 by 2,638.44 µm (6.62 mm²) in IHP
+SG13G2. It holds four copies of the partition ``acq_part``, 24 SRAMs and the
+logic of the top, runs at 125 MHz, and is tested through a test access
+port, scan ports and memory BIST. The receiver chip supplies it at twelve
+TopMetal2 taps, drives three asynchronous clocks and three resets, and
+connects the sample stream at the west edge, the report stream at the east
+edge and the register ring, TAP and scan ports at the south edge.
+
+This note gives what the chip needs to place, supply, clock and test the
+block. What is seen at each port and register is in the interface
+specification, the design in the specification, and the constraints and
+their reasons in the timing constraints note. Each figure names the run
+that gave it. Run 014 is the sign-off of commit ``dc0cc81``, recorded in
+``runs/``. Run 015 stands for the figures that we measured on the same
+layouts for this note, which the release sign-off records again. The SRAMs
+are described by the kit's models, so a figure that rests on their
+timing or power is an estimate.
+
+
+Outline and placement
+---------------------
+
+The origin of the block is the south-west corner of its die, and all
+locations in this note are in µm from it. The block is meant to be placed
+in R0, which puts the keep-out at the north-east corner as the statement of
+work asks. Other orientations have not been checked.
+
+.. include:: pins.rst
+   :start-after: .. outline
+   :end-before: .. signal pins
+
+The keep-out of 150 by 150 µm lies inside the outline and is kept free for
+the chip's process monitor, which the chip places over the block's
+north-east corner. The floorplan check finds no cells or signal wires in it
+(run 014). No supply shape enters it either, because the three TopMetal2
+straps at its height end west of it, the core ring's east bars end below
+it, and the ring has no north bar (routed layout, run 015).
+
+Inside the block all seven metal layers of the kit are used, so no layer is
+left free above it. The chip's wires go around the block, and within its
+outline only into the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Layer
+     - Use inside the block
+   * - Metal1
+     - cell rails (0.44 µm) and short signal wires, kept out of the SRAMs
+       and their halos
+   * - Metal2 to Metal5
+     - signal routing at both levels, the pins on Metal3 (west and east) and
+       Metal4 (south), and straps on Metal5 over the SRAMs (2 µm at a pitch
+       of 20 µm)
+   * - TopMetal1
+     - straps of the core grid (2.2 µm at 50.4 µm, north to south), the
+       partitions' supply pins, and the west and east bars of the core ring
+       (18 µm)
+   * - TopMetal2
+     - straps over the whole die (5 µm at 60 µm, west to east, VDD and VSS
+       alternating 30 µm apart), the south bars of the core ring, and the
+       supply taps
+
+
+Pins
+----
+
+The signal pins lie on the west, east and south edges. The west edge takes
+the sample stream with ``clk`` and ``rst_n`` on Metal3, the east edge the
+report stream on Metal3, both near the middle of the die height. The south
+edge takes the ring, the TAP and the scan ports on Metal4 near its east end.
+The north edge has no pins.
+
+.. include:: pins.rst
+   :start-after: .. signal pins
+   :end-before: .. supply taps
+
+The table is written from the routed top by ``scripts/pin_table.py``
+(``make pin-table``), and ``make docs`` fails when it differs from a fresh
+table. A budget is the delay outside the block, for inputs and outputs
+alike, counted from the mean clock arrival at the port registers (interface
+specification, section Top ports). Inputs are timed with a
+``sg13g2_buf_4`` driver and outputs with a load of 20 fF. Inputs have a
+minimum delay of 0, so the chip must not change an input before the clock
+reaches the port registers.
+
+Each clock reaches its port registers at the mean delays below after its
+edge at the block's pin (run 015, sign-off timing of the routed top). The
+chip adds them when it checks the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - ``clk`` (``clk_top`` in the scan modes)
+     - 1.95
+     - 0.85
+   * - ``ring_clk``
+     - 1.23
+     - 0.54
+   * - ``tck``
+     - 0.68
+     - 0.29
+
+Supply taps
+~~~~~~~~~~~
+
+Each rail has six taps on TopMetal2, three on the west edge and three on the
+east, at the ends of the straps nearest to a sixth, a half and five sixths of
+the die height. A tap is the end of a 5 µm strap, 2 µm deep from the die
+edge. The chip's TopMetal2 supply must reach all twelve, because sign-off
+and our drop figures feed the grid at these taps and nowhere else.
+
+.. include:: pins.rst
+   :start-after: .. supply taps
+   :end-before: .. end
+
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 8 ns
+     - the engine, the partitions and the memory BIST
+   * - ``ring_clk``
+     - 20 ns
+     - register ring node and register file
+   * - ``tck``
+     - 100 ns
+     - test access port
+
+The three clocks are mutually asynchronous, and the chip needs no phase or
+frequency relation between them. Each crossing inside the block ends in a
+synchronizer or a snapshot that a synchronized handshake loads
+(specification, section Clocks, resets and modes).
+
+The chip selects a mode only through the TAP and ``scan_en``.
+
+- Functional mode is the state after ``trst_n``, with scan mode and BIST
+  off.
+- BIST runs with scan mode off and all clocks running, from the MBIST
+  instruction.
+- Shift and capture need scan mode, set by the SCAN_MODE instruction, and
+  ``scan_en`` chooses between them frame by frame.
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. The chip asserts all three together at power-up, which puts
+the whole block in its reset state with RUN = 0. Each reset may also be
+applied alone, with the effect given below, so the order of release is
+free. A crossing cut by one side's reset restarts its handshake (interface
+specification, section Lengths). Holding ``trst_n`` low in the chip's
+mission mode keeps scan mode and BIST off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum length
+     - Alone, it
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - clears the engine, its status and the sample buffer, drops a report
+       not yet sent, stops BIST and clears its result. The ring registers
+       and the TAP keep their state. The first sample word can transfer at
+       the fourth or fifth ``clk`` edge after release.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - returns the register file, the committed settings and RUN to their
+       reset values and drops ring frames in flight. A running dwell ends
+       and reports, and the engine stops.
+   * - ``trst_n``
+     - 2 ``tck`` cycles
+     - puts the TAP in Test-Logic-Reset with IDCODE selected and clears scan
+       mode and the BIST run and inject bits.
+
+The interface specification (sections Resets, Release and Lengths) gives the
+full effect of each reset and the edges at which the ports act again.
+
+
+Test access
+-----------
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE Std 1149.1, Standard Test Access Port and Boundary-Scan
+Architecture, for its controller, instruction register, bypass and IDCODE
+registers. The instruction register has 4 bits and registers shift LSB
+first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 18 67
+
+   * - IR
+     - Instruction
+     - Data register
+   * - 4'b0001
+     - IDCODE
+     - 32 bits, 32'h1ACA_0001, selected by Test-Logic-Reset
+   * - 4'b0010
+     - SCAN_MODE
+     - TEST_CTRL, 1 bit, scan mode
+   * - 4'b0011
+     - MBIST
+     - 4 bits: [0] run, [1] inject, [2] done, [3] fail
+   * - all others
+     - BYPASS
+     - 1 bit
+
+Two departures matter to the chip's test controller. There is no
+boundary-scan register, so EXTEST and SAMPLE/PRELOAD select BYPASS. The TAP
+also drives ``tdo`` low outside Shift-IR and Shift-DR instead of leaving it
+at high impedance, so the chip must not wire it onto a shared ``tdo`` line.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST tests all 24 SRAMs at once with March C- on ``clk``.
+
+1. Stop the engine (RUN = 0) and wait until it is idle (RUNNING and
+   REPORT_FULL both 0), with scan mode off and ``clk`` running.
+2. Load IR = MBIST and write run = 1 by Update-DR. Writing inject = 1 with it
+   makes each BIST engine report a fail, which checks the result path.
+3. Poll the MBIST register by Capture-DR until done (bit 2) is 1, then read
+   fail (bit 3). Done comes within 6,000 ``clk`` cycles (48 µs) of run
+   reaching the ``clk`` domain. The placed netlists gave done after 42.3 µs
+   (run 010).
+4. Write run = 0, which clears done and fail, and apply ``rst_n`` before RUN
+   is set again, because BIST leaves its pattern in the buffer and the sums.
+
+Scan
+~~~~
+
+There are 32 chains, seven in each partition and four in the top, and each
+chain stays inside one domain, so no chain crosses stagger phases. The
+lengths come from the flow's chain report of the routed layouts (run 015)
+and agree with the 708 to 741 flops of run 014.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 22 22 20
+
+   * - Domain
+     - Shift edge
+     - Scan ports
+     - Chains
+     - Flops a chain
+   * - ``clk_top``
+     - cycle 0
+     - ``scan_in[31:28]``, ``scan_out[31:28]``
+     - 4
+     - 740 or 741
+   * - ``clk_part0``
+     - cycle 1
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 7
+     - 708 or 709
+   * - ``clk_part1``
+     - cycle 2
+     - ``scan_in[13:7]``, ``scan_out[13:7]``
+     - 7
+     - 708 or 709
+   * - ``clk_part2``
+     - cycle 3
+     - ``scan_in[20:14]``, ``scan_out[20:14]``
+     - 7
+     - 708 or 709
+   * - ``clk_part3``
+     - cycle 4
+     - ``scan_in[27:21]``, ``scan_out[27:21]``
+     - 7
+     - 708 or 709
+
+The TAP's 54 flops and the 13 flops of the stagger sequencer stay off the
+chains, because they hold scan mode while the chains shift. A load or unload
+of the longest chain takes 741 frames of 40 ns (29.6 µs).
+
+The tester enters shift as follows.
+
+1. With the engine idle and all clocks running, reset the TAP, load
+   IR = SCAN_MODE and write TEST_CTRL = 1 by Update-DR. Scan mode reaches
+   the ``clk`` domain through a two-flop synchronizer. From then on the ring
+   runs on ``clk_top`` and the SRAM wrappers pass write data to read data.
+2. Hold ``scan_en`` high and ``ring_rst_n`` low, and drive ``rst_n`` low for
+   at least 4 ``clk`` cycles.
+3. Release ``rst_n``, and ``ring_rst_n`` with it. In scan mode the reset
+   synchronizers are bypassed, so the release reaches the stagger sequencer
+   directly. The first rising edge of ``clk`` after the release is cycle 0
+   of the first frame, and each later frame is five ``clk`` cycles.
+4. Shift. In each frame ``clk_top`` rises in cycle 0 and ``clk_part`` q in
+   cycle q + 1, and each chain takes one bit from its ``scan_in`` at its
+   domain's edge.
+
+The release therefore fixes the phase of every domain clock at the
+boundary, and the tester derives each domain's edge from its count of
+``clk`` cycles. The release is not synchronized, so it must reach all
+registers before the next rising edge of ``clk``. Sign-off bounds the path
+from ``rst_n`` to the registers at 8 ns in the scan modes, and the longest
+leaves 1.58 ns of that bound at the slow corner (run 015). Our scan
+simulation releases ``rst_n`` at a falling edge of ``clk`` and counts frames
+from the next rising edge, without cell delays.
+
+Capture follows from ``scan_en``, which the block samples in cycle 0 of
+every frame.
+
+- The frame in which ``scan_en`` is first seen low still shifts. The block
+  then runs an empty frame, a capture frame in which all five domains rise
+  in cycle 0, and a second empty frame. Further frames are empty while it
+  stays low.
+- ``scan_en`` must stay low for at least three frames.
+- When it is first seen high again, one empty frame follows and shifting
+  starts in the next frame.
+
+Scan mode ends by TEST_CTRL = 0 or by ``trst_n``. All functional state, the
+ring registers included, is then undefined, so the tester applies ``rst_n``
+and ``ring_rst_n`` before functional use.
+
+Each scan port is timed against the clock of its domain in the shift and
+capture modes, with 16 ns (40% of 40 ns) outside the block for inputs and
+outputs alike. Counted from its domain's edge at the port registers, an
+input may change from 0 ns on and must have settled by 16 ns, and an output
+holds until 0 ns and is valid from 24 ns until the domain's next edge.
+``scan_en`` is timed against ``clk_top`` in the same way and is taken one
+frame after it is launched. The domain edges reach their registers at most
+2.045 ns after the edge of ``clk`` at the port at the slow corner (clock
+check, run 014).
+
+
+Static drop
+-----------
+
+The statement of work allows 2% per rail at 1.25 times the load. The drops
+of the two levels add, so we share it as 1.0% for each level at 1.25 times
+the load (specification, section Power). The shift load is taken at the slow
+corner and the functional load at the typical corner, as sign-off takes it.
+Both rest on the SRAM models' power, so the figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 14 14 12 16
+
+   * - Load, at 1.25 times
+     - Rail
+     - Partition
+     - Top
+     - Sum
+     - Limit
+     - Run
+   * - shift
+     - VDD
+     - 0.200%
+     - 0.601%
+     - 0.801%
+     - 2.0%
+     - 015
+   * - shift
+     - VSS
+     - 0.085%
+     - 0.709%
+     - 0.795%
+     - 2.0%
+     - 015
+   * - functional
+     - worse rail
+     - 0.11%
+     - 0.71%
+     - 0.83%
+     - 2.0%
+     - 014
+
+- The shift figures come from our shift-mode drop check (``make ir-shift``).
+  Each flop output and data input changes in half of its domain's pulses,
+  the partition is fed along its TopMetal1 pins and the top at the six taps
+  of each rail, with each partition copy drawing the partition's shift power
+  (21.90 mW). The top draws 96.67 mW in all.
+- The functional figures are sign-off's static drop at the power of the
+  workload window below, 0.09% for the partition and 0.57% for the top at
+  the load (run 014), times 1.25. Run 015 gave the partition 0.093% on VDD
+  and 0.047% on VSS at the load again. The top's figure was not measured
+  again, because sign-off takes the power of the partition copies from the
+  partition's whole run, which run 015 did not repeat.
+- The top's figure is the drop from the taps to the partition pins and the
+  top's cells, and the partition's from its pins to its cells.
+
+
+Power
+-----
+
+Sign-off measures power on the final netlists with extracted parasitics,
+in the functional mode at the typical corner, over a last segment of a block
+after a dwell's first. There all four partitions filter, update and
+multiply. The window runs from 296.22 to 304.26 µs of the bench's workload
+run (8.04 µs). Glitches are not counted, because the activity comes from a
+simulation without cell delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Partition
+     - Top, whole block
+     - Run
+   * - power in the window
+     - 27.4 mW
+     - 131.2 mW
+     - 014
+   * - power in the window
+     - 27.43 mW
+     - 21.46 mW without the partitions
+     - 015
+   * - of which SRAMs
+     - 5.43 mW
+     - 0.88 mW without the partitions
+     - 015
+
+The whole block's figure holds the four partition copies at the
+partition's power, and run 015 agrees with it (21.46 mW and four times
+27.43 mW make 131.2 mW). The SRAM power comes from the kit's models and is
+an estimate.
+
+
+Timing at the ports
+-------------------
+
+Sign-off timed the routed top in all four modes at the slow, typical and fast
+corners with 5% derates and the uncertainties of the interface
+specification, and all paths pass (run 014, and again in run 015). The
+table gives the least slack of the paths that start or end at each group of
+ports, beyond the budget in the pin table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 12 18 18
+
+   * - Ports
+     - Modes
+     - Budget (ns)
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ``smp_valid``, ``smp_first``, ``smp_data``
+     - func, bist
+     - 3.6
+     - 1.721
+     - 0.111
+   * - ``smp_ready``
+     - func, bist
+     - 3.6
+     - 2.493
+     - 0.456
+   * - ``rpt_ready``
+     - func, bist
+     - 4.0
+     - 1.412
+     - 0.112
+   * - ``rpt_valid``, ``rpt_first``, ``rpt_data``
+     - func, bist
+     - 4.0
+     - 2.875
+     - 0.196
+   * - ``ring_in_valid``, ``ring_in_data``
+     - func, bist
+     - 8.0
+     - 7.293
+     - 0.238
+   * - ``ring_out_valid``, ``ring_out_data``
+     - func, bist
+     - 8.0
+     - 8.935
+     - 0.554
+   * - ``tms``, ``tdi``
+     - all
+     - 40
+     - 57.804
+     - 0.267
+   * - ``tdo``
+     - all
+     - 40
+     - 9.137
+     - 50.160
+   * - ``scan_en``
+     - capture
+     - 16
+     - 21.847
+     - 0.352
+   * - ``scan_in[6:0]``
+     - shift, capture
+     - 16
+     - 21.078
+     - 0.265
+   * - ``scan_in[13:7]``
+     - shift, capture
+     - 16
+     - 21.304
+     - 0.270
+   * - ``scan_in[20:14]``
+     - shift, capture
+     - 16
+     - 21.052
+     - 0.269
+   * - ``scan_in[27:21]``
+     - shift, capture
+     - 16
+     - 21.135
+     - 0.240
+   * - ``scan_in[31:28]``
+     - shift, capture
+     - 16
+     - 21.185
+     - 0.187
+   * - ``scan_out[6:0]``
+     - shift, capture
+     - 16
+     - 19.091
+     - 1.413
+   * - ``scan_out[13:7]``
+     - shift, capture
+     - 16
+     - 19.290
+     - 1.275
+   * - ``scan_out[20:14]``
+     - shift, capture
+     - 16
+     - 19.337
+     - 1.368
+   * - ``scan_out[27:21]``
+     - shift, capture
+     - 16
+     - 19.198
+     - 1.263
+   * - ``scan_out[31:28]``
+     - shift, capture
+     - 16
+     - 22.048
+     - 0.319
+   * - ``scan_in``, ``scan_out``
+     - func, bist
+     - 3.2
+     - 0.360
+     - 0.198
+
+- Setup slack is read at the slow corner and hold slack at the fast one,
+  where each is least. The BIST mode has the functional constraints and
+  gives the same figures.
+- In shift and capture the stream, report and ring ports keep their budgets
+  against ``clk_top`` (40 ns), with more than 27 ns of setup slack.
+- The scan ports are also timed in the functional modes at 3.2 ns, because
+  a scan flop times its data pin whatever the scan enable. Their setup path
+  from ``scan_in[14]`` into partition 2 is the least setup slack of the
+  whole top (0.360 ns, as sign-off reports it).
+- No port path passes through an SRAM, so these figures do not rest on the
+  SRAM models.
+- The figures come from the paths from or to each port group, read on the
+  layout and parasitics of the run 015 timing check. Its least slacks
+  agree with sign-off's report of that run.
+
+
+Views
+-----
+
+``make views`` writes the hand-off views of each level into
+``build/<level>/handoff/``, from the routed layout and the GDS that sign-off
+read. The chip takes those of ``acq_top``. The README lists the files.
+
+- GDS of the whole block, the partitions and SRAMs merged in.
+- LEF abstract with the outline, the pins, the supply taps as pins of
+  ``VDD`` and ``VSS``, and obstructions on the layers that the block uses,
+  outside the keep-out.
+- Liberty timing models at the slow, typical and fast corners.
+- Verilog netlist without supply pins, for timing and simulation, and with
+  them, for LVS and power.
+- SPEF at maximum, nominal and minimum RC.
+- SDC for each mode (func, shift, capture, bist), with the port delays as
+  numbers.
+
+The timing models and the SDC carry the budgets above. Paths through an SRAM
+rest on the kit's Liberty, so the models are estimates on those paths.
+
+The LEF abstract obstructs each used layer over the whole outline except
+the north-east keep-out, which it leaves open for the chip's process monitor
+and its wires.
+
+
+What was run
+------------
+
+- Run 014 is the whole sign-off of both levels on commit ``dc0cc81``, with
+  the own checks on the same layouts, as the README and the run records
+  give them.
+- For run 015 we ran sign-off's slack and clock checks of the top, its power
+  and drop checks of each level, and our shift-mode drop check, on the same
+  routed layouts. The top's power run had no partition power, so only its
+  figures for the top's logic alone are used. The port margins were read
+  by a timing session of our own on the layout and parasitics of that slack
+  check, grouped by port, and its least slacks equal sign-off's.
+- We did not check a placement in any orientation but R0, the window for
+  the release of ``rst_n`` in scan mode beyond sign-off's bound, or the
+  chip's supply from its pads to the taps. Of the hand-off views we read
+  only the top's LEF abstract, for its size, supply pins and obstructions,
+  and the partition's constraints, timed again in a plain timing session.
