@@ -67,6 +67,8 @@ Records
 - ``014-review-commit-report-start.rst``: the commit register and report
   start flag that a second review called for after RTL freeze, and both
   levels signed off again on commit dc0cc81.
+- ``016-worst-paths.rst``: the five worst setup and hold paths of each
+  signed-off level, what limits each and what we would change first.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run CONFIG
 --record``) and holds the main figures of the last recorded run of each
