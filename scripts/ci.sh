@@ -21,9 +21,8 @@ step() {
   fi
 }
 
-# MODEL AND DOCUMENTS
+# MODEL
 step model /usr/bin/python3 -m pytest -q tests/test_model.py
-step docs make docs
 
 # FUNCTION AT EACH LEVEL
 step lock signoff lock
@@ -32,6 +31,7 @@ step top-function signoff run signoff/acq_top.toml --only lock,design,bench,cove
 
 # FLOW AT FULL SIZE
 step flow make final
+step docs make docs
 step views make check-views
 
 # ROUTED LEVELS: ROUTER RULES, OPENS, ANTENNAS, SLACK AND CONSTRAINTS
