@@ -529,13 +529,17 @@ ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq
 # SIGN-OFF
 # Outside CI: both levels from the committed files to GDS, the whole sign-off
 # of the partition and then of the top (which reads the partition's result),
-# and the project's own checks of the routed levels. Any failure stops it.
-OWN_CHECKS := check-floorplan check-scan scan-sim xcheck bist-sim equivalence check-clocks flat-timing ir-shift
+# and the project's own checks of the routed levels and the hand-off views.
+# A failing level stops it, and every own check runs before any failure ends
+# it. SIGNOFF_FLAGS takes --release or --record for a release run.
+OWN_CHECKS := check-floorplan check-scan scan-sim xcheck bist-sim equivalence check-clocks flat-timing ir-shift \
+  check-views
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final
-	signoff run signoff/acq_part.toml
-	signoff run signoff/acq_top.toml
-	$(MAKE) $(OWN_CHECKS)
+	signoff run signoff/acq_part.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/acq_top.toml $(SIGNOFF_FLAGS)
+	$(MAKE) -k $(OWN_CHECKS)
 
 # HAND-OFF VIEWS
 # Each level's views for chip integration, from its routed layout and the
