@@ -70,6 +70,7 @@
   "bench": {
     "top": "acq_tb",
     "files": [
+      "tb/acq_bench_pkg.sv",
       "tb/acq_port_checker.sv",
       "tb/acq_ring_checker.sv",
       "tb/acq_tap_checker.sv",

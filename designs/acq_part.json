@@ -48,6 +48,7 @@
       "rtl/acq_bcast.sv",
       "rtl/acq_peak.sv",
       "rtl/acq_top.sv",
+      "tb/acq_bench_pkg.sv",
       "tb/acq_port_checker.sv",
       "tb/acq_ring_checker.sv",
       "tb/acq_tap_checker.sv",
@@ -69,7 +70,8 @@
       "+test=tap",
       "+test=bist",
       "+test=saturate",
-      "+test=dwell_gap"
+      "+test=dwell_gap",
+      "+test=commit"
     ]
   },
   "spec": "doc/specification.rst",

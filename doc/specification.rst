@@ -1019,7 +1019,9 @@ instance ``dut``. Its runs are selected by plusargs, at most twelve in all.
      - frame format, register map, pass-through frames, back-to-back writes
        and writes during an open request
    * - ``+test=tap``
-     - instruction capture, IDCODE, BYPASS, TEST_CTRL and ``trst_n``
+     - instruction capture, IDCODE, BYPASS, TEST_CTRL and ``trst_n``, the
+       frames of scan mode at the top's outputs, and scan mode entered in
+       mid-report
    * - ``+test=bist``
      - March C- of all 24 SRAMs passing, and failing with inject
    * - ``+test=saturate``
@@ -1027,6 +1029,70 @@ instance ``dut``. Its runs are selected by plusargs, at most twelve in all.
    * - ``+test=dwell_gap``
      - a stream of N blocks a dwell with a pause in the source, each dwell
        reported
+   * - ``+test=commit``
+     - searches committed during dwells, and a commit that meets a
+       configuration copy in flight, with the write responses and the
+       settings that the next dwell uses
+
+The partition's sign-off runs the same bench with the partition as
+``dut.u_part0``.
+
+Scan mode in mid-report
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``tap`` run takes five words of a report, holds ``rpt_ready`` low and
+enters scan mode. Scan mode leaves the functional state undefined, and
+``rst_n`` and ``ring_rst_n`` follow its exit, so the bench expects this of the
+report stream:
+
+- the report that scan mode cut is lost, and ``rpt_valid`` stays low from the
+  resets until the next report,
+- the next report is dwell 0 and starts with ``rpt_first``, at which the
+  receiver drops the five words that it still holds,
+- that report matches the model.
+
+While scan mode is on, no report word is taken. The outputs of the top and
+ring domains are judged only by the clock edge after which they change. After
+``rst_n`` in scan mode they change only after an edge in cycle 0 of a frame,
+and not at all while ``scan_en`` stays low.
+
+Checkers at macro and partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench proper sees only the engine's ports. A second build of it binds
+checkers to every SRAM macro and every partition, whose pins each netlist
+keeps, and runs ``bist``, ``tap``, ``rst_clk`` and ``phase``:
+
+- no SRAM is enabled, read or written while ``rst_n`` is low or scan mode is
+  on, and none reads and writes in one cycle,
+- in BIST each SRAM takes exactly the next step of March C- (element, order,
+  address, operation and data), and all 24 complete it,
+- each partition's read-out gives 512 words in cell order after ``pk_start``
+  with ``pk_busy`` high, and ``pk_busy`` is high at every functional write of
+  its 512x64.
+
+It runs in the top's sign-off as an extra bench. At the partition it runs in
+a configuration of its own (``signoff/acq_part_checkers.toml``), because a
+release counts the partition's bench proper alone. In the sign-off draws it
+catches, beyond the bench proper, mutants of the March C-
+order and of the SRAM enables in test mode, the 512x64 write request's lost
+reset, an extra read of bank 3, and ``pk_busy`` held low or ending early.
+
+Mutants that no run catches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These mutants of the sign-off draws change nothing at any port, BIST result or
+macro or partition pin, each for the reason given.
+
+- An engine that ignores inject (``inject_armed`` in ``acq_mbist``) is not
+  seen, because inject reaches all 24 engines at once and every result that
+  leaves a partition is the OR of its engines.
+- A test of the report buffer before the read-outs of partitions 1 to 3
+  (``read_go`` in ``acq_seq``) always passes, because the buffer that was free
+  when partition 0 started stays free until the whole read-out moves into it.
+- A lost reset of ``seg_diff`` in ``acq_seq`` or of the partitions' copies of
+  ``seg_diff_init`` in ``acq_bcast`` is harmless, because each is loaded before
+  a sweep reads it and the partitions use it only with a cell in flight.
 
 The cases are written by ``tests/gen_cases.py`` into ``tests/cases/NAME/``
 and read by the bench with ``$readmemh``.
