@@ -67,6 +67,9 @@ Records
 - ``014-review-commit-report-start.rst``: the commit register and report
   start flag that a second review called for after RTL freeze, and both
   levels signed off again on commit dc0cc81.
+- ``017-bench-commit-wait-scan-mutants.rst``: bench runs for a commit that
+  waits for a copy in flight and for scan mode entered in mid-report, and
+  checkers at the SRAM and partition pins for the mutants that no port shows.
 - ``016-worst-paths.rst``: the five worst setup and hold paths of each
   signed-off level, what limits each and what we would change first.
 

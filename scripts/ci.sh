@@ -28,6 +28,7 @@ step model /usr/bin/python3 -m pytest -q tests/test_model.py
 step lock signoff lock
 step part-function signoff run signoff/acq_part.toml --only lock,design,bench,coverage,mutants --out build/ci/acq_part.function
 step top-function signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants --out build/ci/acq_top.function
+step part-checkers signoff run signoff/acq_part_checkers.toml --only mutants --out build/ci/acq_part.checkers
 
 # FLOW AT FULL SIZE
 step flow make final

@@ -125,6 +125,25 @@ from = ["u_tap.scan_mode", "u_tap.bist_run", "u_tap.bist_inject", "u_bist.bist_d
 gated_by = ["u_test.scan_en_int"]
 reason = "Scan mode and the BIST run and inject bits are quasi-static and reach the clk domain through two-flop synchronizers, and the BIST result returns to tck the same way. The stages are scan flops, whose select is the internal scan enable, static in every frame that clocks them."
 
+# CHECKERS AT MACRO AND PARTITION PINS
+# The bench proper sees only the ports. This run of it also binds checkers to
+# the SRAM macros and the partitions, whose pins every netlist keeps: no SRAM
+# access in reset or scan mode, March C- step by step in BIST, and the
+# read-out handshake at each partition.
+[[extra_bench]]
+top = "acq_tb"
+files = [
+  "tb/acq_bench_pkg.sv",
+  "tb/acq_port_checker.sv",
+  "tb/acq_ring_checker.sv",
+  "tb/acq_tap_checker.sv",
+  "tb/acq_sram_checker.sv",
+  "tb/acq_part_checker.sv",
+  "tb/acq_tb.sv",
+  "tb/acq_bind.sv"
+]
+plusargs = ["+test=bist", "+test=tap", "+test=rst_clk", "+test=phase"]
+
 # POWER
 # The grid's only block pins are the six supply taps of each rail, three on
 # the west edge and three on the east at ends of TopMetal2 straps, so the
