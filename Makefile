@@ -531,7 +531,8 @@ ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq
 # of the partition and then of the top (which reads the partition's result),
 # and the project's own checks of the routed levels and the hand-off views.
 # A failing level stops it, and every own check runs before any failure ends
-# it. SIGNOFF_FLAGS takes --release or --record for a release run.
+# it. SIGNOFF_FLAGS takes --record for the run that records the figures, or
+# --release for a release run, which compares them with the record.
 OWN_CHECKS := check-floorplan check-scan scan-sim xcheck bist-sim equivalence check-clocks flat-timing ir-shift \
   check-views
 SIGNOFF_FLAGS ?=
