@@ -14,8 +14,10 @@ block. What is seen at each port and register is in the interface
 specification, the design in the specification, and the constraints and
 their reasons in the timing constraints note. Each figure names the run
 that gave it. Run 014 is the sign-off of commit ``dc0cc81``, recorded in
-``runs/``. Run 015 stands for the figures that we measured on the same
-layouts for this note, which the release sign-off records again. The SRAMs
+``runs/``. Run 015 is the release record on the same layouts: the whole
+sign-off of both levels by ``make signoff`` from clean checkouts, and, for
+this note, partial sign-off runs (slack, clocks, power and drop) and a port
+timing session of our own on those layouts. The SRAMs
 are described by the kit's models, so a figure that rests on their
 timing or power is an estimate.
 
@@ -391,10 +393,9 @@ Both rest on the SRAM models' power, so the figures are estimates.
   (21.90 mW). The top draws 96.67 mW in all.
 - The functional figures are sign-off's static drop at the power of the
   workload window below, 0.09% for the partition and 0.57% for the top at
-  the load (run 014), times 1.25. Run 015 gave the partition 0.093% on VDD
-  and 0.047% on VSS at the load again. The top's figure was not measured
-  again, because sign-off takes the power of the partition copies from the
-  partition's whole run, which run 015 did not repeat.
+  the load (run 014), times 1.25. The whole sign-off of run 015 gave the
+  same, 0.093% on VDD and 0.047% on VSS for the partition and 0.517% on VDD
+  and 0.566% on VSS for the top, at the load.
 - The top's figure is the drop from the taps to the partition pins and the
   top's cells, and the partition's from its pins to its cells.
 
@@ -420,7 +421,7 @@ simulation without cell delays.
    * - power in the window
      - 27.4 mW
      - 131.2 mW
-     - 014
+     - 014 and 015
    * - power in the window
      - 27.43 mW
      - 21.46 mW without the partitions
@@ -603,9 +604,11 @@ What was run
 - Run 014 is the whole sign-off of both levels on commit ``dc0cc81``, with
   the own checks on the same layouts, as the README and the run records
   give them.
-- For run 015 we ran sign-off's slack and clock checks of the top, its power
-  and drop checks of each level, and our shift-mode drop check, on the same
-  routed layouts. The top's power run had no partition power, so only its
+- Run 015 is the whole sign-off of both levels by ``make signoff`` from
+  clean checkouts, with the own checks, on the same layouts. For this note
+  we also ran sign-off's slack and clock checks of the top, its power and
+  drop checks of each level, and our shift-mode drop check, on those
+  layouts. The top's partial power run had no partition power, so only its
   figures for the top's logic alone are used. The port margins were read
   by a timing session of our own on the layout and parasitics of that slack
   check, grouped by port, and its least slacks equal sign-off's.

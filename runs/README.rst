@@ -67,6 +67,8 @@ Records
 - ``014-review-commit-report-start.rst``: the commit register and report
   start flag that a second review called for after RTL freeze, and both
   levels signed off again on commit dc0cc81.
+- ``015-release.rst``: the final limits, the recording run and the release
+  run of ``make signoff`` from clean checkouts, both levels passing.
 - ``017-bench-commit-wait-scan-mutants.rst``: bench runs for a commit that
   waits for a copy in flight and for scan mode entered in mid-report, and
   checkers at the SRAM and partition pins for the mutants that no port shows.

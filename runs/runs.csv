@@ -27,3 +27,5 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 012a,acq_part,25625,route,0.000,0.335,0.000,0.110,0,0,560307,64.7,60 um bank channels and Metal1 kept out of the SRAM halos; whole sign-off PASS (+0.331 / +0.099)
 012b,acq_top,11847,route,0.000,0.969,0.000,0.084,0,0,290171,34.0,core ring of 18 um in 50 um margins; shift-mode drop 0.601% / 0.709% of the top's 1.0%
 014,acq_top,11993,route,0.000,0.511,0.000,0.103,0,0,294753,34.5,commit register and rpt_first; chains end off the ring clock; whole sign-off PASS (+0.360 / +0.069)
+015a,acq_part,25625,route,0.000,0.335,0.000,0.110,0,0,560307,64.7,final limits; floorplan figure 61.92% (target 62.0%); release sign-off PASS (+0.331 / +0.099)
+015b,acq_top,11993,route,0.000,0.511,0.000,0.103,0,0,294820,34.5,final limits and die-area goals met; release sign-off PASS (+0.360 / +0.069)
