@@ -631,3 +631,6 @@ check-views-fault: views
 	@grep -q '^FAIL sources .*/acq_top_shift.sdc$$' $(VIEWS_FAULT)/check.txt
 	@test $$(grep -c '^FAIL ' $(VIEWS_FAULT)/check.txt) -eq 3
 	@echo "view check rejects the empty, the missing and the sourcing view"
+
+# RELEASE 1.1
+include eco/eco.mk
