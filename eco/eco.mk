@@ -22,3 +22,6 @@ $(ECO_SRC)/stamp: $(ECO_DIR)/stamps/src
 	@python3 $(ECO_SRC)/tests/gen_cases.py --out $(ECO_SRC)/tests/cases > $(ECO_DIR)/logs/cases.log
 	@touch $@
 	@echo "patched sources in $(ECO_SRC)"
+
+# STAGES AND CHECKS OF THE ECO LEVEL
+include $(wildcard tools/eco.mk eco/stage.mk tools/eco_checks.mk eco/checks.mk)
