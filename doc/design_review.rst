@@ -8,7 +8,8 @@ showed the fault. Each finding below is fixed in the specification or the
 interface specification. The first ten come from that check, rows 11 and 16
 to 18 from a second pass over the revised plan in the same way, and the
 others from our own runs. Later changes to the architecture get the same
-check, and their findings join this table.
+check, and their findings join this table: E1 and E2 come from the check of
+the release 1.1 plan, which found no case of a wrong SET in a report.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +190,30 @@ check, and their findings join this table.
        a partial report when it sees it.
      - bench run rst_clk, with ``rst_n`` alone in mid-report and a receiver
        that does not see the reset
+
+   * - E1
+     - Release 1.1 plan. The top's clock tree is built in clusters of eight
+       sinks, the library's fanout limit, which sign-off also applies to
+       clocks. A new flop tied to a leaf that already drives eight would make
+       nine and fail the electrical check, and likewise on the reset and scan
+       enable buffers.
+     - medium
+     - Each new flop goes on a nearby leaf that drives fewer than eight sinks,
+       and its reset and scan enable on buffers with room. Failing that, one
+       new buffer off the branch above is allowed, listed among the
+       ``[frozen]`` exceptions and counted in the 150 cells.
+     - the ECO level's whole sign-off (electrical, clock tree, frozen) and
+       the clock check on the ECO layout (``make eco-checks``)
+   * - E2
+     - Release 1.1 plan. The pending set lies near the configuration
+       crossing's synchronizers, whose first stage the stitch keeps directly
+       ahead of its second. New flops placed in that link would make the first
+       stage drive two flops, and the crossing check would fail.
+     - low
+     - The new flops go into the nearest link whose sender is not the first
+       stage of a synchronizer.
+     - the chain check and the scan flush on the ECO layout
+       (``make eco-checks``) and the crossing check of its sign-off
 
 The bench runs named above pass at RTL in the sign-off command's bench check
 (all eleven runs, commit 4bb1d67 onwards), and the assertions in the SRAM

@@ -261,8 +261,8 @@ Each dwell gives one report of 17 words, in this order:
      - [31:24], [23:16], [15:0]
      - 8'hAC, 8 (the number of entries), dwell number
    * - 1 + 2r
-     - [31:19], [18:16], [15:11], [10:0]
-     - 0, rank r, 0, cell index
+     - [31:28], [27:19], [18:16], [15:11], [10:0]
+     - SET of the dwell, 0, rank r, 0, cell index
    * - 2 + 2r
      - [31:0]
      - metric of rank r
@@ -274,6 +274,12 @@ Each dwell gives one report of 17 words, in this order:
 - The dwell number is 0 for the first dwell completed after ``rst_n``. It
   counts up by one a report and wraps at 2^16. It equals the value of DWELLS
   while word 0 is sent.
+- SET in the entry words is the SETS value of the committed set that the
+  dwell ran, the one that its own start fetch took. It is the same in all
+  eight entry words of a report, and it does not change when a later commit or
+  dwell start changes STATUS.SET while the report waits or is sent. Release
+  1.0 sends 0 in bits [31:28] of every entry word, and a host that ignores
+  these bits reads reports of both releases alike.
 
 The metric and the order of cells are defined in the specification, section
 "Number formats and units".
@@ -572,13 +578,16 @@ behind it is in reset.
        last complete copy until the cleared one arrives.
      - ``smp_ready`` and ``rpt_valid`` low. The buffer empties and realigns
        on ``smp_first``. A report not yet sent is lost, and the next is dwell
-       0. BIST stops and its result clears. The ring and the TAP carry on.
+       0. In release 1.1 the sets of a pending read-out and of the report
+       buffer clear with it. BIST stops and its result clears. The ring and
+       the TAP carry on.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Ring registers, the committed set and SETS to their reset values,
        with RUN = 0. After release the
        new values reach the engine, and a running dwell finishes and reports,
-       then the engine stops.
+       then the engine stops. A report that waits or is sent keeps the SET of
+       its dwell.
      - The ring side's copy reads 0 until the next copy arrives.
      - ``ring_out_valid`` low, frames in flight and arriving words dropped.
        The streams carry on.

@@ -1114,3 +1114,71 @@ and read by the bench with ``$readmemh``.
        sent with ``smp_first``
    * - ``report.hex``
      - 17 words a report, in order
+
+
+Release 1.1
+-----------
+
+With release 1.0 a host that changes a search while RUN = 1 cannot tell which
+report belongs to which settings. STATUS.SET names the set that the last dwell
+start took, but the report of a dwell leaves while the next dwell runs, and it
+can wait in the report buffer behind a low ``rpt_ready``. Release 1.1 puts the
+dwell's SET into bits [31:28] of each entry word (interface, section "Report
+stream"). Word 0, the metric words, the report length, the pins and the outline
+do not change, and the partition is release 1.0's.
+
+Registers
+~~~~~~~~~
+
+The set of a dwell is held in ``u_ring.u_cdc.dwell_set``, which the dwell's
+own start fetch loads. Two registers of four bits carry it to the report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 65
+
+   * - Register
+     - Unit
+     - Loaded
+   * - ``read_set``
+     - ``u_seq``
+     - from ``dwell_set`` when the dwell's last block ends, which is before
+       the next dwell's start fetch can replace ``dwell_set``
+   * - ``report_set``
+     - ``u_peak``
+     - from ``read_set`` when the read-out's entries move into the report
+       buffer, and held until the report's last word has left
+
+At most one read-out is pending, because the last segment of a dwell's second
+block waits until the previous read-out is complete, so ``read_set`` cannot be
+overwritten before the sorter takes it. ``rst_n`` clears both registers with
+the rest of the engine, and ``ring_rst_n`` alone changes neither. A report cut
+short by scan mode or by ``rst_n`` is dropped as in release 1.0.
+
+ECO
+~~~
+
+Release 1.0's RTL, constraints and flow scripts stay as they are, so ``make``
+still builds its layouts. The RTL, model and bench changes are patches in
+``eco/`` that ``make eco-src`` applies to a copy in the build folder. The ECO
+stage then works on release 1.0's routed top:
+
+- the patched top is synthesized with the partition as a black box,
+- the fan-in cones of the changed registers (the eight new flops and bits
+  [31:28] of ``rpt_data``) are copied into the routed database, reusing
+  existing gates that compute the same function, and the gates left without
+  loads are removed,
+- only the new cells are placed, with every cell of release 1.0 locked,
+- the new flops are scan flops of the top's ``clk`` domain, placed on its
+  chain at the nearest link whose sender is not the first stage of a
+  synchronizer,
+- each new clock, reset and scan enable pin joins a nearby leaf or buffer of
+  its tree that drives fewer than eight sinks,
+- the changed nets are routed incrementally, and antenna repair, fill,
+  extraction and the GDS follow.
+
+The ECO level has its own sign-off configuration with the top's limits and a
+``[frozen]`` table that starts from release 1.0's routed top. Its own targets
+are at most 150 added cells (hold and leaf buffers included), no start cell
+moved, and a worst setup and hold slack in every mode within 20 ps of release
+1.0's top (+0.360 ns and +0.069 ns).
