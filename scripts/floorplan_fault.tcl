@@ -12,7 +12,7 @@ foreach sram $srams {
   read_lef [lindex [glob -nocomplain $platform/lef/$sram.lef $sram_folder/lef/$sram.lef] 0]
 }
 read_lef $views/acq_part.lef
-read_def build/acq_top/place.def
+read_def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/acq_top/place.def"}]
 
 # FAULTS
 set block [ord::get_db_block]

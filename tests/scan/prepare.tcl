@@ -1,6 +1,7 @@
 set out [lindex $argv 0]
 set top [lindex $argv 1]
 set part [lindex $argv 2]
+set top_netlist [expr {[llength $argv] > 3 ? [lindex $argv 3] : "$top/place.v"}]
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set partitions 4
 
@@ -46,7 +47,7 @@ puts $handle $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 puts $handle $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 puts $handle rtl/acq_pkg.sv
 puts $handle $part/place.v
-puts $handle $top/place.v
+puts $handle $top_netlist
 puts $handle tests/scan/scan_tb.sv
 close $handle
 puts "[expr {$partitions * $per_part + [dict size $top_lengths]}] chains in $out/chains.hex"

@@ -1,4 +1,9 @@
-set ::env(LEVEL) acq_part
+# The partition's chains 2, 0 and 1 unless a level and its chains are given
+set cut_chain [expr {[info exists ::env(CUT_CHAIN)] ? $::env(CUT_CHAIN) : 2}]
+set join_chains [expr {[info exists ::env(JOIN_CHAINS)] ? $::env(JOIN_CHAINS) : {0 1}}]
+if {![info exists ::env(LEVEL)]} {
+  set ::env(LEVEL) acq_part
+}
 set ::env(BUILD_DIR) [file dirname $::env(DEF)]
 set ::env(THREADS) 1
 set ::env(DONT_USE) {}
@@ -41,25 +46,26 @@ proc chain_of {port} {
 }
 
 # CUT
-# Chain 2 loses the scan data of its middle flop.
-set chain [chain_of {scan_in[2]}]
+# One chain loses the scan data of its middle flop.
+set chain [chain_of "scan_in\[$cut_chain\]"]
 set cut [lindex $chain [expr {[llength $chain] / 2}]]
 [$cut findITerm SCD] disconnect
-puts "cut chain 2 before [$cut getName]"
+puts "cut chain $cut_chain before [$cut getName]"
 
 # JOIN
-# Chain 0 runs on into chain 1 instead of its own output, which makes one
-# chain of twice the length.
-set first [lindex [chain_of {scan_in[0]}] end]
-set second [lindex [chain_of {scan_in[1]}] 0]
-foreach iterm [[[$block findBTerm {scan_out[0]}] getNet] getITerms] {
+# The first chain runs on into the second instead of its own output, which
+# makes one chain of twice the length.
+lassign $join_chains from into
+set first [lindex [chain_of "scan_in\[$from\]"] end]
+set second [lindex [chain_of "scan_in\[$into\]"] 0]
+foreach iterm [[[$block findBTerm "scan_out\[$from\]"] getNet] getITerms] {
   if {[$iterm isOutputSignal]} {
     [[$iterm getInst] findITerm A] disconnect
   }
 }
 [$second findITerm SCD] disconnect
 [$second findITerm SCD] connect [[$first findITerm Q] getNet]
-puts "joined chain 0 into chain 1 at [$second getName]"
+puts "joined chain $from into chain $into at [$second getName]"
 
 write_def $::env(OUT)
 write_verilog $::env(NETLIST)
