@@ -17,13 +17,62 @@ gds = "build/acq_top_eco/final.gds"
 
 # FROZEN
 # Everything but the ECO's own cells is 1.0's routed top as make builds it.
+# The clock tree gains the eight new flops and the one new leaf buffer that
+# clocks them, because every leaf of the top's tree near them already drives
+# 8 sinks, the kit's fanout limit. Placement loses only the gates of the old
+# cone of rpt_data[31:28], which nothing reads once the entry words carry the
+# report set there.
 [frozen]
 start = "build/acq_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled by the ECO stage"
+except = [
+  "u_peak.report_set[0]$_DFFE_PN0P_",
+  "u_peak.report_set[1]$_DFFE_PN0P_",
+  "u_peak.report_set[2]$_DFFE_PN0P_",
+  "u_peak.report_set[3]$_DFFE_PN0P_",
+  "u_seq.read_set[0]$_DFFE_PN0P_",
+  "u_seq.read_set[1]$_DFFE_PN0P_",
+  "u_seq.read_set[2]$_DFFE_PN0P_",
+  "u_seq.read_set[3]$_DFFE_PN0P_",
+  "eco_clkbuf_leaf",
+  "u_peak._07030_",
+  "u_peak._07031_",
+  "u_peak._07032_",
+  "u_peak._07033_",
+  "u_peak._07034_",
+  "u_peak._07035_",
+  "u_peak._07036_",
+  "u_peak._07037_",
+  "u_peak._07038_",
+  "u_peak._07040_",
+  "u_peak._07041_",
+  "u_peak._07042_",
+  "u_peak._07043_",
+  "u_peak._07044_",
+  "u_peak._07045_",
+  "u_peak._07046_",
+  "u_peak._07047_",
+  "u_peak._07048_",
+  "u_peak._07049_",
+  "u_peak._07050_",
+  "u_peak._07051_",
+  "u_peak._07052_",
+  "u_peak._07053_",
+  "u_peak._07054_",
+  "u_peak._07055_",
+  "u_peak._07056_",
+  "u_peak._07057_",
+  "u_peak._07058_",
+  "u_peak._07059_",
+]
+reason = "The eight flops are the pending read-out set (u_seq.read_set) and the report set (u_peak.report_set) of release 1.1, on the top's clock, and eco_clkbuf_leaf is their leaf buffer off branch clknet_6_28__f__0836_, since no leaf within reach had room for a ninth sink. The u_peak gates are the dead cone of the entry words' bits 31 to 28, swept by the ECO stage."
 
 # TARGETS OF THE ECO
+# At most 150 cells added, hold and leaf buffers included, and no start cell
+# moved. The worst setup slack (slow corner) and hold slack (fast corner) of
+# each mode stay within 20 ps of release 1.0's top in that mode, run 018: setup
+# +0.360 ns in func and bist and +1.182 ns in shift and capture, hold +0.069 ns
+# in func and bist and +0.105 ns in shift and capture.
 [[goal]]
 figure = "cells_added"
 max = 150
@@ -31,6 +80,46 @@ max = 150
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.340
+max = 0.380
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.049
+max = 0.089
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 1.162
+max = 1.202
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.085
+max = 0.125
+
+[[goal]]
+figure = "setup_slack_capture_slow_1p08V_125C_ns"
+min = 1.162
+max = 1.202
+
+[[goal]]
+figure = "hold_slack_capture_fast_1p32V_m40C_ns"
+min = 0.085
+max = 0.125
+
+[[goal]]
+figure = "setup_slack_bist_slow_1p08V_125C_ns"
+min = 0.340
+max = 0.380
+
+[[goal]]
+figure = "hold_slack_bist_fast_1p32V_m40C_ns"
+min = 0.049
+max = 0.089
 
 # MODES
 [[mode]]
