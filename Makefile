@@ -527,19 +527,21 @@ ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq
 	@echo "drop check rejects the partition with one pin shape a rail and the top without its east taps"
 
 # SIGN-OFF
-# Outside CI: both levels from the committed files to GDS, the whole sign-off
-# of the partition and then of the top (which reads the partition's result),
-# and the project's own checks of the routed levels and the hand-off views.
-# A failing level stops it, and every own check runs before any failure ends
-# it. SIGNOFF_FLAGS takes --record for the run that records the figures, or
+# Outside CI: release 1.0's two levels and the ECO level of release 1.1 from
+# the committed files to GDS, the whole sign-off of the partition, of the top
+# and of the ECO level (both read the partition's result), and the project's
+# own checks of the routed levels and the hand-off views. A failing level
+# stops it, and every own check runs before any failure ends it.
+# SIGNOFF_FLAGS takes --record for the run that records the figures, or
 # --release for a release run, which compares them with the record.
 OWN_CHECKS := check-floorplan check-scan scan-sim xcheck bist-sim equivalence check-clocks flat-timing ir-shift \
-  check-views
+  check-views eco-checks eco-check-views
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: final
+signoff: final eco-src eco
 	signoff run signoff/acq_part.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/acq_top.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/acq_top_eco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -k $(OWN_CHECKS)
 
 # HAND-OFF VIEWS
@@ -591,7 +593,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 .PHONY: views check-views check-views-fault
-views: $(HANDOFF_VIEWS)
+views: $(HANDOFF_VIEWS) eco-views
 
 # VIEW CHECK
 # Every hand-off view is there and not empty, and no constraints file sources
