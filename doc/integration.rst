@@ -598,6 +598,69 @@ the north-east keep-out, which it leaves open for the chip's process monitor
 and its wires.
 
 
+Release 1.1
+-----------
+
+Release 1.1 puts the SET of each dwell's settings into bits [31:28] of the
+report's entry words (interface specification, section "Report stream").
+Release 1.0 sends 0 there, so a host that ignores these bits reads both
+releases alike. The change is an ECO on release 1.0's routed top, which adds
+74 cells and removes 29 with no other cell moved (run 018).
+
+These are unchanged for the chip:
+
+- the pins, their shapes, layers and order, and the outline (the 1.1 LEF
+  abstract equals 1.0's byte for byte, and so does the DEF's pin section),
+- the supply taps, the core ring and the grid, since the ECO rerouted signal
+  nets alone,
+- the north-east keep-out, which holds no cells or signal wires,
+- the partition, whose GDS and views are 1.0's (``make eco-partition``
+  compares its cell in the 1.1 GDS with 1.0's by XOR on every layer),
+- the constraints of every mode and the port budgets.
+
+The port timing moved only where the ECO rerouted nets near the report port
+and the scan and ring pins next to it. Comparing the 1.1 Liberty views with
+1.0's, arc by arc, the largest changes at the slow corner are 116 ps less
+setup at ``rpt_ready``, whose old fan-out into the entry bits was removed,
+up to 48 ps on the clock-to-output of ``rpt_data``, 26 ps on ``scan_in``,
+22 ps on ``ring_in_data``, 20 ps on ``rpt_valid`` and 17 ps on ``scan_out``.
+Every other arc moved by less than 5 ps. At the fast corner no arc moved
+by more than 48 ps (``rpt_ready``), and the report data by at most 15 ps.
+Every port budget of every mode is met, as sign-off's slack check shows.
+
+``make views`` writes the 1.1 views of the top into
+``build/acq_top_eco/handoff/`` under the same file names as 1.0's (GDS, LEF,
+Liberty at three corners, netlists with and without supply pins, SPEF at
+three RC corners, SDC per mode). The chip takes the netlists, the Liberty,
+the SPEF, the SDC and the GDS of 1.1 and may keep 1.0's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Worst setup slack, func and bist (slow)
+     - +0.360 ns
+     - +0.358 ns
+   * - Worst setup slack, shift and capture (slow)
+     - +1.182 ns
+     - +1.177 ns
+   * - Worst hold slack, func and bist (fast)
+     - +0.069 ns
+     - +0.069 ns
+   * - Worst hold slack, shift and capture (fast)
+     - +0.105 ns
+     - +0.105 ns
+   * - Scan chains
+     - 32 of 708 to 741 flops
+     - 32 of 708 to 749 flops
+   * - Cells of the top's own logic
+     - 294,820 µm²
+     - 295,638 µm²
+
+
 What was run
 ------------
 

@@ -1182,3 +1182,42 @@ The ECO level has its own sign-off configuration with the top's limits and a
 are at most 150 added cells (hold and leaf buffers included), no start cell
 moved, and a worst setup and hold slack in every mode within 20 ps of release
 1.0's top (+0.360 ns and +0.069 ns).
+
+Verification of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model counts commits into SETS and puts the SET of each dwell into its
+entry words, and the cases are written again from it with one commit, so
+every entry word of a case carries SET 1. The patched bench keeps release
+1.0's twelve runs and checks the SET of every report in each of them. A run
+fails if a report arrives whose SET was not checked. The new cases sit in
+three runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Commits and resets around back-to-back dwells with RUN = 1
+   * - ``+test=commit``
+     - a commit early in a dwell, one between a dwell's last block and the
+       next start fetch, and one that meets the next dwell's start fetch (its
+       dropped writes show that it did), each report's SET against the
+       model and STATUS.SET
+   * - ``+test=stall``
+     - N = 2 with a commit while the previous report waits behind a low
+       ``rpt_ready``
+   * - ``+test=rst_clk``
+     - ``rst_n`` alone while a read-out is pending, and the first dwell after
+       reset, with a commit while ``rst_n`` is low
+
+Six RTL copies that take the set at the wrong point stand as faults in the
+ECO level's sign-off (``signoff/acq_top_eco.faults.toml``), and the bench
+fails on each: the pending set copied at the dwell's start, at the read-out's
+start or at the next start fetch, taken from the committed set, the report
+set taken from the running dwell's set, and a dwell's set taken from SETS as
+the commit is written. A lost clear of either register on ``rst_n`` shows at
+no port, because each is loaded before it is read, so no run can catch it.
+The run ``commit`` meets the start fetch by a fixed delay, which the bench
+checks from the dropped writes, so a change of a cycle or two in the fetch
+makes the run fail rather than pass without the case.
