@@ -77,7 +77,8 @@ Result
 
 No hold or timing repair was needed. The new endpoints keep at least 1.79 ns
 of setup and 0.17 ns of hold slack at both corners in the flow's own timing.
-Sign-off's figures of run 015 (1.0) and of this ECO level
+Sign-off's figures of 1.0's top (``signoff run signoff/acq_top.toml --only slack``
+on the layout that ``make final`` builds, equal to run 015's) and of this ECO level
 (``signoff run signoff/acq_top_eco.toml --only frozen,placement,routing,antenna,slack,electrical,clocks,constrained,equiv,structure,crossings,goals``):
 
 =========================== ============= ============= ============= =============
@@ -136,24 +137,20 @@ Not done or not checked
   ``bench_block_cycles`` comes from the bench, which ``--only`` left out.
   The eight slack goals and the two cell goals passed.
 - ``signoff run signoff/acq_top_eco.toml --only drc,lvs`` could not judge
-  the level, because this build folder holds no passed run of the partition
-  (``build/signoff/acq_part/report.json``). LVS passed 11 of 12 items and
-  stopped at ``inside/acq_part`` ("nothing shows that this macro is clean").
-  DRC therefore checked inside the four partition copies too, with the kit's
-  extra rules, and took 88 minutes. It failed on 12,288
-  ``metal1_pin_Offgrid`` markers (rule 3.1, 5 nm grid), the first at
-  (2213.21, 2492.78). Every listed marker lies inside a partition copy, but
-  the count is three times 4,096 and may be a limit of the listing. The
-  other tables found nothing. In 1.0's whole run the partition was a black
-  box that its own run had passed, and the top's cells had no marker, so a
-  whole run after the partition's should judge the ECO level as 1.0's was
-  judged. Why the partition's pins read off grid inside the top and not in
-  its own run was not looked into.
-- The bench, gate-level runs, coverage, mutants, power, drop and a whole
-  sign-off run of the ECO level were not run here.
+  the level here, because the build folder then held no passed run of the
+  partition. LVS stopped at ``inside/acq_part`` ("nothing shows that this
+  macro is clean"), and DRC checked inside the four partition copies with
+  the kit's extra rules, which took 88 minutes and gave 12,288
+  ``metal1_pin_Offgrid`` markers (rule 3.1, 5 nm grid), all inside partition
+  copies and possibly capped by the listing. The whole runs of run 019 come
+  after the partition's own passing run, as 1.0's did, and judge the
+  partition as a signed-off block. Why the partition's pins read off grid
+  inside the top and not in its own run was not looked into.
+- The bench, gate-level runs, coverage, mutants, power, drop and the whole
+  sign-off of the ECO level were not run here, but in run 019.
 - The new leaf lies about 35 um from its branch driver, and its flops up to
   216 um from it. Their clock arrives at 1.911 to 1.912 ns at the slow
   corner (0.843 to 0.844 ns fast), where the flops of ``u_seq`` and
   ``u_peak`` average 1.863 ns. The latest arrival of the domain moves from
-  1.905 to 1.912 ns. Sign-off's clock check passed. Our own clock check on
-  the ECO layout was not run here.
+  1.905 to 1.912 ns. Sign-off's clock check passed, and so did our own clock check on
+  the ECO layout (``make eco-clocks``, run 019).

@@ -74,6 +74,11 @@ Records
   checkers at the SRAM and partition pins for the mutants that no port shows.
 - ``016-worst-paths.rst``: the five worst setup and hold paths of each
   signed-off level, what limits each and what we would change first.
+- ``018-eco-report-set.rst``: release 1.1's ECO on the routed top, the
+  dwell's settings set in the report, and its figures against 1.0's.
+- ``019-release-1.1.rst``: the recording run of the ECO level and the
+  release run of ``make signoff`` over all three levels from a clean
+  checkout.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run CONFIG
 --record``) and holds the main figures of the last recorded run of each

@@ -29,3 +29,4 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 014,acq_top,11993,route,0.000,0.511,0.000,0.103,0,0,294753,34.5,commit register and rpt_first; chains end off the ring clock; whole sign-off PASS (+0.360 / +0.069)
 015a,acq_part,25625,route,0.000,0.335,0.000,0.110,0,0,560307,64.7,final limits; floorplan figure 61.92% (target 62.0%); release sign-off PASS (+0.331 / +0.099)
 015b,acq_top,11993,route,0.000,0.511,0.000,0.103,0,0,294820,34.5,final limits and die-area goals met; release sign-off PASS (+0.360 / +0.069)
+018,acq_top_eco,12316,eco route,0.000,0.510,0.000,0.103,0,0,295638,35.80,release 1.1 ECO on 1.0's routed top: 74 cells added (8 flops; 65 gates; 1 leaf buffer); 29 removed; none moved; utilization at the final stage

@@ -31,3 +31,20 @@ acq_top,setup_slack_ns,0.359869
 acq_top,synth_cells,11993
 acq_top,timed_endpoints,33013
 acq_top,wire_length_um,1.12663e+06
+acq_top-eco,bench_block_cycles,9396
+acq_top-eco,bench_lastseg_from_ns,296220
+acq_top-eco,bench_lastseg_to_ns,304260
+acq_top-eco,cell_area_um2,295638
+acq_top-eco,core_area_um2,6.09526e+06
+acq_top-eco,die_area_um2,6.61594e+06
+acq_top-eco,excepted_endpoints,10768
+acq_top-eco,exceptions,46
+acq_top-eco,hold_slack_ns,0.068985
+acq_top-eco,max_delays_ns,8
+acq_top-eco,multicycles,17
+acq_top-eco,period_ns,8
+acq_top-eco,power_mw,131.256
+acq_top-eco,setup_slack_ns,0.35755
+acq_top-eco,synth_cells,12312
+acq_top-eco,timed_endpoints,33117
+acq_top-eco,wire_length_um,1.13594e+06
