@@ -605,7 +605,7 @@ Release 1.1 puts the SET of each dwell's settings into bits [31:28] of the
 report's entry words (interface specification, section "Report stream").
 Release 1.0 sends 0 there, so a host that ignores these bits reads both
 releases alike. The change is an ECO on release 1.0's routed top, which adds
-74 cells and removes 29 with no other cell moved (run 018).
+74 cells and removes 29 with no other cell moved (runs 018 and 019).
 
 These are unchanged for the chip:
 
@@ -619,14 +619,16 @@ These are unchanged for the chip:
 - the constraints of every mode and the port budgets.
 
 The port timing moved only where the ECO rerouted nets near the report port
-and the scan and ring pins next to it. Comparing the 1.1 Liberty views with
-1.0's, arc by arc, the largest changes at the slow corner are 116 ps less
-setup at ``rpt_ready``, whose old fan-out into the entry bits was removed,
-up to 48 ps on the clock-to-output of ``rpt_data``, 26 ps on ``scan_in``,
-22 ps on ``ring_in_data``, 20 ps on ``rpt_valid`` and 17 ps on ``scan_out``.
-Every other arc moved by less than 5 ps. At the fast corner no arc moved
-by more than 48 ps (``rpt_ready``), and the report data by at most 15 ps.
-Every port budget of every mode is met, as sign-off's slack check shows.
+and the scan and ring pins next to it. We compared the 1.1 Liberty views
+with 1.0's of run 019, arc by arc at common grid points
+(``scripts/liberty_compare.py``). The largest changes at the slow corner
+are 116 ps less setup at ``rpt_ready``, whose old fan-out into the entry
+bits was removed, up to 48 ps on the clock-to-output of ``rpt_data``, 26 ps
+on ``scan_in``, 22 ps on ``ring_in_data``, 20 ps on ``rpt_valid``, 17 ps on
+``scan_out`` and 5 ps on ``rst_n``. Every other arc moved by less than
+5 ps. At the fast corner no arc moved by more than 48 ps (``rpt_ready``),
+and the report data by at most 15 ps. Every port budget of every mode is
+met, as sign-off's slack check of run 019 shows.
 
 ``make views`` writes the 1.1 views of the top into
 ``build/acq_top_eco/handoff/`` under the same file names as 1.0's (GDS, LEF,
@@ -638,7 +640,7 @@ the SPEF, the SDC and the GDS of 1.1 and may keep 1.0's LEF.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure
+   * - Figure (run 019)
      - Release 1.0
      - Release 1.1
    * - Worst setup slack, func and bist (slow)
@@ -675,6 +677,11 @@ What was run
   figures for the top's logic alone are used. The port margins were read
   by a timing session of our own on the layout and parasitics of that slack
   check, grouped by port, and its least slacks equal sign-off's.
+- Run 019 is the whole sign-off of release 1.0's two levels and of the
+  ECO level of release 1.1 by ``make signoff`` from a clean checkout of
+  ``85a91af``, with the own checks of every level and both releases'
+  views. The port timing of release 1.1 was compared with 1.0's on the
+  Liberty views of that run.
 - We did not check a placement in any orientation but R0, the window for
   the release of ``rst_n`` in scan mode beyond sign-off's bound, or the
   chip's supply from its pads to the taps. Of the hand-off views we read

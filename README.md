@@ -16,7 +16,35 @@ all 24 SRAMs.
 The pictures of the routed top (above) and partition (`doc/images/acq_part.png`)
 come from `make pictures` on the layouts of the release commit.
 
-**Release 1.0** is commit `1863366`. From a clean checkout of it,
+**Release 1.1** is commit `85a91af`. Each report's entry words carry the
+settings set (SET) of the dwell in bits [31:28], so that a host that commits
+new settings while dwells run can match every report to its settings. The
+change is a functional ECO on release 1.0's routed top: the partition, the
+pins, the outline, the supply taps and the keep-out are 1.0's, 74 cells were
+added and 29 removed, and no other cell moved. From a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.0's two levels and
+the ECO level and gave `SIGNOFF PASS acq_part` (30 checks),
+`SIGNOFF PASS acq_top` (31 checks) and `SIGNOFF PASS acq_top-eco` (33
+checks, its faults and ECO goals included) under the release bars, with
+every own check and both releases' hand-off views passing, in 37 minutes
+(run 019).
+
+![Changed area of the ECO: new cells and rerouted nets highlighted, the pending set at the left, the new leaf buffer in the band's gap, the report set and entry word cones at the right](doc/images/acq_top_eco_area.png)
+
+What release 1.1 changes, against 1.0:
+
+- RTL, model and bench: patches in `eco/` that `make eco-src` applies to a
+  copy in the build folder. Release 1.0's sources, constraints, flow and tool
+  scripts are unchanged, and `make final` still builds its layouts.
+- Layout: `make eco` synthesizes the patched top, copies the changed
+  registers' cones into 1.0's routed top, sweeps the dead gates, places the
+  new cells with every start cell locked, puts the eight new scan flops on
+  a chain of the top's clock and routes the changed nets (run 018).
+- Views: `make views` also builds the 1.1 views of the top in
+  `build/acq_top_eco/handoff/`. Its LEF abstract equals 1.0's, and the port
+  timing changes are given in the integration note, section "Release 1.1".
+
+**Release 1.0** is commit `1863366`, and its layouts stay buildable. From a clean checkout of it,
 `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels to GDS and gave
 `SIGNOFF PASS acq_part` (30 checks) and `SIGNOFF PASS acq_top` (31 checks)
 under the release bars, in every mode (`func`, `shift`, `capture`, `bist`),
@@ -57,6 +85,22 @@ estimates.
 | Mutants | 85% of all, 70% of control | by the bench proper, which a release counts: partition 86.7% and 80.0%, top 90.0% and 80.0%; with the pin checkers: partition 96.7% and 100%, top 96.7% and 90.0% | sign-off mutants, 015 and 017 |
 | Synthesized size | at most 51,200 a partition and 24,000 top, twice the planned sizes | 25,625 a partition, 11,993 top | sign-off size, 015 |
 
+Release 1.1's own targets, on the ECO level (`signoff/acq_top_eco.toml`,
+which includes the top's locked limits unchanged) and its own checks:
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Cells added, hold and leaf buffers included | at most 150 | 74: 8 flops, 65 gates, 1 leaf buffer | sign-off goals and frozen, 019 |
+| Start cells moved | none | none; 29 dead gates of the old `rpt_data[31:28]` cone removed, 0 resized, 247 nets rerouted | sign-off goals and frozen, 019 |
+| Ports, pin shapes and order, outline, start placement, clock tree | unchanged but for the listed exceptions | unchanged; exceptions: the 8 new flops, 1 leaf buffer, the 29 removed gates | sign-off frozen, 019 |
+| Worst setup slack of each mode (slow) | within 20 ps of 1.0's | func and bist +0.358 ns (1.0 +0.360), shift and capture +1.177 ns (1.0 +1.182) | sign-off goals, 019 |
+| Worst hold slack of each mode (fast) | within 20 ps of 1.0's | func and bist +0.069 ns (1.0 +0.069), shift and capture +0.105 ns (1.0 +0.105) | sign-off goals, 019 |
+| Partition GDS and views | 1.0's | partition cell in the 1.1 GDS equal to 1.0's on every layer, same views | `make eco-partition`, 019 |
+| Scan chains with the new flops | at most 1,000 flops, within 10%, no new flop behind a synchronizer's first stage | 32 chains of 708 to 749 flops, 5.8% apart, new flops after `u_peak.dwells[9]` and `u_peak.entry_cell[25]` | `make eco-scan`, `make eco-scan-sim`, 019 |
+| New clock sinks (E1) | no leaf over 8 sinks | no leaf within reach had room, so one new leaf buffer off a branch that drove 7 clocks the 8 new flops | sign-off electrical and clocks, `make eco-clocks`, 019 |
+| Bench, coverage and mutants of the patched RTL | release bars | 12 runs pass, SET checked in every report; lines 97.1%, branches 94.0%; mutants by the bench proper 93.3% and 80.0% | sign-off bench, coverage, mutants, 019 |
+| RTL copies that take the set at the wrong point | bench fails on each | 6 of 6 caught | sign-off faults, 019 |
+
 Sign-off excerpts (run 015, commit `1863366`, with `--release`):
 
 ```
@@ -80,22 +124,55 @@ PASS  record       19 of 19 items passed, 0 s
 SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults
 ```
 
+Sign-off excerpt of the ECO level (run 019, commit `85a91af`, with
+`--release`):
+
+```
+PASS  frozen       7 of 7 items passed, 118 s
+PASS  slack        96 of 96 items passed, 96 s
+PASS  drc          3 of 3 items passed, 445 s
+PASS  lvs          11 of 11 items passed, 425 s
+PASS  mutants      2 of 2 items passed, 545 s
+PASS  levels       1 of 1 items passed, 0 s
+PASS  goals        21 of 21 items passed, 0 s
+PASS  faults       6 of 6 items passed, 76 s
+PASS  record       19 of 19 items passed, 0 s
+SIGNOFF PASS acq_top-eco: 33 passed; not applicable: rebuilt
+```
+
 ## Status
 
 - Closed: specification and interface, reference model and cases, full RTL
-  of both levels (frozen at `8adc217`, the last change to `rtl/`), the
-  self-checking bench (12 runs, and checkers at the SRAM and partition pins),
-  constraints of all four modes at both levels, the flow from synthesis to
-  GDS with scan stitched by location, clock trees, routing and GDS at both
-  levels, the whole sign-off of both levels with the release bars, the own
-  checks, the hand-off views (`make views`), the integration note
-  (`doc/integration.rst`) and a record of the worst paths (run 016).
+  of both levels (release 1.0's frozen at `8adc217`, the last change to
+  `rtl/`), the self-checking bench (12 runs, and checkers at the SRAM and
+  partition pins), constraints of all four modes at both levels, the flow
+  from synthesis to GDS with scan stitched by location, clock trees, routing
+  and GDS at both levels, the whole sign-off of both levels with the release
+  bars, the own checks, the hand-off views (`make views`), the integration
+  note (`doc/integration.rst`) and a record of the worst paths (run 016).
+- Closed for release 1.1: the report's settings set as patches in `eco/`,
+  the ECO stage on 1.0's routed top (run 018), the ECO level's configuration
+  with its `[frozen]` table and goals, its whole sign-off with the release
+  bars and faults, its own checks (`make eco-checks`), the 1.1 views, and
+  the integration note's section on what 1.1 changes for the chip.
 - Open, and left as they are at the release:
-  - Four mutants of the sign-off draws change nothing at any port, BIST
-    result or macro pin (specification, section Mutants that no run
+  - Four mutants of release 1.0's sign-off draws change nothing at any port,
+    BIST result or macro pin (specification, section Mutants that no run
     catches). The partition's own configuration still lists eight
     survivors, because the checkers that catch seven of them run in the
-    separate configuration `signoff/acq_part_checkers.toml` (run 017).
+    separate configuration `signoff/acq_part_checkers.toml` (run 017). In
+    the ECO level's draw the bench proper leaves six survivors, the lost
+    resets of `seg_diff` and `seg_diff_init` and four that the SRAM pin
+    checkers catch (run 019).
+  - A lost clear of either new set register on `rst_n` shows at no port,
+    since each is loaded before it is read, so no bench run can catch it.
+    The `commit` run meets the next dwell's start fetch by a fixed delay;
+    the bench fails, rather than passing without the case, if that delay
+    stops meeting the fetch.
+  - Inside the top, the kit's extra DRC rules mark the partitions' Metal1
+    pins as off grid (12,288 markers, the listing possibly capped) when no
+    passing partition run is at hand; sign-off then reads the partition as a
+    signed-off block, and the partition's own DRC passes. Not looked into.
   - 515 gcell edges of the partition's global route use part of the reserve
     that the flow's layer adjustments hold back, with none over its real
     capacity and a clean detailed route.
@@ -131,28 +208,34 @@ which is the project's sign-off and is configured in `signoff/`.
   `LEVEL_bist.sdc`). None is committed. `make check-views`, which CI runs,
   builds them and fails on a missing or empty view, or on constraints that
   source another file.
+- `make eco-src`, `make eco`: release 1.1's patched sources in
+  `build/acq_top_eco/src/`, and the ECO stage on release 1.0's routed top,
+  to `build/acq_top_eco/final.gds`. `make eco-checks` runs the own checks
+  on the ECO layout, and `make eco-views` its hand-off views (in
+  `build/acq_top_eco/handoff/`, which `make views` also builds).
 - `make bench`: the testbench runs in the simulator outside sign-off.
 - `make check-floorplan`, `make check-scan`, `make scan-sim`, `make xcheck`,
   `make bist-sim`, `make equivalence`, `make check-clocks`, `make flat-timing`,
   `make ir-shift`: the project's own checks, each run after a planted fault
   that it must reject.
-- `make signoff`: both levels to GDS, the whole sign-off of the partition and
-  then of the top, the own checks and the hand-off views (outside CI, about
-  17 to 28 minutes). `SIGNOFF_FLAGS="--release --record"` applies the
-  release bars and records the figures in `runs/signoff.csv`.
+- `make signoff`: release 1.0's two levels and the ECO level to GDS, the
+  whole sign-off of the partition, the top and the ECO level, the own checks
+  of each and the hand-off views (outside CI, 37 minutes in run 019). `SIGNOFF_FLAGS=--release` applies the release bars, and
+  `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`.
 - `signoff run signoff/acq_part_checkers.toml --only mutants`: the
   partition's mutants with the checkers at the SRAM and partition pins.
 - `make pin-table`: the integration note's pin table from the routed top.
 - `make docs`: every document parses, and the committed pin table equals a
   fresh one once the top is routed.
 - Test command (what CI runs): `bash scripts/ci.sh`. It runs the model tests,
-  `signoff run --only lock,design,bench,coverage,mutants` at both levels and
-  the partition's mutants with the pin checkers, the flow at full size to
-  GDS, the documents, the hand-off views, the routing, antenna, slack and
-  constraint checks of both routed levels, `signoff run --early` on each
-  placed level and the own checks, and ends with a line
-  `ci: N passed, N failed`. A clean clone with an empty HOME passed all 21
-  steps in 16 minutes at commit `adb366f`.
+  `signoff run --only lock,design,bench,coverage,mutants` at all three
+  levels and the partition's mutants with the pin checkers, the flow at full
+  size to GDS and the ECO stage, the documents, the hand-off views of 1.0,
+  the routing, antenna, slack and constraint checks of the three routed
+  levels, `signoff run --early` on each placed level (the ECO level on its
+  placement before routing) and release 1.0's own checks, and ends with a
+  line `ci: N passed, N failed`. The ECO level's own checks run in
+  `make signoff`, not in CI. CI_RESULT
 - `signoff` accepts `--record` or `--release`, not both in one run.
 
 `build/` is meant to be a link to a folder outside the checkout. Every result
@@ -169,6 +252,7 @@ is rebuilt from committed files by `make`.
 | `flow/` | layout scripts by stage (OpenROAD commands) |
 | `tools/` | synthesis script, tool command lines and tool notes |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
+| `eco/` | release 1.1's patches, bench faults and the ECO level's make rules |
 | `scripts/` | CI entry and the project's own checks |
 | `doc/` | specification, interface, constraints, design review, integration note and its pin table |
 | `runs/` | table of runs and records of the runs that decided something |
