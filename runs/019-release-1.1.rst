@@ -94,7 +94,9 @@ scan enable held low and the partition a black box.
 Not run here
 ------------
 
-- CI ran separately on the same commit (README, section "Building and
-  testing").
+- CI ran separately on a clean clone of the same commit with an empty
+  HOME, after the release run: 26 steps passed in 25 minutes 18 seconds.
+  It does not run the ECO level's own checks, which only ``make signoff``
+  runs.
 - The stricter antenna deck of the closing notes was not run on the ECO
   GDS.

@@ -235,7 +235,8 @@ which is the project's sign-off and is configured in `signoff/`.
   levels, `signoff run --early` on each placed level (the ECO level on its
   placement before routing) and release 1.0's own checks, and ends with a
   line `ci: N passed, N failed`. The ECO level's own checks run in
-  `make signoff`, not in CI. CI_RESULT
+  `make signoff`, not in CI. A clean clone with an empty HOME passed all 26
+  steps in 25 minutes at commit `85a91af`.
 - `signoff` accepts `--record` or `--release`, not both in one run.
 
 `build/` is meant to be a link to a folder outside the checkout. Every result
