@@ -14,7 +14,8 @@ all 24 SRAMs.
 ![Routed top level: four partitions around the central band, sample buffer SRAMs at its west end, the core ring's TopMetal1 bars at the west and east edges, keep-out at the north-east corner](doc/images/acq_top.png)
 
 The pictures of the routed top (above) and partition (`doc/images/acq_part.png`)
-come from `make pictures` on the layouts of the release commit.
+come from `make pictures` on the layouts of release 1.0, which release 1.1
+changes only in the area of the second picture.
 
 **Release 1.1** is commit `85a91af`. Each report's entry words carry the
 settings set (SET) of the dwell in bits [31:28], so that a host that commits
