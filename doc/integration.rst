@@ -634,7 +634,11 @@ met, as sign-off's slack check of run 019 shows.
 ``build/acq_top_eco/handoff/`` under the same file names as 1.0's (GDS, LEF,
 Liberty at three corners, netlists with and without supply pins, SPEF at
 three RC corners, SDC per mode). The chip takes the netlists, the Liberty,
-the SPEF, the SDC and the GDS of 1.1 and may keep 1.0's LEF.
+the SPEF, the SDC and the GDS of 1.1 and may keep 1.0's LEF. In the SDC of
+1.1 the port budgets of ``clk`` refer to the clock pin of
+``u_peak.move_cell[21]`` in place of ``u_peak.report_cell[21]``, because the
+constraints take the reference register from the layout. The budgets
+themselves are the same numbers.
 
 .. list-table::
    :header-rows: 1
