@@ -1,15 +1,15 @@
 # SYNTHESIS
 # $(1) level, $(2) its constraints
-synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SDC=$(2) \
-  SYNTH_FILES="$(RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+synthesize = SYNTH_TOP=$(or $($(1)_role),$(1)) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SDC=$(2) \
+  SYNTH_FILES="$(or $($(1)_rtl),$(RTL))" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
   SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
-  SYNTH_BLACKBOXES="$(if $(filter acq_top,$(1)),acq_part)" \
+  SYNTH_BLACKBOXES="$(if $(filter acq_top%,$(1)),acq_part)" \
   gatesyn tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1
 
 # LAYOUT
-# $(1) level, $(2) flow script, $(3) log, $(4) more environment
-layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$(call sdc_of,$(1)) THREADS=$(THREADS) \
-  PARTITION_VIEWS=$(PARTITION_VIEWS) DONT_USE="$(DONT_USE)" $(4) \
+# $(1) level or grade level, $(2) flow script, $(3) log, $(4) more environment
+layout = LEVEL=$(or $($(1)_role),$(1)) GRADE=$($(1)_grade) BUILD_DIR=$(BUILD)/$(1) SDC=$(call sdc_of,$(1)) \
+  THREADS=$(THREADS) PARTITION_VIEWS=$(or $($(1)_views_dir),$(PARTITION_VIEWS)) DONT_USE="$(DONT_USE)" $(4) \
   laypnr -threads $(THREADS) -no_splash -exit $(2) > $(3) 2>&1
 
 # SIMULATION
