@@ -73,19 +73,29 @@ STREAM_MAP := $(PLATFORM)/sg13g2.map
 STREAM_LEFS := $(SYNTH_LEFS)
 STREAM_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(call kit_file,gds/$(sram).gds))
 
+# A level is the partition or the top, of release 1.0 or of a speed grade
+# (LEVEL_GRADE), whose own settings in flow/LEVEL_GRADE follow the level's.
+# $(1) level, $(2) grade or empty
+level_files = $(wildcard $(foreach file,$(2),flow/$($(1)_role)/$(file) $(if $($(1)_grade),flow/$(1)/$(file))))
 define level_rules
+$(1)_role := $(if $(filter acq_top%,$(1)),acq_top,acq_part)
+$(1)_grade := $(2)
 $(1)_dir := $(BUILD)/$(1)
-$(1)_config := flow/$(1)/config.tcl
-$(1)_floorplan := $$(wildcard flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/guides.tcl)
-$(1)_pdn := $$(wildcard flow/$(1)/pdn.tcl flow/$(1)/taps.tcl)
-$(1)_views := $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part.lef)
-$(1)_models := $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part_slow.lib)
-$(1)_corner_models := $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part_slow.lib $(PARTITION_VIEWS)/acq_part_fast.lib)
-$(1)_stream_lefs := $(STREAM_LEFS) $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part.lef)
-$(1)_stream_cells := $(STREAM_CELLS) $(if $(filter acq_top,$(1)),$(BUILD)/acq_part/final.gds)
+$(1)_partition_dir := $(BUILD)/acq_part$(if $(2),_$(2))
+$(1)_views_dir := $$($(1)_partition_dir)/views
+$(1)_rtl := $(if $(2),$$(GRADE_RTL_$$($(1)_role)),$$(RTL))
+$(1)_config := $$(call level_files,$(1),config.tcl)
+$(1)_floorplan := $$(call level_files,$(1),macros.tcl pins.tcl guides.tcl)
+$(1)_pdn := $$(call level_files,$(1),pdn.tcl taps.tcl)
+$(1)_views := $$(if $$(filter acq_top,$$($(1)_role)),$$($(1)_views_dir)/acq_part.lef)
+$(1)_models := $$(if $$(filter acq_top,$$($(1)_role)),$$($(1)_views_dir)/acq_part_slow.lib)
+$(1)_corner_models := $$(if $$(filter acq_top,$$($(1)_role)),$$($(1)_views_dir)/acq_part_slow.lib \
+  $$($(1)_views_dir)/acq_part_fast.lib)
+$(1)_stream_lefs := $(STREAM_LEFS) $$(if $$(filter acq_top,$$($(1)_role)),$$($(1)_views_dir)/acq_part.lef)
+$(1)_stream_cells := $(STREAM_CELLS) $$(if $$(filter acq_top,$$($(1)_role)),$$($(1)_partition_dir)/final.gds)
 
 # SYNTHESIS
-$$($(1)_dir)/stamps/synth: FORCE $(RTL) tools/synth.tcl tools/tools.mk $$(call sdc_of,$(1))
+$$($(1)_dir)/stamps/synth: FORCE $$($(1)_rtl) tools/synth.tcl tools/tools.mk $$(call sdc_of,$(1))
 	$$(call stamp,$(SYNTH_LIBS) $(SYNTH_LEFS) $(DONT_USE) $(THREADS))
 $$($(1)_dir)/synth.v: $$($(1)_dir)/stamps/synth
 	@mkdir -p $$(@D)/logs
@@ -115,7 +125,7 @@ $$($(1)_dir)/pdn.odb: $$($(1)_dir)/stamps/pdn
 
 # PLACEMENT
 $$($(1)_dir)/stamps/place: FORCE $$($(1)_dir)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $$($(1)_config) \
-    $$(call sdc_of,$(1))
+    $$(call level_files,$(1),place.tcl) $$(call sdc_of,$(1))
 	$$(call stamp,$(DONT_USE))
 $$($(1)_dir)/place.odb: $$($(1)_dir)/stamps/place
 	$$(call layout,$(1),flow/place.tcl,$$(@D)/logs/place.log)
@@ -125,12 +135,12 @@ $$($(1)_dir)/place.def: $$($(1)_dir)/place.odb
 
 # PICTURE
 $$($(1)_dir)/place.png: $$($(1)_dir)/place.def flow/render.tcl
-	LEVEL=$(1) BUILD_DIR=$$(@D) STAGE=place PARTITION_VIEWS=$(PARTITION_VIEWS) QT_QPA_PLATFORM=offscreen \
+	LEVEL=$$($(1)_role) BUILD_DIR=$$(@D) STAGE=place PARTITION_VIEWS=$$($(1)_views_dir) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/render.tcl > $$(@D)/logs/render.log 2>&1
 
 # CLOCK TREE
 $$($(1)_dir)/stamps/cts: FORCE $$($(1)_dir)/place.odb flow/cts.tcl $(STAGE_COMMON) $$($(1)_config) \
-    $$(wildcard flow/$(1)/cts.tcl) $$(call sdc_of,$(1)) $$($(1)_corner_models)
+    $$(call level_files,$(1),cts.tcl tree.tcl) $$(call sdc_of,$(1)) $$($(1)_corner_models)
 	$$(call stamp,$(DONT_USE))
 $$($(1)_dir)/cts.odb: $$($(1)_dir)/stamps/cts
 	$$(call layout,$(1),flow/cts.tcl,$$(@D)/logs/cts.log,LAYOUT_HOOKS=$(LAYOUT_HOOKS))
@@ -138,7 +148,7 @@ $$($(1)_dir)/cts.odb: $$($(1)_dir)/stamps/cts
 
 # GLOBAL ROUTE
 $$($(1)_dir)/stamps/grt: FORCE $$($(1)_dir)/cts.odb flow/grt.tcl $(STAGE_COMMON) $$($(1)_config) \
-    $$(wildcard flow/$(1)/grt.tcl) $$(call sdc_of,$(1))
+    $$(call level_files,$(1),grt.tcl) $$(call sdc_of,$(1))
 	$$(call stamp,$(DONT_USE))
 $$($(1)_dir)/grt.odb: $$($(1)_dir)/stamps/grt
 	$$(call layout,$(1),flow/grt.tcl,$$(@D)/logs/grt.log,LAYOUT_HOOKS=$(LAYOUT_HOOKS))
@@ -172,14 +182,19 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # PARTITION VIEWS
 # From the routed partition, one corner a session, or every view takes the
 # slow clock-to-output.
-$(BUILD)/acq_part/stamps/views: FORCE $(BUILD)/acq_part/final.odb $(BUILD)/acq_part/final.spef flow/views.tcl \
-    $(FLOW_COMMON) flow/acq_part/config.tcl $(call sdc_of,acq_part)
-	$(call stamp,$(VIEW_CORNERS))
-$(PARTITION_VIEWS)/acq_part_%.lib: $(BUILD)/acq_part/stamps/views
-	@mkdir -p $(@D)
-	$(call layout,acq_part,flow/views.tcl,$(BUILD)/acq_part/logs/views_$*.log,CORNER=$*)
-$(PARTITION_VIEWS)/acq_part.lef: $(PARTITION_VIEWS)/acq_part_slow.lib
-	@test -f $@
+# $(1) partition level
+define partition_view_rules
+$(BUILD)/$(1)/stamps/views: FORCE $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/views.tcl \
+    $(FLOW_COMMON) $$($(1)_config) $(call sdc_of,$(1))
+	$$(call stamp,$(VIEW_CORNERS))
+$$($(1)_views_dir)/acq_part_%.lib: $(BUILD)/$(1)/stamps/views
+	@mkdir -p $$(@D)
+	$$(call layout,$(1),flow/views.tcl,$(BUILD)/$(1)/logs/views_$$*.log,CORNER=$$*)
+$$($(1)_views_dir)/acq_part.lef: $$($(1)_views_dir)/acq_part_slow.lib
+	@test -f $$@
+endef
+
+$(eval $(call partition_view_rules,acq_part))
 
 # BENCH
 # Outside sign-off: every run of the design's bench in the simulator, passed
@@ -636,3 +651,6 @@ check-views-fault: views
 
 # RELEASE 1.1
 include eco/eco.mk
+
+# RELEASE 1.2
+include grade/grade.mk

@@ -1,5 +1,7 @@
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
+# A speed grade builds a level again with settings of its own in flow/LEVEL_GRADE
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
 set threads $::env(THREADS)
 set_thread_count $threads
 
@@ -281,4 +283,18 @@ proc master_size {master} {
   return [list [expr {double([$cell getWidth]) / $dbu}] [expr {double([$cell getHeight]) / $dbu}]]
 }
 
-source flow/$level/config.tcl
+# The level's settings files of one name, the grade's after the level's own
+proc level_settings {name} {
+  global level grade
+  set files {}
+  foreach folder [list flow/$level [expr {$grade eq "" ? "" : "flow/${level}_$grade"}]] {
+    if {$folder ne "" && [file exists $folder/$name]} {
+      lappend files $folder/$name
+    }
+  }
+  return $files
+}
+
+foreach settings [level_settings config.tcl] {
+  source $settings
+}

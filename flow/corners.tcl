@@ -7,8 +7,11 @@ set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # Hold is repaired to 0.1 ns at both corners, so that the SRAMs' data inputs,
 # whose hold is long, still meet it on extracted wires. Setup keeps 0.1 ns for
 # sign-off's extraction, which reads the slow corner at maximum RC.
-set hold_margin 0.1
-set setup_margin 0.1
+foreach {margin value} {hold_margin 0.1 setup_margin 0.1} {
+  if {![info exists $margin]} {
+    set $margin $value
+  }
+}
 
 proc read_corner_libraries {names} {
   global platform sram_folder tech_lef cell_lef srams corners sram_corners level partition partition_views

@@ -18,8 +18,8 @@ detailed_placement
 set cluster_size 8
 set tree_skew 0.1
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-if {[file exists flow/$level/cts.tcl]} {
-  source flow/$level/cts.tcl
+foreach settings [level_settings cts.tcl] {
+  source $settings
 }
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $tree_skew -buf_list $tree_buffers \
@@ -29,6 +29,9 @@ report_cts -out_file $build/reports/cts_tree.txt
 # CONSTRAINTS ON THE TREE
 read_constraints_after_tree $::env(SDC)
 estimate_parasitics -placement
+foreach settings [level_settings tree.tcl] {
+  source $settings
+}
 report_stage cts_tree
 
 # REPAIR

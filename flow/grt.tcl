@@ -12,8 +12,8 @@ stage_hook grt
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-if {[file exists flow/$level/grt.tcl]} {
-  source flow/$level/grt.tcl
+foreach settings [level_settings grt.tcl] {
+  source $settings
 }
 
 # GLOBAL ROUTE

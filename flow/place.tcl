@@ -3,6 +3,9 @@ source flow/config.tcl
 read_libraries $corner
 read_db $build/pdn.odb
 read_constraints $::env(SDC)
+foreach settings [level_settings place.tcl] {
+  source $settings
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
