@@ -21,3 +21,8 @@ set data_max_transition 0.6
 # them up again after the repair on the global routes (0.06 ns short at the
 # fast corner with 0.1 ns), so hold keeps a wider margin.
 set hold_margin 0.15
+
+# The difference products are chains of about 30 weak cells, which the repair
+# left 0.08 ns short of its target after routing (0.083 ns, sign-off near 0),
+# so setup is repaired to 0.2 ns.
+set setup_margin 0.2

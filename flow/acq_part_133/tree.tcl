@@ -89,6 +89,14 @@ $buffer swapMaster [[ord::get_db] findMaster $master]
 set input [$buffer findITerm A]
 $input disconnect
 $input connect $branch
+
+# A leaf left without sinks is removed with its buffer.
+if {[llength [$leaf getITerms]] == 1} {
+  set driver [[$leaf getFirstOutput] getInst]
+  puts "Leaf [$leaf getName] drove only the 512x64, [$driver getName] removed"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $leaf
+}
 estimate_parasitics -placement
 set offset [expr {[capture_arrival] - [mid_arrival $macro/A_CLK]}]
 puts [format "512x64 clock off %s by %s, %.3f ns ahead of its captures" [$branch getName] $master $offset]
