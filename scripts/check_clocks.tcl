@@ -6,13 +6,13 @@ set skew_limit 0.6
 set sram_branch_limit 0.15
 set crossing_limit 0.1
 set hold_share_limit 2.0
-set prefix clocks-$level-$corner
+set prefix clocks-$level_name-$corner
 
 # CONSTRAINTS
 # The functional mode as sign-off reads it, with the test pins held off.
 set ::env(TEST_PINS_HELD) 1
 set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
+read_sdc [mode_constraints func]
 set_propagated_clock [all_clocks]
 
 result $prefix-parasitics [expr {$unannotated == 0}] \
@@ -212,7 +212,29 @@ dict for {domain sinks} $domains {
 }
 
 # 512X64 BRANCH
-# The macro's clock pin and every register that captures its read data.
+# The macro's clock pin and every register that captures its read data. A
+# speed grade may schedule the macro's clock ahead of its captures, and at the
+# top that offset comes from the settings of the grade's partition.
+if {![info exists sram_clock_offset] && $grade ne "" && [file exists flow/${partition}_$grade/config.tcl]} {
+  set settings [interp create]
+  $settings eval [list source flow/${partition}_$grade/config.tcl]
+  foreach name {sram_clock_offset sram_clock_tolerance} {
+    if {[$settings eval [list info exists $name]]} {
+      set $name [$settings eval [list set $name]]
+    }
+  }
+  interp delete $settings
+}
+
+proc mid_arrival {pins} {
+  global latencies
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [tcl::mathop::+ {*}[dict get $latencies $pin]] / 2.0}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 set branches 0
 foreach macro [lsort [lmap cell [get_cells -hier -quiet -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] {get_full_name $cell}]] {
   incr branches
@@ -237,6 +259,28 @@ foreach macro [lsort [lmap cell [get_cells -hier -quiet -filter "ref_name == RM_
   set spread [skew_of $pins]
   lassign [dict get $latencies $clock_pin] macro_early macro_late
   lassign [bounds $captures] early_min early_max late_min late_max
+  if {[info exists sram_clock_offset]} {
+    # Offset of the mean capture arrival over the macro's, each midway between
+    # early and late as the clock tree stage measures them. The window holds
+    # at the slow corner, where the stage sets the offset and the read binds.
+    # At the fast corner every delay is about half as long, so there the
+    # macro's clock need only lead its captures, by no more than the window.
+    set macro_at [mid_arrival [list $clock_pin]]
+    set capture_at [mid_arrival $captures]
+    set offset [expr {$capture_at - $macro_at}]
+    if {$corner eq "slow"} {
+      set ok [expr {abs($offset - $sram_clock_offset) <= $sram_clock_tolerance}]
+      set rule [format "target %.2f within %.2f" $sram_clock_offset $sram_clock_tolerance]
+    } else {
+      set high [expr {$sram_clock_offset + $sram_clock_tolerance}]
+      set ok [expr {$offset > 0.0 && $offset <= $high}]
+      set rule [format "above 0 and at most %.2f" $high]
+    }
+    result $prefix-sram512-$name $ok \
+      [format "offset %.3f ns (clock pin at %.3f, %d capture registers at %.3f, late %.3f to %.3f), %s" \
+        $offset $macro_at [llength $captures] $capture_at $late_min $late_max $rule]
+    continue
+  }
   result $prefix-sram512-$name [expr {$spread <= $sram_branch_limit}] \
     [format "%.3f ns over the clock pin (late %.3f) and %d capture registers (late %.3f to %.3f), limit %.2f" \
       $spread $macro_late [llength $captures] $late_min $late_max $sram_branch_limit]
@@ -380,7 +424,7 @@ if {$corner eq "slow"} {
   set engine_hold 0.0
   foreach owner [list $level {*}$partition_instances] {
     if {![dict exists $totals $owner,cells]} {
-      result clocks-$level-hold_cells 0 "no cells counted in $owner"
+      result clocks-$level_name-hold_cells 0 "no cells counted in $owner"
       continue
     }
     set cells [dict get $totals $owner,cells]
@@ -388,16 +432,16 @@ if {$corner eq "slow"} {
     set engine_cells [expr {$engine_cells + $cells}]
     set engine_hold [expr {$engine_hold + $hold}]
     set share [expr {100.0 * $hold / $cells}]
-    set key [expr {$owner eq $level ? "clocks-$level-hold_cells" : "clocks-$level-hold_cells-$owner"}]
+    set key [expr {$owner eq $level ? "clocks-$level_name-hold_cells" : "clocks-$level_name-hold_cells-$owner"}]
     result $key [expr {$share < $hold_share_limit && [llength $missing] == 0}] \
       [format "%.2f%% (%.1f of %.1f um2), limit %.1f%%%s" $share $hold $cells $hold_share_limit \
         [expr {[llength $missing] ? "; no Liberty area for $missing" : ""}]]
   }
   if {[llength $partition_instances] > 0 && $engine_cells > 0} {
     set share [expr {100.0 * $engine_hold / $engine_cells}]
-    result clocks-$level-hold_cells-engine [expr {$share < $hold_share_limit && [llength $missing] == 0}] \
+    result clocks-$level_name-hold_cells-engine [expr {$share < $hold_share_limit && [llength $missing] == 0}] \
       [format "%.2f%% (%.1f of %.1f um2), limit %.1f%%" $share $engine_hold $engine_cells $hold_share_limit]
   }
 }
 
-report_verdict "clock check $level $corner"
+report_verdict "clock check $level_name $corner"

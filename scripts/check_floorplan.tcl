@@ -9,6 +9,7 @@ set ::env(BUILD_DIR) [file dirname $layout_file]
 set ::env(THREADS) 1
 set ::env(DONT_USE) {}
 source flow/config.tcl
+set level_name [expr {$grade eq "" ? $level : "${level}_$grade"}]
 
 # DESIGN
 # The floorplan figure comes from the database after the scan swap, which
@@ -89,7 +90,7 @@ set figure [format "%.2f%% at %s, %.0f um2 of cells in %.0f um2 free core" $util
 if {$stage ne "floorplan"} {
   # Scan, clock and repair cells come after the outline is fixed, so the
   # placed and final figures are reported beside the target, not held to it.
-  puts "INFO     floorplan-$level-utilization-$stage $figure"
+  puts "INFO     floorplan-$level_name-utilization-$stage $figure"
 } elseif {$level eq "acq_part"} {
   # The outline is sized to 62% and then rounded up to whole sites and rows,
   # so the figure may miss 62.0 by what one row and one site column change.
@@ -99,7 +100,7 @@ if {$stage ne "floorplan"} {
   result utilization [expr {abs($utilization - 62.0) <= $rounding}] \
     [format "%s, target 62.0%% within %.2f points of rounding" $figure $rounding]
 } else {
-  puts "INFO     floorplan-$level-utilization-$stage $figure (no target at the top)"
+  puts "INFO     floorplan-$level_name-utilization-$stage $figure (no target at the top)"
 }
 
 if {$stage ne "place"} {
@@ -109,9 +110,9 @@ if {$stage ne "place"} {
     if {$verdict eq "FAIL"} {
       incr failed
     }
-    puts [format "%-8s %-32s %s" $verdict floorplan-$level-$name $figure]
+    puts [format "%-8s %-32s %s" $verdict floorplan-$level_name-$name $figure]
   }
-  puts "floorplan check $level at $stage: $failed failed"
+  puts "floorplan check $level_name at $stage: $failed failed"
   exit [expr {$failed > 0}]
 }
 
@@ -286,7 +287,7 @@ if {[file exists $pending_file]} {
 set failed 0
 foreach item $results {
   lassign $item name verdict figure
-  set key floorplan-$level-$name
+  set key floorplan-$level_name-$name
   if {$verdict eq "FAIL" && $key in $pending} {
     set verdict PENDING
   } elseif {$verdict eq "FAIL"} {
@@ -298,5 +299,5 @@ foreach item $results {
   }
   puts [format "%-8s %-32s %s" $verdict $key $figure]
 }
-puts "floorplan check $level: $failed failed"
+puts "floorplan check $level_name: $failed failed"
 exit [expr {$failed > 0}]

@@ -2,7 +2,9 @@ set level $::env(LEVEL)
 set layout $::env(LAYOUT)
 set pending_file signoff/pending
 set reports [file dirname $layout]/reports
-set partition_report [file dirname [file dirname $layout]]/acq_part/reports/scan_chains.txt
+set partition_layout [expr {[info exists ::env(PARTITION_LAYOUT)] ? $::env(PARTITION_LAYOUT) : \
+  "[file dirname [file dirname $layout]]/acq_part"}]
+set partition_report $partition_layout/reports/scan_chains.txt
 set max_length 1000
 set max_spread 0.10
 
@@ -12,6 +14,7 @@ set ::env(BUILD_DIR) [file dirname $layout]
 set ::env(THREADS) 1
 set ::env(DONT_USE) {}
 source flow/config.tcl
+set level_name [expr {$grade eq "" ? $level : "${level}_$grade"}]
 read_libraries $corner
 if {[file extension $layout] eq ".odb"} {
   read_db $layout
@@ -519,7 +522,7 @@ if {[file exists $pending_file]} {
 set failed 0
 foreach item $results {
   lassign $item name verdict figure
-  set key scan-$level-$name
+  set key scan-$level_name-$name
   if {$verdict eq "FAIL" && $key in $pending} {
     set verdict PENDING
   } elseif {$verdict eq "FAIL"} {
@@ -535,5 +538,5 @@ foreach chain $chains {
   lassign $chain port_in end length domains
   puts [format "chain %-12s %5d flops  %s" $port_in $length [lmap root $domains {domain_name $root}]]
 }
-puts "scan check $level: $failed failed"
+puts "scan check $level_name: $failed failed"
 exit [expr {$failed > 0}]

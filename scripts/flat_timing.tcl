@@ -3,7 +3,7 @@ source scripts/results.tcl
 
 set mode $::env(MODE)
 set report_dir $::env(REPORT_DIR)
-set prefix flat-$mode-$corner
+set prefix flat$grade_key-$mode-$corner
 file mkdir $report_dir
 
 # CONSTRAINTS
@@ -12,7 +12,7 @@ if {$mode eq "func"} {
   set ::env(TEST_PINS_HELD) 1
 }
 set ::clock_tree_built 1
-read_sdc constraints/$level/$mode.sdc
+read_sdc [mode_constraints $mode]
 set_propagated_clock [all_clocks]
 
 result $prefix-parasitics [expr {$unannotated == 0 && [llength $partition_instances] > 0}] \

@@ -1,7 +1,8 @@
 # Plants two floorplan faults in a copy of the placed top, for the check to find.
 set views $::env(PARTITION_VIEWS)
+set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/acq_top/place.def"}]
 set ::env(LEVEL) acq_top
-set ::env(BUILD_DIR) build/acq_top
+set ::env(BUILD_DIR) [file dirname $def]
 set ::env(THREADS) 1
 set ::env(DONT_USE) {}
 source flow/config.tcl
@@ -12,7 +13,7 @@ foreach sram $srams {
   read_lef [lindex [glob -nocomplain $platform/lef/$sram.lef $sram_folder/lef/$sram.lef] 0]
 }
 read_lef $views/acq_part.lef
-read_def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/acq_top/place.def"}]
+read_def $def
 
 # FAULTS
 set block [ord::get_db_block]

@@ -17,7 +17,7 @@ set scan_toggle 0.5                               ;# a flushed pattern changes h
 read_libraries $corner
 read_def $layout/final.def
 read_spef $layout/final.spef
-read_sdc constraints/$level/shift.sdc
+read_sdc [mode_constraints shift]
 set_propagated_clock [all_clocks]
 
 # SHIFT ACTIVITY
@@ -62,9 +62,17 @@ set total_power [expr {$own_power + [llength $partition_instances] * $partition_
 # along its TopMetal1 pins where the top's TopMetal2 straps cross them.
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-set handle [open flow/acq_top/config.tcl]
-regexp -line {^set top_metal2_pitch (\S+)} [read $handle] -> strap_pitch
-close $handle
+set top_settings flow/acq_top/config.tcl
+if {$grade ne ""} {
+  lappend top_settings flow/acq_top_$grade/config.tcl
+}
+foreach file $top_settings {
+  if {[file exists $file]} {
+    set handle [open $file]
+    regexp -line {^set top_metal2_pitch (\S+)} [read $handle] -> strap_pitch
+    close $handle
+  }
+}
 regexp {_(\d+p\d+)V_} [dict get $corners $corner] -> volts
 set supply [string map {p .} $volts]
 proc write_sources {net volts file} {
@@ -108,7 +116,7 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
   with_output_to_variable grid_text {analyze_power_grid -net $net -vsrc $report_dir/$net.vsrc \
     -voltage_file $report_dir/$net.voltage.csv -error_file $report_dir/$net.errors.txt}
   puts $grid_text
-  set key ir-shift-$level-$net
+  set key ir-shift-$level_name-$net
   if {$sources == 0 || ![regexp -line {^Worstcase IR drop\s*:\s*(\S+) V} $grid_text -> drop]} {
     result $key 0 "no drop reported, $sources sources"
     continue
@@ -120,11 +128,11 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
       $drop_pct $load_factor [expr {1000.0 * $drop}] [expr {1000.0 * $total_power}] $level_limit_pct $sources]
   if {$level ne $partition} {
     if {![regexp -line "^${net}_drop_v (\\S+)\$" $partition_result -> partition_drop]} {
-      result ir-shift-$net 0 "no partition drop for $net"
+      result ir-shift$grade_key-$net 0 "no partition drop for $net"
       continue
     }
     set sum_pct [expr {100.0 * $load_factor * ($drop + $partition_drop) / $supply}]
-    result ir-shift-$net [expr {$sum_pct <= $total_limit_pct}] \
+    result ir-shift$grade_key-$net [expr {$sum_pct <= $total_limit_pct}] \
       [format "%.3f%% at %.2f times the load (top %.2f mV and partition %.2f mV), limit %.1f%%" \
         $sum_pct $load_factor [expr {1000.0 * $drop}] [expr {1000.0 * $partition_drop}] $total_limit_pct]
   }
@@ -133,4 +141,4 @@ set handle [open $report_dir/ir_shift.txt w]
 puts $handle [join $result_lines "\n"]
 close $handle
 
-report_verdict "shift drop $level $corner"
+report_verdict "shift drop $level_name $corner"

@@ -1,5 +1,20 @@
 set results {}
 
+# A speed grade's keys carry the grade, so that signoff/pending can list a miss
+# of the grade apart from release 1.0's.
+set level_name [expr {$grade eq "" ? $level : "${level}_$grade"}]
+set grade_key [expr {$grade eq "" ? "" : "-$grade"}]
+
+# A mode's constraints, from the grade's own file where it has one
+proc mode_constraints {mode} {
+  global level grade
+  set own constraints/${level}_$grade/$mode.sdc
+  if {$grade ne "" && [file exists $own]} {
+    return $own
+  }
+  return constraints/$level/$mode.sdc
+}
+
 proc result {key ok figure} {
   global results
   lappend results [list $key [expr {$ok ? "PASS" : "FAIL"}] $figure]

@@ -1,5 +1,5 @@
 # Drops one standard cell in ten from a copy of the partition after the scan swap.
-read_db build/acq_part/scan.odb
+read_db [expr {[info exists ::env(DB)] ? $::env(DB) : "build/acq_part/scan.odb"}]
 
 set block [ord::get_db_block]
 set count 0

@@ -4,7 +4,6 @@
 module bist_tb;
   import acq_pkg::*;
 
-  localparam real CLK_PERIOD = 8.0;
   localparam real RING_PERIOD = 20.0;
   localparam real TCK_PERIOD = 100.0;
   localparam int  DONE_CYCLES = 6000;     // done after run reaches clk
@@ -61,7 +60,16 @@ module bist_tb;
     .scan_out(scan_out)
   );
 
-  always #(CLK_PERIOD / 2.0) clk = ~clk;
+  // CLOCKS
+  // +period_ns sets the main clock, so that a speed grade runs BIST at its own.
+  real clk_period;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 8.0;
+    $display("bist_tb: clk period %0.3f ns", clk_period);
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
 
   initial begin
     #1.5;
@@ -173,7 +181,7 @@ module bist_tb;
     start = $realtime;
     do begin
       mbist_access(run, inject, status);
-    end while (status[2] !== 1'b1 && $realtime - start < (DONE_CYCLES + SYNC_CYCLES) * CLK_PERIOD + 20 * TCK_PERIOD);
+    end while (status[2] !== 1'b1 && $realtime - start < (DONE_CYCLES + SYNC_CYCLES) * clk_period + 20 * TCK_PERIOD);
     took = $realtime - start;
     if (status[2] !== 1'b1) begin
       errors++;
@@ -255,7 +263,8 @@ module bist_tb;
 
   // WATCHDOG
   initial begin
-    #(4.0 * (DONE_CYCLES + SYNC_CYCLES) * CLK_PERIOD + 200 * TCK_PERIOD);
+    wait (clk_period > 0.0);
+    #(4.0 * (DONE_CYCLES + SYNC_CYCLES) * clk_period + 200 * TCK_PERIOD);
     $fatal(1, "bist_tb: watchdog");
   end
 
