@@ -268,6 +268,51 @@ partition's first views) bears the split out.
      - 0.19
 
 
+The 133 MHz grade
+-----------------
+
+The grade's constraints for ``func`` and ``bist`` are
+``constraints/acq_part_133`` and ``constraints/acq_top_133``. They differ
+from release 1.0's files in these lines only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Constraint
+     - Release 1.0
+     - Grade
+   * - ``clk`` period, both levels
+     - 8.0 ns
+     - 7.5 ns
+   * - top: ``scan_en``, ``scan_in``, ``scan_out`` in func and bist (40%)
+     - 3.2 ns
+     - 3.0 ns
+   * - top: bound on the resets and between the asynchronous clocks (one
+       main period)
+     - 8.0 ns
+     - 7.5 ns
+   * - partition: ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` in
+       func and bist
+     - 5.0 ns
+     - 4.8 ns
+
+In ``shift`` and ``capture`` the grade reads release 1.0's files, since the
+tester keeps ``clk`` at 8 ns and the domain clocks at 40 ns. The stream,
+report and ring budgets are the same numbers in ns.
+
+The partition's budgets are derived again from the grade's top. The top's
+share of a data path across the edge is its clock to output and wire, which
+do not depend on the period, so the data pins keep 5.0 ns and ``rst_n``
+3.0 ns, and the partition keeps 2.26 ns for its pin buffer and register
+setup (0.4 ns estimated). The scan pins take 3.0 ns at the top's port and
+up to 1.8 ns across the top, 4.8 ns. On the grade's routed top (run 021,
+the flow's extraction, slow corner for setup and fast for hold) the least
+slack into a partition data pin is 3.73 ns and into ``rst_n`` 1.41 ns, and
+the least at a top register fed by a partition 4.07 ns. Hold leaves
+0.29 ns at a partition pin and 0.22 ns at a top register.
+
+
 Resets and crossings
 --------------------
 

@@ -9,7 +9,10 @@ interface specification. The first ten come from that check, rows 11 and 16
 to 18 from a second pass over the revised plan in the same way, and the
 others from our own runs. Later changes to the architecture get the same
 check, and their findings join this table: E1 and E2 come from the check of
-the release 1.1 plan, which found no case of a wrong SET in a report.
+the release 1.1 plan, which found no case of a wrong SET in a report, and G1
+to G3 from the check of the release 1.2 plan (the 133 MHz grade), which found
+no fault in the crossings, the cycle budget, the drop, insertion delay or the
+hold share.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +217,47 @@ the release 1.1 plan, which found no case of a wrong SET in a report.
        stage of a synchronizer.
      - the chain check and the scan flush on the ECO layout
        (``make eco-checks``) and the crossing check of its sign-off
+   * - G1
+     - Release 1.2 plan. At 7.5 ns the 512x64 read needs 6.764 ns of access,
+       0.292 ns of buffer and scan bypass multiplexer and 0.324 ns of setup,
+       7.38 ns against 7.26 ns, and no pipeline stage shortens a path from the
+       macro's clock to its first register. Moving the macro's clock earlier
+       by d widens the partition's spread to about 1.05 x (0.144 + d), which
+       passes 0.6 ns at d = 0.43 ns.
+     - high
+     - The macro's clock pin is fed by a buffer of its own off an upper
+       branch of the tree and arrives 0.30 ns +- 0.08 ns ahead of its 128
+       capture registers, chosen from the placed paths inside the window of
+       about 0.2 to 0.42 ns. The wrapper change was not needed.
+     - the grade's partition sign-off at the slow corner (run 020), and the
+       clock check on the grade's layouts, which holds the offset to its
+       tolerance and every domain's skew with the offset to 0.6 ns, and
+       rejects a copy with the macro's clock back on a leaf
+       (``make grade-checks``)
+   * - G2
+     - Release 1.2 plan. A pipeline stage in the coherent loop breaks the
+       bank schedule: with the write at read plus 4, cell c's write meets the
+       read of cell c + 4 in the same single-port bank, and read plus 5 passes
+       the four-cycle limit.
+     - medium
+     - The loop keeps its stages. The bank select's fan-out is buffered, by
+       holding data nets to 0.6 ns of slew in the repairs, which put a
+       buffer on the wire that one of its gates drove across the bank
+       channel.
+     - the grade's partition sign-off (run 020), and the bench's assertion
+       that no SRAM sees two accesses in one cycle, in every bench run of
+       both grade levels
+   * - G3
+     - Release 1.2 plan. The fixed outline leaves about 0.7% of cell area.
+       The floorplan check holds utilization to 62.0% within one row and one
+       site (about 0.34 points), and 1.0 measured 61.92%, so a 7.5 ns netlist
+       about 175 cells larger fails it.
+     - medium
+     - The outline is derived again from the grade's first synthesis at 62%,
+       inside the locked die-area goals. The netlist at 7.5 ns is 0.6% larger
+       in area, and the partition's die grew from 1,235,887 to 1,242,225 um2.
+     - the floorplan check on the grade's partition, and the die-area goals
+       of both grade levels in their sign-off
 
 The bench runs named above pass at RTL in the sign-off command's bench check
 (all eleven runs, commit 4bb1d67 onwards), and the assertions in the SRAM

@@ -1221,3 +1221,58 @@ no port, because each is loaded before it is read, so no run can catch it.
 The run ``commit`` meets the start fetch by a fixed delay, which the bench
 checks from the dropped writes, so a change of a cycle or two in the fetch
 makes the run fail rather than pass without the case.
+
+
+Release 1.2: the 133 MHz grade
+------------------------------
+
+Release 1.2 is a speed grade: the engine of release 1.1 (release 1.0's
+partition and the top with the report set) built again from its RTL with
+``clk`` at 7.5 ns in ``func`` and ``bist``. A block of the measured 9,395
+cycles then takes 70.5 µs against 75.2 µs at 8 ns. In ``shift`` and
+``capture`` the tester keeps ``clk`` at 8 ns, so each domain still shifts at
+25 MHz, and ``ring_clk`` and ``tck`` keep their periods. Every other target
+holds as in release 1.0.
+
+The RTL, the bench, the model and the cases are release 1.1's, unchanged.
+The grade's levels, ``acq_part_133`` and ``acq_top_133``, have their own
+build folders, constraints for ``func`` and ``bist`` and flow settings
+(``flow/acq_part_133`` and ``flow/acq_top_133``), and run the flow's scripts
+of release 1.0, whose outputs for releases 1.0 and 1.1 are unchanged. The
+grade's top reads the grade's partition through that partition's views.
+
+Outline
+~~~~~~~
+
+The floorplan scripts size the outline from the grade's synthesis at 62% as
+in release 1.0. The netlist at 7.5 ns is 0.6% larger in cell area, so the
+partition's die is 1,110.24 x 1,118.88 µm and the top's 2,511.36 x
+2,646.00 µm, each within 1% of release 1.0's. Macros, pins, taps, grid and
+keep-out follow by query.
+
+Scheduled clock of the 512x64
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read of the 512x64 into its 64 capture registers and its 64 BIST
+capture registers needs about 7.38 ns at the slow corner with derates, and
+no pipeline stage shortens it, because it runs from the macro's clock to the
+first register. After the clock tree is built, the macro's clock pin is
+moved off its leaf to a buffer of its own, driven from an upper branch of
+the same tree, so that the macro's clock arrives ahead of the mean arrival
+at its capture registers by 0.30 ns ± 0.08 ns. The flow tries each branch
+above the leaf with three buffer sizes and keeps the nearest offset, and it
+stops if none is within the tolerance. The macro's address, data and enable
+registers beside it keep more than 5 ns of setup slack, and the capture
+registers stay on their leaves. Release 1.0's rule that held the macro
+within 0.15 ns of its captures becomes, for the grade, a check of this
+offset, and the skew of the ``clk`` domain with the macro's pin included
+stays at most 0.6 ns.
+
+Repairs
+~~~~~~~
+
+In the grade's partition the repairs hold data nets to 0.6 ns of slew,
+because at 7.5 ns a weak gate of the coherent bank select's fan-out cannot
+drive the wire across the bank channel in time, and hold is repaired to
+0.15 ns at both levels. The coherent loop keeps its stages (design review
+G2).

@@ -14,6 +14,21 @@ acq_part,setup_slack_ns,0.330935
 acq_part,synth_cells,25625
 acq_part,timed_endpoints,46447
 acq_part,wire_length_um,1.39e+06
+acq_part-133,bench_block_cycles,9395
+acq_part-133,bench_lastseg_from_ns,277827
+acq_part-133,bench_lastseg_to_ns,285363
+acq_part-133,cell_area_um2,570242
+acq_part-133,core_area_um2,1.2159e+06
+acq_part-133,die_area_um2,1.24223e+06
+acq_part-133,excepted_endpoints,0
+acq_part-133,exceptions,7
+acq_part-133,hold_slack_ns,0.113064
+acq_part-133,period_ns,7.5
+acq_part-133,power_mw,29.3934
+acq_part-133,setup_slack_ns,0.137683
+acq_part-133,synth_cells,25835
+acq_part-133,timed_endpoints,46447
+acq_part-133,wire_length_um,1.43581e+06
 acq_top,bench_block_cycles,9396
 acq_top,bench_lastseg_from_ns,296220
 acq_top,bench_lastseg_to_ns,304260
