@@ -46,6 +46,23 @@ acq_top,setup_slack_ns,0.359869
 acq_top,synth_cells,11993
 acq_top,timed_endpoints,33013
 acq_top,wire_length_um,1.12663e+06
+acq_top-133,bench_block_cycles,9395
+acq_top-133,bench_lastseg_from_ns,277827
+acq_top-133,bench_lastseg_to_ns,285363
+acq_top-133,cell_area_um2,292280
+acq_top-133,core_area_um2,6.12321e+06
+acq_top-133,die_area_um2,6.64506e+06
+acq_top-133,excepted_endpoints,10752
+acq_top-133,exceptions,46
+acq_top-133,hold_slack_ns,0.12218
+acq_top-133,max_delays_ns,15.5
+acq_top-133,multicycles,17
+acq_top-133,period_ns,7.5
+acq_top-133,power_mw,139.909
+acq_top-133,setup_slack_ns,0.348948
+acq_top-133,synth_cells,12018
+acq_top-133,timed_endpoints,33113
+acq_top-133,wire_length_um,1.14979e+06
 acq_top-eco,bench_block_cycles,9396
 acq_top-eco,bench_lastseg_from_ns,296220
 acq_top-eco,bench_lastseg_to_ns,304260
