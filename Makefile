@@ -31,6 +31,9 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sd
 
 # CONSTRAINTS
 sdc_of = constraints/$(1)/func.sdc
+# A level can take a mode's constraints from another folder (LEVEL_MODE_sdc).
+# $(1) level, $(2) mode
+mode_sdc = $(or $($(1)_$(2)_sdc),constraints/$(1)/$(2).sdc)
 
 include tools/tools.mk
 
@@ -542,21 +545,23 @@ ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq
 	@echo "drop check rejects the partition with one pin shape a rail and the top without its east taps"
 
 # SIGN-OFF
-# Outside CI: release 1.0's two levels and the ECO level of release 1.1 from
-# the committed files to GDS, the whole sign-off of the partition, of the top
-# and of the ECO level (both read the partition's result), and the project's
-# own checks of the routed levels and the hand-off views. A failing level
-# stops it, and every own check runs before any failure ends it.
+# Outside CI: release 1.0's two levels, the ECO level of release 1.1 and the
+# two levels of the 133 MHz grade from the committed files to GDS, the whole
+# sign-off of each (a top after its partition, whose result it reads), and
+# the project's own checks of the routed levels and the hand-off views. A
+# failing level stops it, and every own check runs before any failure ends it.
 # SIGNOFF_FLAGS takes --record for the run that records the figures, or
 # --release for a release run, which compares them with the record.
 OWN_CHECKS := check-floorplan check-scan scan-sim xcheck bist-sim equivalence check-clocks flat-timing ir-shift \
-  check-views eco-checks eco-check-views
+  check-views eco-checks eco-check-views grade-checks
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: final eco-src eco
+signoff: final eco-src eco grade-gds
 	signoff run signoff/acq_part.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/acq_top.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/acq_top_eco.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/acq_part_133.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/acq_top_133.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -k $(OWN_CHECKS)
 
 # HAND-OFF VIEWS
@@ -569,17 +574,18 @@ SIGNOFF_SDC := /opt/signoff/sdc.tcl
 handoff_views = $(addprefix $(BUILD)/$(1)/handoff/$(1),.gds .lef .v _pg.v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
-extract = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) PARTITION_VIEWS=$(PARTITION_VIEWS) DONT_USE="$(DONT_USE)" \
+extract = LEVEL=$(or $($(1)_role),$(1)) GRADE=$($(1)_grade) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+  PARTITION_VIEWS=$(or $($(1)_views_dir),$(PARTITION_VIEWS)) DONT_USE="$(DONT_USE)" \
   openroad -no_init -no_splash -threads $(THREADS) -exit flow/handoff_spef.tcl > $(2) 2>&1
 
 define handoff_rules
 $(1)_handoff := $(BUILD)/$(1)/handoff
-$(1)_partition_views := $(if $(filter acq_top,$(1)),$(PARTITION_VIEWS)/acq_part.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/acq_part_$(corner).lib))
+$(1)_partition_views := $(if $(filter acq_top,$($(1)_role)),$($(1)_views_dir)/acq_part.lef \
+  $(foreach corner,$(VIEW_CORNERS),$($(1)_views_dir)/acq_part_$(corner).lib))
 
 $$($(1)_dir)/stamps/handoff: FORCE $$($(1)_dir)/final.odb $$($(1)_dir)/final.def $$($(1)_dir)/final.gds \
     flow/handoff.tcl flow/handoff_spef.tcl $(FLOW_COMMON) flow/corners.tcl $$($(1)_config) \
-    $(foreach mode,$(HANDOFF_MODES),constraints/$(1)/$(mode).sdc) $(SIGNOFF_SDC) $$($(1)_partition_views)
+    $(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,$(1),$(mode))) $(SIGNOFF_SDC) $$($(1)_partition_views)
 	$$(call stamp,$(VIEW_CORNERS) $(HANDOFF_MODES))
 
 $$($(1)_handoff)/$(1).gds: $$($(1)_dir)/stamps/handoff
@@ -602,7 +608,7 @@ $$($(1)_handoff)/$(1)_%.lib: $$($(1)_handoff)/$(1)_%.spef
 	$$(call layout,$(1),flow/handoff.tcl,$$($(1)_dir)/logs/handoff_$$*.log,VIEW=liberty CORNER=$$*)
 
 $$($(1)_handoff)/$(1)_%.sdc: $$($(1)_handoff)/$(1)_slow.spef $$($(1)_handoff)/$(1)_fast.spef
-	$$(call layout,$(1),flow/handoff.tcl,$$($(1)_dir)/logs/handoff_$$*.log,VIEW=sdc MODE=$$* SDC=constraints/$(1)/$$*.sdc)
+	$$(call layout,$(1),flow/handoff.tcl,$$($(1)_dir)/logs/handoff_$$*.log,VIEW=sdc MODE=$$* SDC=$$(call mode_sdc,$(1),$$*))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))

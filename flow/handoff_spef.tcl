@@ -1,6 +1,7 @@
 source flow/config.tcl
 
 set handoff $build/handoff
+set name [expr {$grade eq "" ? $level : "${level}_$grade"}]
 file mkdir $handoff
 
 # LAYOUT
@@ -29,5 +30,5 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # so the factors do not compound.
 foreach {corner factor} {typ 1.0 slow 1.12 fast 0.88} {
   adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-  write_spef $handoff/${level}_$corner.spef
+  write_spef $handoff/${name}_$corner.spef
 }

@@ -25,3 +25,18 @@ grade-place: grade-part-place grade-top-place
 grade-route: $(BUILD)/$(GRADE_PART)/final.def $(BUILD)/$(GRADE_TOP)/final.def
 grade-gds: $(BUILD)/$(GRADE_PART)/final.gds $(BUILD)/$(GRADE_TOP)/final.gds \
   $(foreach corner,$(VIEW_CORNERS),$(acq_part_$(GRADE)_views_dir)/acq_part_$(corner).lib)
+
+# PICTURES
+# The grade's routed levels, as the README shows them
+.PHONY: grade-pictures
+grade-pictures: $(BUILD)/$(GRADE_PART)/final.def $(BUILD)/$(GRADE_TOP)/final.def
+	@mkdir -p doc/images
+	@for level in $(GRADE_LEVELS); do \
+	  LEVEL=$$(echo $$level | sed 's/_$(GRADE)$$//') BUILD_DIR=$(BUILD)/$$level STAGE=final \
+	    PARTITION_VIEWS=$(acq_part_$(GRADE)_views_dir) WIDTH=900 OUT=doc/images/$$level.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/render.tcl > $(BUILD)/$$level/logs/picture.log 2>&1 || exit 1; \
+	done
+	@ls -l $(foreach level,$(GRADE_LEVELS),doc/images/$(level).png)
+
+include grade/views.mk
+include grade/checks.mk

@@ -1,17 +1,160 @@
 #!/bin/bash
-# Every landing: function checks at every level, the flow at full size with the ECO stage, early sign-off and the own checks of release 1.0.
+# Every landing: function checks at every level, the flow at full size with the ECO stage and the 133 MHz grade, early sign-off and the own checks of release 1.0 and the grade.
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
+LOGS=build/ci/logs
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
 
+# CORES
+# Function runs spend most of their time in mutants and layout runs in the
+# router's own checks, and neither fills the machine, so they run beside the
+# flow in lanes of pinned size. The flow keeps make's 4 threads, because the
+# synthesis stamp holds the thread count and another would synthesize again.
+MAKE_THREADS=4
+FUNCTION_CORES=3
+LAYOUT_CORES=3
+
+# A step writes its output to a log of its own, and its exit status and
+# duration beside it, so that steps can run side by side.
 step() {
   local name=$1
   shift
-  echo "=== $name: $*"
-  if "$@"; then
+  local start=$SECONDS
+  echo "$*" > "$LOGS/$name.command"
+  "$@" > "$LOGS/$name.log" 2>&1
+  echo "$? $((SECONDS - start))" > "$LOGS/$name.status.new"
+  mv "$LOGS/$name.status.new" "$LOGS/$name.status"
+}
+
+# Wait until the named steps have ended, whether they passed or not
+after() {
+  local name
+  for name in "$@"; do
+    until [ -e "$LOGS/$name.status" ]; do
+      sleep 5
+    done
+  done
+}
+
+# FIRST STEPS
+# The patched sources are made once here, because the ECO level and the
+# grade read them from several lanes.
+step model /usr/bin/python3 -m pytest -q tests/test_model.py
+step lock signoff lock
+step eco-sources make eco-src
+
+# FUNCTION AT EACH LEVEL
+release_function() {
+  step top-function signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
+    --out build/ci/acq_top.function
+  step part-function signoff run signoff/acq_part.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
+    --out build/ci/acq_part.function
+}
+
+eco_function() {
+  step eco-function signoff run signoff/acq_top_eco.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
+    --out build/ci/acq_top_eco.function
+  step part-checkers signoff run signoff/acq_part_checkers.toml --only mutants -j $FUNCTION_CORES \
+    --out build/ci/acq_part.checkers
+}
+
+grade_function() {
+  step grade-top-function signoff run signoff/acq_top_133.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
+    --out build/ci/acq_top_133.function
+  step grade-part-function signoff run signoff/acq_part_133.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
+    --out build/ci/acq_part_133.function
+}
+
+# FLOW AND OWN CHECKS
+# Two makes that judge the same stamps at once can overwrite each other's,
+# so every make of release 1.0 and the ECO level runs in one lane and every
+# make of the grade in another. The views span all levels, so each lane's
+# makes wait for the other's flow or for the views.
+release_flow() {
+  step flow make final THREADS=$MAKE_THREADS
+  step eco-stage make eco THREADS=$MAKE_THREADS
+  step docs make docs
+  after grade-flow
+  step views make check-views THREADS=$MAKE_THREADS
+  step floorplan make check-floorplan THREADS=$MAKE_THREADS
+  step scan make check-scan THREADS=$MAKE_THREADS
+  step scan-sim make scan-sim THREADS=$MAKE_THREADS
+  step xcheck make xcheck THREADS=$MAKE_THREADS
+  step bist-sim make bist-sim THREADS=$MAKE_THREADS
+  step equivalence make equivalence THREADS=$MAKE_THREADS
+  step clocks make check-clocks THREADS=$MAKE_THREADS
+  step flat-timing make flat-timing THREADS=$MAKE_THREADS
+  step ir-shift make ir-shift THREADS=$MAKE_THREADS
+}
+
+grade_flow() {
+  local only=routing,antenna,slack,constrained
+  step grade-flow make grade-gds THREADS=$MAKE_THREADS
+  step grade-part-layout signoff run signoff/acq_part_133.toml --only $only -j $LAYOUT_CORES \
+    --out build/ci/acq_part_133.layout
+  step grade-top-layout signoff run signoff/acq_top_133.toml --only $only -j $LAYOUT_CORES \
+    --out build/ci/acq_top_133.layout
+  step grade-part-early signoff run signoff/acq_part_133.toml --early build/acq_part_133/place.def -j $LAYOUT_CORES \
+    --out build/ci/acq_part_133.early
+  step grade-top-early signoff run signoff/acq_top_133.toml --early build/acq_top_133/place.def -j $LAYOUT_CORES \
+    --out build/ci/acq_top_133.early
+  after views
+  step grade-floorplan make grade-floorplan THREADS=$MAKE_THREADS
+  step grade-scan make grade-scan grade-scan-sim THREADS=$MAKE_THREADS
+}
+
+# ROUTED AND PLACED LEVELS
+# Router rules, opens, antennas, slack and constraints on each routed level,
+# and the constraints and taps on each placed one.
+release_layout() {
+  local only=routing,antenna,slack,constrained
+  after flow
+  step part-layout signoff run signoff/acq_part.toml --only $only -j $LAYOUT_CORES --out build/ci/acq_part.layout
+  step top-layout signoff run signoff/acq_top.toml --only $only -j $LAYOUT_CORES --out build/ci/acq_top.layout
+  step part-early signoff run signoff/acq_part.toml --early build/acq_part/place.def -j $LAYOUT_CORES \
+    --out build/ci/acq_part.early
+  step top-early signoff run signoff/acq_top.toml --early build/acq_top/place.def -j $LAYOUT_CORES \
+    --out build/ci/acq_top.early
+  after eco-stage
+  step eco-layout signoff run signoff/acq_top_eco.toml --only $only -j $LAYOUT_CORES --out build/ci/acq_top_eco.layout
+  step eco-early signoff run signoff/acq_top_eco.toml --early build/acq_top_eco/eco_place.def -j $LAYOUT_CORES \
+    --out build/ci/acq_top_eco.early
+}
+
+release_function &
+eco_function &
+grade_function &
+release_flow &
+grade_flow &
+release_layout &
+
+# VERDICTS
+# In a fixed order, each as soon as it and the steps before it have ended.
+# A step whose lane ended without its status did not run, and fails.
+STEPS=(
+  model lock part-function top-function eco-sources eco-function part-checkers grade-part-function grade-top-function
+  flow eco-stage grade-flow docs views
+  part-layout top-layout eco-layout grade-part-layout grade-top-layout
+  part-early top-early eco-early grade-part-early grade-top-early floorplan scan scan-sim grade-floorplan grade-scan
+  xcheck bist-sim equivalence
+  clocks flat-timing ir-shift
+)
+passed=0
+failed=0
+failures=""
+for name in "${STEPS[@]}"; do
+  until [ -e "$LOGS/$name.status" ] || [ -z "$(jobs -rp)" ]; do
+    sleep 5
+  done
+  echo "=== $name: $(cat "$LOGS/$name.command" 2>/dev/null)"
+  cat "$LOGS/$name.log" 2>/dev/null
+  status=1
+  if [ -e "$LOGS/$name.status" ]; then
+    read -r status _ < "$LOGS/$name.status"
+  fi
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "=== $name: passed"
   else
@@ -19,47 +162,8 @@ step() {
     failures="$failures $name"
     echo "=== $name: FAILED"
   fi
-}
-
-# MODEL
-step model /usr/bin/python3 -m pytest -q tests/test_model.py
-
-# FUNCTION AT EACH LEVEL
-step lock signoff lock
-step part-function signoff run signoff/acq_part.toml --only lock,design,bench,coverage,mutants --out build/ci/acq_part.function
-step top-function signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants --out build/ci/acq_top.function
-step eco-sources make eco-src
-step eco-function signoff run signoff/acq_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/acq_top_eco.function
-step part-checkers signoff run signoff/acq_part_checkers.toml --only mutants --out build/ci/acq_part.checkers
-
-# FLOW AT FULL SIZE
-step flow make final
-step eco-stage make eco
-step docs make docs
-step views make check-views
-
-# ROUTED LEVELS: ROUTER RULES, OPENS, ANTENNAS, SLACK AND CONSTRAINTS
-step part-layout signoff run signoff/acq_part.toml --only routing,antenna,slack,constrained --out build/ci/acq_part.layout
-step top-layout signoff run signoff/acq_top.toml --only routing,antenna,slack,constrained --out build/ci/acq_top.layout
-step eco-layout signoff run signoff/acq_top_eco.toml --only routing,antenna,slack,constrained --out build/ci/acq_top_eco.layout
-
-# CONSTRAINTS AND FLOORPLAN ON THE PLACED LEVELS
-step part-early signoff run signoff/acq_part.toml --early build/acq_part/place.def --out build/ci/acq_part.early
-step top-early signoff run signoff/acq_top.toml --early build/acq_top/place.def --out build/ci/acq_top.early
-step eco-early signoff run signoff/acq_top_eco.toml --early build/acq_top_eco/eco_place.def --out build/ci/acq_top_eco.early
-step floorplan make check-floorplan
-step scan make check-scan
-step scan-sim make scan-sim
-
-# OWN CHECKS ON THE NETLISTS
-step xcheck make xcheck
-step bist-sim make bist-sim
-step equivalence make equivalence
-
-# OWN CHECKS ON THE ROUTED LEVELS
-step clocks make check-clocks
-step flat-timing make flat-timing
-step ir-shift make ir-shift
+done
+wait
 
 echo "ci:$failures"
 echo "ci: $passed passed, $failed failed"
