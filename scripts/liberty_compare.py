@@ -85,6 +85,8 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--over-ps", type=float, default=5.0, help="list ports whose arcs moved by more than this")
+    parser.add_argument("--list-differing", action="store_true",
+                        help="name the pins whose arcs differ in kind or clock, and compare the others")
     args = parser.parse_args()
 
     before = arcs(args.before)
@@ -95,10 +97,14 @@ def main():
 
     by_port = collections.defaultdict(float)
     compared = 0
+    differing = []
     for pin, tables in before.items():
         if set(tables) != set(after[pin]):
-            print(f"arcs of {pin} differ")
-            return 1
+            print(f"arcs of {pin} differ: {sorted(set(tables) ^ set(after[pin]))}")
+            if not args.list_differing:
+                return 1
+            differing.append(pin)
+            continue
         for key, values in tables.items():
             compared += 1
             change = largest_change(values, after[pin][key]) * 1000.0
@@ -111,6 +117,8 @@ def main():
             print(f"{port:16s} {change:7.1f} ps")
     rest = max([change for change in by_port.values() if change <= args.over_ps] or [0.0])
     print(f"every other port at most {rest:.1f} ps")
+    if differing:
+        print(f"{len(differing)} pins not compared: {' '.join(differing)}")
     return 0
 
 
