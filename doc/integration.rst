@@ -667,6 +667,79 @@ themselves are the same numbers.
      - 295,638 µm²
 
 
+Release 1.2: the 133 MHz grade
+------------------------------
+
+The grade is the engine of release 1.1 built again from its RTL with
+``clk`` at 7.5 ns (133.3 MHz) in the functional and BIST modes (runs 020 to
+022). Its views are in ``build/acq_top_133/handoff/`` and
+``build/acq_part_133/handoff/``, with the grade in each file name
+(``acq_top_133_slow.lib``). The LEF macro, the netlist module and the
+Liberty cell keep their names (``acq_top``, ``acq_part``), so the chip takes
+either release's views but not a mix of the two.
+
+What changes for the chip:
+
+- ``clk`` runs at 7.5 ns in ``func`` and ``bist``. In ``shift`` and
+  ``capture`` the tester keeps it at 8 ns, so each domain shifts at 25 MHz
+  as before, and ``ring_clk`` and ``tck`` keep 20 ns and 100 ns.
+- The stream, report and ring budgets are the same numbers in ns. The scan
+  ports take 40% of the grade's ``clk`` in ``func`` and ``bist``, 3.0 ns in
+  place of 3.2 ns, and the reset and crossing bounds are one main period,
+  7.5 ns.
+- The outline is sized again from the grade's netlist: the top's die is
+  2,511.36 x 2,646.00 µm against 2,507.52 x 2,638.44 µm, and the partition's
+  1,110.24 x 1,118.88 µm. The pins keep their order, layers and edges, but
+  each stands up to 7.62 µm from its release 1.1 position (106 pins by
+  3.84 µm, 37 by 3.78 µm, 35 by 7.62 µm), so the grade's LEF replaces 1.1's.
+  The keep-out stays 150 x 150 µm at the north-east corner of the new die.
+- Every port timing arc is the grade's own, from a new layout. We compared
+  the grade's Liberty views with release 1.1's arc by arc at common grid
+  points (``scripts/liberty_compare.py --list-differing``). At the slow
+  corner the largest changes are on the TAP (``tck``, 2.15 ns), the resets
+  (``rst_n`` 1.70 ns, ``ring_rst_n`` 1.54 ns), the scan ports (``scan_out``
+  1.13 ns, ``scan_in`` 0.98 ns), the ring (0.85 ns) and the stream data
+  (0.72 ns), and the report ports by at most 0.30 ns (``rpt_ready``).
+  ``scan_in[30]`` is timed against ``clk`` in the grade and against
+  ``ring_clk`` in release 1.1, because the grade's chain 30 begins on a
+  register of the top's own clock. Every budget of every mode is met, as
+  the grade's sign-off slack check shows (run 022).
+- Power in the workload window rises with the clock: 139.9 mW for the
+  engine against 131.2 mW (release 1.0) and 131.3 mW (release 1.1), and
+  29.4 mW for each partition against 27.4 mW. The drop at the functional
+  load and at 1.25 times the shift load stays inside its limits (run 022).
+- A block of 9,395 cycles takes 70.5 µs against 75.2 µs at 8 ns.
+
+What does not change: the number, sides and order of the pins, the six
+supply taps of each rail and the core ring, the north-east keep-out, the
+test access, scan and BIST procedures, the constraints of the shift and
+capture modes, and the reset and crossing scheme. Release 1.1's report
+format holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (run 019)
+     - Grade (run 022)
+   * - Worst setup slack, top, every mode (slow)
+     - +0.358 ns at 8 ns
+     - +0.349 ns at 7.5 ns
+   * - Worst hold slack, top, every mode (fast)
+     - +0.069 ns
+     - +0.122 ns
+   * - Worst setup and hold slack, partition
+     - +0.331 ns, +0.099 ns
+     - +0.138 ns, +0.113 ns
+   * - Top die
+     - 6.616 mm²
+     - 6.645 mm²
+   * - Power in the workload window, engine
+     - 131.3 mW
+     - 139.9 mW
+
+
 What was run
 ------------
 
@@ -686,6 +759,10 @@ What was run
   ``85a91af``, with the own checks of every level and both releases'
   views. The port timing of release 1.1 was compared with 1.0's on the
   Liberty views of that run.
+- Runs 022 and 023 are the recording runs of the grade's two levels and
+  the release run of all five levels. The grade's port timing was compared
+  with release 1.1's on the views that ``make views`` wrote from the
+  grade's recorded layouts, which the release run rebuilt unchanged.
 - We did not check a placement in any orientation but R0, the window for
   the release of ``rst_n`` in scan mode beyond sign-off's bound, or the
   chip's supply from its pads to the taps. Of the hand-off views we read

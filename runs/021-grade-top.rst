@@ -3,8 +3,8 @@
 
 The grade's top is release 1.1's patched top (the report set) built in full
 with ``clk`` at 7.5 ns in ``func`` and ``bist`` (level ``acq_top_133``),
-around the grade's partition of run 020e through that partition's views.
-Synthesis gives 12,022 cells and 226,125 um2 against 11,997 cells and
+around the grade's partition through that partition's views.
+Synthesis gives 12,022 cells (12,018 by sign-off's count) and 226,125 um2 against 11,997 cells and
 225,706 um2 for release 1.0's top at 8 ns. The floorplan scripts place the
 four partitions by query, so the die grows with the partition to
 2,511.36 x 2,646.00 um (6,645,059 um2, goal 6,550,000 to 6,682,000 um2).
@@ -35,13 +35,21 @@ partition's views as given:
      - +0.143
      - +0.102
      - 0.41%
+   * - 021c
+     - as 021b, around run 020h's partition
+     - +0.349
+     - +0.122
+     - 0.45%
 
 In run 021a the worst setup is the read of the sample buffer's SRAM 2 into
 its BIST capture (``u_bist.sram[2].u_mbist.captured[16]``), and the worst
 hold the BIST address into SRAM 3 (``u_bist.sram[3].u_mbist.addr[1]`` to
 ``u_smp_buf.u_sram3`` ``A_ADDR[1]``), the same registers as run 016's top
 hold row 1 at 8 ns. Run 021b repairs hold to 0.15 ns, as the partition does,
-and leaves both margins above 0.1 ns.
+and leaves both margins above 0.1 ns. Runs 021a and 021b stand around
+run 020e's partition. Run 021c is the grade's top: the same settings around
+the final partition of run 020h, whose views the top reads, with its
+whole sign-off in run 022 (hold cells from the clock check, 0.45%).
 
 Scan inputs in func (run 016's top rows 1 to 4)
 -----------------------------------------------

@@ -14,7 +14,8 @@ Columns
 Column         Meaning
 ============== ===========================================================
 run            Number of the run, which names its record
-level          ``acq_part`` or ``acq_top``
+level          ``acq_part`` or ``acq_top``, ``acq_top_eco`` for the ECO level,
+               ``acq_part_133`` or ``acq_top_133`` for the 133 MHz grade
 cells          Synthesized cells without macros (``synth_units.txt``)
 stage          Last stage reached: ``floorplan``, ``place`` (detailed
                placement), ``grt`` (a trial global route after placement)
@@ -79,6 +80,14 @@ Records
 - ``019-release-1.1.rst``: the recording run of the ECO level and the
   release run of ``make signoff`` over all three levels from a clean
   checkout.
+- ``020-grade-partition.rst``: the 133 MHz grade's partition, the scheduled
+  clock of the 512x64, the data slew and repair margins, and the capture
+  fences that placement rejected.
+- ``021-grade-top.rst``: the grade's top and its scan inputs in ``func``.
+- ``022-grade-signoff.rst``: the recording runs and own checks of both
+  grade levels, with the grade's figures beside release 1.0's.
+- ``023-release-1.2.rst``: the release run of ``make signoff`` over all
+  five levels from a clean checkout.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run CONFIG
 --record``) and holds the main figures of the last recorded run of each

@@ -30,3 +30,14 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 015a,acq_part,25625,route,0.000,0.335,0.000,0.110,0,0,560307,64.7,final limits; floorplan figure 61.92% (target 62.0%); release sign-off PASS (+0.331 / +0.099)
 015b,acq_top,11993,route,0.000,0.511,0.000,0.103,0,0,294820,34.5,final limits and die-area goals met; release sign-off PASS (+0.360 / +0.069)
 018,acq_top_eco,12316,eco route,0.000,0.510,0.000,0.103,0,0,295638,35.80,release 1.1 ECO on 1.0's routed top: 74 cells added (8 flops; 65 gates; 1 leaf buffer); 29 removed; none moved; utilization at the final stage
+020a,acq_part_133,25835,route,-0.109,-0.109,,0.099,0,0,559135,,grade at 7.5 ns with release 1.0's settings; 512x64 read fails
+020b,acq_part_133,25835,route,0.000,0.053,0.000,0.098,0,0,,,512x64 clock scheduled 0.258 ns ahead; coherent bank select limits
+020c,acq_part_133,25835,route,-0.314,-0.314,,0.099,0,0,558387,,setup margin 0.3 ns; repair remaps the select into an inv_1 on 195 fF
+020d,acq_part_133,25835,route,0.000,0.106,0.000,-0.022,0,0,566138,,data nets held to 0.6 ns slew; SRAM address hold short after the grt repair
+020e,acq_part_133,25835,route,0.000,0.113,0.000,0.142,0,0,567742,,hold margin 0.15 ns; sign-off slack +0.030 / +0.129
+020f,acq_part_133,25835,place,-1.844,-1.844,-60.524,-0.530,,-,,,BIST captures fenced beside their bank; rejected at placement
+020g,acq_part_133,25835,route,0.000,0.083,0.000,0.112,0,0,566138,,the 512x64's emptied leaf and buffer removed
+020h,acq_part_133,25835,route,0.000,0.141,0.000,0.126,0,0,570242,67.35,setup margin 0.2 ns; offset 0.286 ns; whole sign-off PASS (+0.138 / +0.113)
+021a,acq_top_133,12022,route,0.000,0.364,0.000,0.065,0,0,,,grade top with release 1.0's top settings; sign-off slack +0.300 / +0.030
+021b,acq_top_133,12022,route,0.000,0.233,0.000,0.126,0,0,,,hold margin 0.15 ns on run 020e's partition; sign-off slack +0.143 / +0.102
+021c,acq_top_133,12018,route,0.000,0.434,0.000,0.142,0,0,292280,,as 021b on run 020h's partition; whole sign-off PASS (+0.349 / +0.122)

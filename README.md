@@ -15,7 +15,82 @@ all 24 SRAMs.
 
 The pictures of the routed top (above) and partition (`doc/images/acq_part.png`)
 come from `make pictures` on the layouts of release 1.0, which release 1.1
-changes only in the area of the second picture.
+changes only in the area of the ECO picture below. `make grade-pictures`
+draws the grade's routed levels (`doc/images/acq_top_133.png`,
+`doc/images/acq_part_133.png`).
+
+**Release 1.2** is commit `ade2da9`: a 133 MHz speed grade of the engine.
+It is release 1.1's engine (1.0's partition RTL, the top with the report
+set) implemented again from its RTL with `clk` at 7.5 ns in `func` and
+`bist`; in `shift` and `capture` the tester keeps `clk` at 8 ns. From a
+clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` built all five
+levels and gave, under the release bars with the lock compared,
+`SIGNOFF PASS acq_part` (30 checks), `SIGNOFF PASS acq_top` (31),
+`SIGNOFF PASS acq_top-eco` (33), `SIGNOFF PASS acq_part-133` (30) and
+`SIGNOFF PASS acq_top-133` (31, levels included), with every own check of
+all three releases and their hand-off views passing, in 53.5 minutes
+(run 023). Releases 1.0 and 1.1 rebuild as released and match their record.
+
+![Routed top of the 133 MHz grade](doc/images/acq_top_133.png)
+
+What release 1.2 adds:
+
+- Levels `acq_part_133` and `acq_top_133` (`grade/grade.mk`, `make grade`),
+  built in their own folders by the flow's scripts with the grade's
+  constraints (`constraints/acq_part_133`, `constraints/acq_top_133`; shift
+  and capture read release 1.0's files) and settings (`flow/acq_part_133`,
+  `flow/acq_top_133`). Sign-off configurations `signoff/acq_part_133.toml`
+  and `signoff/acq_top_133.toml` include the locked limits of the grade.
+- The outline derived again from the synthesis at 7.5 ns at 62% (design
+  review G3): partition 1,110.24 x 1,118.88 um, top 2,511.36 x 2,646.00 um.
+- Closure at the causes of run 016's paths (runs 020 and 021): the 512x64's
+  clock scheduled 0.28 ns ahead of its 128 capture registers on a buffer of
+  its own off an upper branch (G1; the wrapper change was not needed),
+  synthesis at the grade's period for the metric sum, data nets held to
+  0.6 ns of slew, which buffers the bank select's wire across the bank
+  channel (G2) and the bank reads' wires, setup repaired to 0.2 ns and hold
+  to 0.15 ns, and every scan input of the partition with its buffer at the
+  pin (the partition's view gives `scan_in[0]` 4.3 fF against 102 fF). The
+  plan's fences for the bank BIST captures were tried and rejected at
+  placement (run 020f).
+- Own checks of the grade (`make grade-checks`), the grade's hand-off views
+  (`make grade-views`, part of `make views`), CI steps for the grade, and
+  the integration note's section on the grade.
+
+Release 1.2's targets, on the grade's levels (runs 022 and 023; release
+1.0's figure in brackets where it differs):
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Main clock, setup, every mode and corner | 7.5 ns in func and bist, 8 ns (top) and 40 ns (domains) in shift and capture, slack >= 0 | partition +0.138 ns, top +0.349 ns (+0.331, +0.360 at 8 ns) | sign-off slack, 023 |
+| Hold, every mode and corner | slack >= 0 | partition +0.113 ns, top +0.122 ns | sign-off slack, 023 |
+| Flat timing across the hierarchy | slack >= 0 in every mode | setup +0.144 ns (func, bist) and +1.787 ns (shift, capture) at slow; hold +0.096 ns and +0.131 ns at fast | `make grade-checks`, 023 |
+| Block interval | at most 10,000 cycles | 9,395 cycles, 70.46 us a block (1.0: 9,396 cycles, 75.17 us) | sign-off bench, 023 |
+| Outline (die area goals) | partition 1.223 to 1.249 mm2, top 6.550 to 6.682 mm2 | partition 1.2422 mm2, top 6.6451 mm2 | sign-off goals, 023 |
+| Partition utilization | 62.0% at the floorplan | 61.79% | `make grade-floorplan`, 023 |
+| 512x64 clock offset (G1) | 0.30 +- 0.08 ns ahead of its captures (slow), ahead by at most 0.38 ns (fast) | 0.283 ns (slow), 0.121 ns (fast), partition and all four copies | `make grade-clocks`, 023 |
+| Insertion delay and skew per domain, the 512x64's pin included | 5.1 ns, 0.6 ns | at most 2.072 ns; skew 0.357 ns in each partition domain (offset included), `clk_top` 0.061, `ring_clk` 0.020, `tck` 0.020 ns (slow) | `make grade-clocks`, 023 |
+| Hold buffers | under 2% of cell area | partition 0.91%, top 0.45%, engine 0.86% | `make grade-clocks`, 023 |
+| Scan chains | at most 1,000 flops, within 10% | 32 chains of 708 to 743 flops, 4.9% apart; flush passes | `make grade-scan grade-scan-sim`, 023 |
+| Static drop, functional load at 7.5 ns | 0.8% a level | partition 0.085%, top 0.594% | sign-off ir, 023 |
+| Static drop at 1.25 times the shift load | 2% (1.0% a level) | VDD 0.744%, VSS 1.229% | `make grade-ir-shift`, 023 |
+| Power in the workload window | none | partition 29.4 mW (27.4), engine 139.9 mW (131.2) | sign-off power, 023 |
+| Coverage and mutants | 90% lines and branches, 85% and 70% | partition 97.8%, 96.9%, 86.7%, 80.0%; top 97.1%, 94.0%, 100%, 90.0% | sign-off, 023 |
+| Netlist BIST, reset, equivalence | pass | BIST of 24 SRAMs at 7.5 ns, four-state reset and equivalence pass at both levels | `make grade-checks`, 023 |
+
+Sign-off excerpt of the grade (run 023, commit `ade2da9`, with `--release`):
+
+```
+PASS  slack        84 of 84 items passed, 102 s
+PASS  drc          3 of 3 items passed, 404 s
+PASS  record       17 of 17 items passed, 0 s
+SIGNOFF PASS acq_part-133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+PASS  slack        96 of 96 items passed, 66 s
+PASS  levels       1 of 1 items passed, 0 s
+PASS  goals        3 of 3 items passed, 0 s
+PASS  record       19 of 19 items passed, 0 s
+SIGNOFF PASS acq_top-133: 31 passed; not applicable: frozen, rebuilt, faults
+```
 
 **Release 1.1** is commit `85a91af`. Each report's entry words carry the
 settings set (SET) of the dwell in bits [31:28], so that a host that commits
@@ -156,6 +231,11 @@ SIGNOFF PASS acq_top-eco: 33 passed; not applicable: rebuilt
   with its `[frozen]` table and goals, its whole sign-off with the release
   bars and faults, its own checks (`make eco-checks`), the 1.1 views, and
   the integration note's section on what 1.1 changes for the chip.
+- Closed for release 1.2: the grade's levels, constraints and settings,
+  closure at the causes of run 016's paths (runs 020 and 021), the
+  recording runs of both grade levels (run 022), the grade's own checks and
+  views, CI steps for the grade, the integration note's section on the
+  grade, and the release run of all five levels (run 023).
 - Open, and left as they are at the release:
   - Four mutants of release 1.0's sign-off draws change nothing at any port,
     BIST result or macro pin (specification, section Mutants that no run
@@ -170,10 +250,22 @@ SIGNOFF PASS acq_top-eco: 33 passed; not applicable: rebuilt
     The `commit` run meets the next dwell's start fetch by a fixed delay;
     the bench fails, rather than passing without the case, if that delay
     stops meeting the fetch.
-  - Inside the top, the kit's extra DRC rules mark the partitions' Metal1
-    pins as off grid (12,288 markers, the listing possibly capped) when no
-    passing partition run is at hand; sign-off then reads the partition as a
-    signed-off block, and the partition's own DRC passes. Not looked into.
+  - The 12,288 `metal1_pin_Offgrid` markers of the ECO level's run at 02:50
+    lie in the kit's own SRAM layouts, not in ours: every marker is a vertex
+    of a Metal1 pin shape (GDS 8/2) in the kit's cell `RM_IHPSG13_1P_BLDRV`,
+    1 nm off the 5 nm grid (for example the box 0.001, 3.9 to 0.601,
+    4.5 um), 512 in each 256x32 and 1,024 in each 512x64, so 3,072 in each
+    partition copy whatever its orientation. The kit's GDS alone fails the
+    rule the same way. Sign-off treats the kit's SRAMs as black boxes, but
+    that run had no passing partition run on the partition's current GDS (it
+    had been rewritten minutes before), so the partition was checked flat,
+    where its SRAM cell is renamed with a suffix that the black-box list
+    misses. The partition origins in the top are all on a 20 nm grid, and
+    moving them changes nothing; a run with the partition signed off first,
+    as `make signoff` orders them, shows none. Nothing in our layout was
+    changed for it. Unrelated, found on the way: the partitions of the east
+    column stand 0.32 um off the 0.48 um site pitch (`partition_channel` is
+    20 um), which no rule asks about.
   - 515 gcell edges of the partition's global route use part of the reserve
     that the flow's layer adjustments hold back, with none over its real
     capacity and a clean detailed route.
@@ -181,9 +273,20 @@ SIGNOFF PASS acq_top-eco: 33 passed; not applicable: rebuilt
     sign-off and the hand-off SPEF scale it for the RC corners.
   - The core ring has no north bar, and its east bars end below the
     keep-out; the drop figures are measured on it as built.
-  - The margin gains named in run 016 (a pin buffer on the partition's
-    `scan_in[0]`, a shared subtree for the 512x64 and its capture flops,
-    hold margins of 0.15 ns) were not tried.
+  - The margin gains named in run 016 were tried in the grade (runs 020
+    and 021), not in releases 1.0 and 1.1, which stay as released. The
+    grade's 512x64 has a scheduled clock in place of a shared subtree.
+  - In the grade the domain skew with the 512x64's pin is 0.357 ns at the
+    slow corner, against the limit of 0.6 ns. The offset rule at the fast
+    corner (ahead by at most 0.38 ns) is our own reading of a window that
+    the plan gives for the slow corner.
+  - The grade's bench counts 9,395 cycles a block against 9,396 at 8 ns;
+    the cycle was not traced.
+  - The grade's top times `scan_in[30]` against `clk` where release 1.1
+    times it against `ring_clk` (its chain starts on another register), and
+    its pins stand up to 7.62 um from release 1.1's, so the chip takes the
+    grade's views whole (integration note, section "Release 1.2").
+  - The stricter antenna deck was not run on the ECO's or the grade's GDS.
   - Not checked: placement of the top in any orientation but R0, the window
     for the release of `rst_n` in scan mode beyond sign-off's 8 ns bound, and
     the chip's supply from its pads to the taps. The top's Liberty view
@@ -214,14 +317,19 @@ which is the project's sign-off and is configured in `signoff/`.
   to `build/acq_top_eco/final.gds`. `make eco-checks` runs the own checks
   on the ECO layout, and `make eco-views` its hand-off views (in
   `build/acq_top_eco/handoff/`, which `make views` also builds).
+- `make grade`, `make grade-checks`, `make grade-views`: the 133 MHz
+  grade's two levels to GDS in `build/acq_part_133/` and
+  `build/acq_top_133/` (release 1.1's patched sources, `make eco-src`), its
+  own checks, each after its planted fault, and its hand-off views (named
+  `acq_part_133_slow.lib` and so on, in each level's `handoff/`).
 - `make bench`: the testbench runs in the simulator outside sign-off.
 - `make check-floorplan`, `make check-scan`, `make scan-sim`, `make xcheck`,
   `make bist-sim`, `make equivalence`, `make check-clocks`, `make flat-timing`,
   `make ir-shift`: the project's own checks, each run after a planted fault
   that it must reject.
-- `make signoff`: release 1.0's two levels and the ECO level to GDS, the
-  whole sign-off of the partition, the top and the ECO level, the own checks
-  of each and the hand-off views (outside CI, 37 minutes in run 019). `SIGNOFF_FLAGS=--release` applies the release bars, and
+- `make signoff`: release 1.0's two levels, the ECO level and the grade's
+  two levels to GDS, the whole sign-off of each, the own checks of each and
+  the hand-off views (outside CI, 53.5 minutes in run 023). `SIGNOFF_FLAGS=--release` applies the release bars, and
   `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`.
 - `signoff run signoff/acq_part_checkers.toml --only mutants`: the
   partition's mutants with the checkers at the SRAM and partition pins.
@@ -229,15 +337,18 @@ which is the project's sign-off and is configured in `signoff/`.
 - `make docs`: every document parses, and the committed pin table equals a
   fresh one once the top is routed.
 - Test command (what CI runs): `bash scripts/ci.sh`. It runs the model tests,
-  `signoff run --only lock,design,bench,coverage,mutants` at all three
+  `signoff run --only lock,design,bench,coverage,mutants` at all five
   levels and the partition's mutants with the pin checkers, the flow at full
-  size to GDS and the ECO stage, the documents, the hand-off views of 1.0,
-  the routing, antenna, slack and constraint checks of the three routed
-  levels, `signoff run --early` on each placed level (the ECO level on its
-  placement before routing) and release 1.0's own checks, and ends with a
-  line `ci: N passed, N failed`. The ECO level's own checks run in
-  `make signoff`, not in CI. A clean clone with an empty HOME passed all 26
-  steps in 25 minutes at commit `85a91af`.
+  size to GDS for release 1.0, the ECO stage and the grade, the documents,
+  the hand-off views of all three releases, the routing, antenna, slack and
+  constraint checks of the five routed levels, `signoff run --early` on each
+  placed level (the ECO level on its placement before routing), release
+  1.0's own checks and the grade's floorplan and scan checks, and ends with
+  a line `ci: N passed, N failed`. Independent steps run side by side in
+  lanes (function runs at `-j 3`, make at 4 threads, one lane for every make
+  of releases 1.0 and 1.1 and one for the grade), and each step's log is
+  kept in `build/ci/logs/`. The ECO level's and the grade's other own checks
+  run in `make signoff`, not in CI.
 - `signoff` accepts `--record` or `--release`, not both in one run.
 
 `build/` is meant to be a link to a folder outside the checkout. Every result
@@ -255,6 +366,7 @@ is rebuilt from committed files by `make`.
 | `tools/` | synthesis script, tool command lines and tool notes |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `eco/` | release 1.1's patches, bench faults and the ECO level's make rules |
+| `grade/` | release 1.2's make rules: the grade's levels, own checks and views |
 | `scripts/` | CI entry and the project's own checks |
 | `doc/` | specification, interface, constraints, design review, integration note and its pin table |
 | `runs/` | table of runs and records of the runs that decided something |
