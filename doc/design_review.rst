@@ -232,8 +232,8 @@ hold share.
      - the grade's partition sign-off at the slow corner (run 020), and the
        clock check on the grade's layouts, which holds the offset to its
        tolerance and every domain's skew with the offset to 0.6 ns, and
-       rejects a copy with the macro's clock back on a leaf
-       (``make grade-checks``)
+       rejects a copy with 60 kOhm in the macro's clock wire (offset
+       0.076 ns) (``make grade-checks``, runs 022 and 023)
    * - G2
      - Release 1.2 plan. A pipeline stage in the coherent loop breaks the
        bank schedule: with the write at read plus 4, cell c's write meets the
@@ -244,9 +244,10 @@ hold share.
        holding data nets to 0.6 ns of slew in the repairs, which put a
        buffer on the wire that one of its gates drove across the bank
        channel.
-     - the grade's partition sign-off (run 020), and the bench's assertion
-       that no SRAM sees two accesses in one cycle, in every bench run of
-       both grade levels
+     - the grade's partition sign-off (runs 020 and 022), and the SRAM
+       wrapper's assertion against a read and a write in one cycle and the
+       coherent unit's assertion that each bank write follows its read by
+       three cycles, in every bench run of both grade levels
    * - G3
      - Release 1.2 plan. The fixed outline leaves about 0.7% of cell area.
        The floorplan check holds utilization to 62.0% within one row and one
@@ -256,8 +257,8 @@ hold share.
      - The outline is derived again from the grade's first synthesis at 62%,
        inside the locked die-area goals. The netlist at 7.5 ns is 0.6% larger
        in area, and the partition's die grew from 1,235,887 to 1,242,225 um2.
-     - the floorplan check on the grade's partition, and the die-area goals
-       of both grade levels in their sign-off
+     - the floorplan check on the grade's partition (61.79%), and the
+       die-area goals of both grade levels in their sign-off (run 023)
 
 The bench runs named above pass at RTL in the sign-off command's bench check
 (all eleven runs, commit 4bb1d67 onwards), and the assertions in the SRAM
