@@ -80,6 +80,6 @@ Top die                                         6.6159 mm²     6.6451 mm²
 .. [2] Release 1.0's figure for VDD, run 015; its VSS sum is not in the
    records.
 
-What was not run: the stricter antenna deck on the grade's GDS, and a CI run
-of the release commit itself (CI ran on the later documentation commit, see
-the README).
+CI ran on a clean clone of ``585e68d``, which adds these records to the
+release commit, with an empty HOME: 35 steps passed in 21 minutes 50
+seconds. The stricter antenna deck was not run on the grade's GDS.

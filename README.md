@@ -348,7 +348,9 @@ which is the project's sign-off and is configured in `signoff/`.
   lanes (function runs at `-j 3`, make at 4 threads, one lane for every make
   of releases 1.0 and 1.1 and one for the grade), and each step's log is
   kept in `build/ci/logs/`. The ECO level's and the grade's other own checks
-  run in `make signoff`, not in CI.
+  run in `make signoff`, not in CI. A clean clone of `585e68d` (release 1.2
+  with its records) with an empty HOME passed all 35 steps in 21 minutes 50
+  seconds.
 - `signoff` accepts `--record` or `--release`, not both in one run.
 
 `build/` is meant to be a link to a folder outside the checkout. Every result
