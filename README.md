@@ -48,8 +48,9 @@ What release 1.2 adds:
   its own off an upper branch (G1; the wrapper change was not needed),
   synthesis at the grade's period for the metric sum, data nets held to
   0.6 ns of slew, which buffers the bank select's wire across the bank
-  channel (G2) and the bank reads' wires, setup repaired to 0.2 ns and hold
-  to 0.15 ns, and every scan input of the partition with its buffer at the
+  channel (G2) and the bank reads' wires, setup repaired to 0.2 ns in the
+  partition and hold to 0.15 ns at both levels, and every scan input of the
+  partition with its buffer at the
   pin (the partition's view gives `scan_in[0]` 4.3 fF against 102 fF). The
   plan's fences for the bank BIST captures were tried and rejected at
   placement (run 020f).
