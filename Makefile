@@ -659,4 +659,5 @@ check-views-fault: views
 include eco/eco.mk
 
 # RELEASE 1.2
+include checks/pair.mk
 include grade/grade.mk
