@@ -661,3 +661,6 @@ include eco/eco.mk
 # RELEASE 1.2
 include checks/pair.mk
 include grade/grade.mk
+
+# STRICT ANTENNA DECK
+include checks/antenna.mk

@@ -88,6 +88,8 @@ Records
   grade levels, with the grade's figures beside release 1.0's.
 - ``023-release-1.2.rst``: the release run of ``make signoff`` over all
   five levels from a clean checkout.
+- ``027-antenna-strict.rst``: the stricter antenna deck on the ECO top and
+  both grade levels, with its planted faults.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run CONFIG
 --record``) and holds the main figures of the last recorded run of each
