@@ -1276,3 +1276,232 @@ because at 7.5 ns a weak gate of the coherent bank select's fan-out cannot
 drive the wire across the bank channel in time, and hold is repaired to
 0.15 ns at both levels. The coherent loop keeps its stages (design review
 G2).
+
+Release 1.3: clock gating
+-------------------------
+
+Release 1.3 is the engine of release 1.1 (release 1.0's partition and the top
+with the report set) at 8 ns, with gated clocks. Its function at the ports, its
+modes, clocks and port names are release 1.1's, and release 1.1's bench, model
+and cases pass on it unchanged. An RTL patch gives enables to the registers
+that hold their value for most of a block, and stops the engine's clocks while
+it has no work.
+
+Enables
+~~~~~~~
+
+A data register loads only in a cycle in which its stage's valid bit is set,
+and the valid bits keep their resets. Synthesis turns an enable of more than
+ten bits into an ``sg13g2_slgcp_1`` gate, so registers of one stage share one
+enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 30 18
+
+   * - Unit
+     - Registers
+     - Enable
+     - Bits
+   * - ``u_ctl``
+     - ``data_q``
+     - ``seg_load``
+     - 32
+   * - ``u_ctl``
+     - ``code_q``, ``cell_q``
+     - ``seg_load`` or ``seg_sweep``
+     - 13
+   * - ``u_ctl``
+     - ``freq0_q``, ``freq1_q``
+     - ``seg_phase_rst``
+     - 32
+   * - ``u_ctl``
+     - ``code_a``, ``cell_a``
+     - ``load_q`` or ``sweep_q``
+     - 13
+   * - ``u_diff``
+     - held operands, ``cell0``
+     - ``in_valid``
+     - 73
+   * - ``u_diff``
+     - sixteen-by-eight products, ``cell1``
+     - ``valid0``
+     - 201
+   * - ``u_diff``
+     - ``real_part``, ``imag_part``, ``cell2``
+     - ``valid1``
+     - 75
+   * - ``u_diff``
+     - ``real_round``, ``imag_round``, ``cell3``
+     - ``valid2``
+     - 55
+   * - ``u_diff``
+     - ``rdata_q``
+     - ``valid2`` or ``metric2``
+     - 64
+   * - ``u_diff``
+     - ``addr_q``, ``wdata_q``
+     - a read or write of the 512x64
+     - 73
+   * - ``u_diff``
+     - ``magnitude_i``, ``magnitude_q``
+     - ``metric3``
+     - 64
+   * - ``u_diff``
+     - ``larger``, ``smaller``
+     - ``metric4``
+     - 64
+   * - ``acq_mbist``
+     - ``captured``, ``expect2``
+     - ``check1``
+     - 33, or 65 at the 512x64
+   * - ``u_bcast``
+     - ``data_shared``
+     - load of its stage
+     - 32
+   * - ``u_bcast``
+     - ``part_data``
+     - load of its stage
+     - 128
+   * - ``u_bcast``
+     - ``part_code``
+     - load or shift of its stage
+     - 16
+   * - ``u_smp_buf``
+     - ``capture``, ``capture_bank``, ``capture_tail``
+     - ``read_valid``
+     - 131
+   * - ``u_peak``
+     - ``in_metric``, ``in_cell`` of each partition
+     - that partition's ``pk_valid``
+     - 41 each
+   * - ``u_peak``
+     - ``move_metric``, ``move_cell`` of each stage
+     - the stage's next valid bit
+     - 43 each
+
+The ``acq_mbist`` row holds for the five engines of each partition and the four
+of the top. ``expect1`` (``mem_read``) and the read bank and tail bits of the
+sample buffer (``rd_en``) also take enables, but at one and three bits they stay
+multiplexers. No enable goes on a synchronizer stage, a lockup latch, the TAP,
+the stagger sequencer of ``u_test`` or a register that the constraints name.
+
+The partition takes the carrier words with ``seg_phase_rst``, which reaches its
+pins three cycles after the words change and at least four cycles before the
+first tap load. Note that the 64 capture registers of the 512x64 now sit behind
+a clock gate, so the layout must keep the rule on the macro's clock against its
+captures through that gate.
+
+Idle gating
+~~~~~~~~~~~
+
+Two sets of clocks stop in ``func`` while the engine has no work:
+
+- each partition's root gate in ``u_test`` (``clk_part0`` to ``clk_part3``),
+- an inner gate ``u_gate_eng`` in the top, which gives ``clk_eng`` from
+  ``clk_top`` to the broadcast, the code generator, the sorter, the sample
+  buffer's read pipeline and the top's BIST engines and result.
+
+``u_test``, the synchronizers and crossing control, ``u_seq``, the stream's
+skid buffer, the sample buffer's write side, the report buffer and port, the
+ring domain and the TAP keep a running clock. The sample buffer must take the
+stream in any cycle, and the report buffer must let a report that waits behind
+``rpt_ready`` leave while the engine is idle. The BIST control synchronizer
+stays on ``clk_top``, because its run bit opens the gates.
+
+``u_seq`` sets its busy bit with the state that leaves idle for a start fetch,
+at least three cycles before ``dwell_start``. Busy stays set while a block
+state, a read-out state, a partition's ``pk_busy`` or a word in the sorter is
+active, and for 17 cycles after the last of them. The partitions run four
+cycles behind the sequencer and need 16 idle cycles at their pins to empty
+their pipelines, so they are clocked until they are empty. Blocks of one dwell
+and back-to-back dwells keep busy set, and a dwell's first block gets no added
+cycle, so the bench's largest block interval stays at 9,396 cycles.
+
+The hold counter in ``u_test`` keeps the gates open while ``rst_n_top`` is low
+and for 16 cycles after its release, so that registers without reset flush. It
+also keeps them open from the rise of the synchronized BIST run bit until 16
+cycles after it falls. A partition needs three of its own edges after the run
+bit falls to clear ``u_ctl.run_q``, its engines' done and fail and its result,
+and the top needs a fourth to collect the cleared result. The run bit falls the
+same way when ``trst_n`` ends a test.
+
+In ``shift`` and ``capture`` the partitions' gates follow the stagger frames as
+in release 1.0. The enable of ``u_gate_eng`` is held high in test mode and its
+test pin takes ``scan_en_int``, so capture clocks every register and shift
+passes every frame pulse. In ``bist`` the run bit opens every gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Signal
+     - Unit
+     - Function
+   * - ``busy``
+     - ``u_seq``
+     - registered busy bit, ``engine_busy`` in the top
+   * - ``busy_hold``
+     - ``u_seq``
+     - five bits, loaded with 16 in every cycle of work and counting down
+       to 0 after it, busy is set while it is not 0
+   * - ``open_hold``
+     - ``u_test``
+     - five bits, 16 while ``rst_n_top`` is low or the run bit is high,
+       counting down to 0 after it
+   * - ``engine_open``
+     - ``u_test``
+     - ``engine_busy``, the run bit or a nonzero ``open_hold``
+   * - ``gate_enable[4:1]``
+     - ``u_test``
+     - partitions' root gates, ``engine_open`` in ``func`` and ``bist``,
+       the stagger frames in test mode
+   * - ``engine_enable``
+     - ``u_test``
+     - enable of ``u_gate_eng``, test mode or ``engine_open``
+   * - ``clk_eng``
+     - top
+     - the engine units' clock from ``u_gate_eng``
+   * - ``sorter_busy``
+     - ``u_peak``
+     - a read-out word, a moving cell or the sorted pulse in the sorter
+   * - ``read_valid``
+     - ``u_smp_buf``
+     - ``rd_en`` one cycle later, loads the capture registers
+
+Checks of the gating
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL holds four assertions of the gating. They act from the first reset on
+and stay off in test mode. In ``func`` the partitions' gates and ``u_gate_eng``
+close together, so a low ``engine_enable`` stands for every gated clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - Assertion
+     - Unit
+     - Rule
+   * - ``gated_partition_inputs_hold``
+     - top
+     - while ``engine_enable`` is low, no partition input changes
+   * - ``gated_engine_inputs_hold``
+     - top
+     - while ``engine_enable`` is low, no input of the broadcast, the code
+       generator, the read pipeline, the sorter or the top's BIST changes
+   * - ``gated_readout_closed``
+     - top
+     - while ``engine_enable`` is low, no ``pk_start``, ``pk_busy``,
+       ``pk_valid`` or sorter word is present
+   * - ``engine_clocks_stop``
+     - ``u_test``
+     - after 17 cycles without busy, run bit or reset, ``engine_open`` is low
+
+The configuration words and ``bist_inject`` are left out of the first two,
+because they are read only with ``dwell_start`` or with the rise of the run
+bit, and either opens the gates. Each assertion fails on a copy of the RTL with
+a matching fault: busy without its hold and without the partitions and sorter,
+busy set only from the wait for a block, a hold counter that the run bit does
+not reload, and a hold of 24 cycles after a test. The names ``clk_part``,
+``clk_eng`` and ``engine_busy`` in the top are kept for the gating bench.
