@@ -664,3 +664,6 @@ include grade/grade.mk
 
 # STRICT ANTENNA DECK
 include checks/antenna.mk
+
+# POWER BY UNIT AND KIND
+include power/power.mk

@@ -88,6 +88,9 @@ Records
   grade levels, with the grade's figures beside release 1.0's.
 - ``023-release-1.2.rst``: the release run of ``make signoff`` over all
   five levels from a clean checkout.
+- ``024-power-baseline.rst``: release 1.1's power by unit and kind in
+  sign-off's window, over a whole block and in idle, checked against
+  sign-off's figure, as the baseline of release 1.3.
 - ``027-antenna-strict.rst``: the stricter antenna deck on the ECO top and
   both grade levels, with its planted faults.
 

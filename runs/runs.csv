@@ -41,4 +41,5 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 021a,acq_top_133,12022,route,0.000,0.364,0.000,0.065,0,0,,,grade top with release 1.0's top settings; sign-off slack +0.300 / +0.030
 021b,acq_top_133,12022,route,0.000,0.233,0.000,0.126,0,0,,,hold margin 0.15 ns on run 020e's partition; sign-off slack +0.143 / +0.102
 021c,acq_top_133,12018,route,0.000,0.434,0.000,0.142,0,0,292280,,as 021b on run 020h's partition; whole sign-off PASS (+0.349 / +0.122)
+024,acq_top_eco acq_part,,route,,,,,,,,,power by unit and kind on the final netlists at typical: engine 131.246 mW in sign-off's window (sign-off 131.256; partition 27.363 against 27.432); 158.783 mW over a block of 9293 cycles (11805 nJ); 89.666 mW idle
 027,acq_top_eco acq_part_133 acq_top_133,,route,,,,,,,,,stricter antenna deck on each final GDS: no marker on any rule; worst Ant.b ratio 198.9 / 196.6 / 199.9 against 200
