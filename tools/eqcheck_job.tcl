@@ -41,16 +41,26 @@ regsub {\n\s*output\s+(\[\d+:\d+\]\s+)?scan_out;} $body "\n wire \\1scan_out;" b
 # the proof cannot hold from the scan_en port. The copy ties the scan enable
 # pin of every scan flop low instead, which is functional mode. The register
 # itself is still compared where it reaches the partitions.
+# A netlist with inferred clock gates has their test pins on that register as
+# well, and they are tied low the same way. The gates of the RTL's wrapper
+# (u_cell) keep the test pin that the RTL gives them.
 set held 0
+set held_cells [list "sg13g2_sdf*"]
+if {[info exists env(EQ_HINTS)] && $env(EQ_HINTS) ne ""} {
+  lappend held_cells "sg13g2_slgcp_*"
+}
 if {$env(EQ_HOLD_SCAN_ENABLE)} {
   set lines {}
   set cell ""
   foreach line [split $body "\n"] {
-    if {[regexp {^ (\S+) } $line -> name]} {
+    if {[regexp {^ (\S+) (\S+)} $line -> name instance]} {
       set cell $name
+      set wrapped [string match {*.u_cell} $instance]
     }
-    if {[string match "sg13g2_sdf*" $cell]} {
-      incr held [regsub {\.SCE\([^)]*\)} $line ".SCE(1'b0)" line]
+    foreach pattern $held_cells {
+      if {[string match $pattern $cell] && !($wrapped && $pattern ne "sg13g2_sdf*")} {
+        incr held [regsub {\.SCE\([^)]*\)} $line ".SCE(1'b0)" line]
+      }
     }
     lappend lines $line
   }
@@ -58,9 +68,10 @@ if {$env(EQ_HOLD_SCAN_ENABLE)} {
 }
 
 # PLANTED FAULT
-# The first two-input AND of the named unit becomes an OR.
+# The first two-input AND of the named unit becomes an OR, in a netlist of
+# layout or of synthesis, which indents its cells further.
 if {$fault ne ""} {
-  if {![regsub "\n sg13g2_and2_1 (\\\\$fault\\.)" $body "\n sg13g2_or2_1 \\1" body]} {
+  if {![regsub "\n(\\s+)sg13g2_and2_1 (\\\\$fault\\.)" $body "\n\\1sg13g2_or2_1 \\2" body]} {
     error "no AND cell in $fault to change"
   }
   puts "planted fault: first sg13g2_and2_1 of $fault is now sg13g2_or2_1"
@@ -70,6 +81,21 @@ set handle [open $work/in/net.v w]
 puts -nonewline $handle $header$body
 close $handle
 puts "$level: [file tail $netlist] with scan_out removed, $held scan enable pins held low"
+
+# HINTS
+# A netlist with inferred clock gates is proved with the stages and hints of
+# its synthesis, and with the keys that the hints ask the job for.
+set hint_keys {}
+if {[info exists env(EQ_HINTS)] && $env(EQ_HINTS) ne ""} {
+  file copy $env(EQ_HINTS) $work/in/hints
+  set handle [open $work/in/hints/hints.lec]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^# the job needs (\S+): (\S+)} $line -> key value]} {
+      lappend hint_keys $key $value
+    }
+  }
+  close $handle
+}
 
 # JOB
 set quoted {}
@@ -97,6 +123,12 @@ puts $handle "report_json: 'report.json'"
 puts $handle "log_file: 'eqcheck.log'"
 puts $handle "threads: 4"
 puts $handle "budget_wall_s: $budget"
+if {[file isdirectory $work/in/hints]} {
+  puts $handle "hints: \['in/hints'\]"
+  foreach {key value} $hint_keys {
+    puts $handle "$key: $value"
+  }
+}
 close $handle
 
 # PROOF

@@ -55,8 +55,36 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# CLOCK GATES
+# Off unless the level names its gate cell (SYNTH_CLOCK_GATE). Sets of fewer
+# bits than the least keep their multiplexers, and the registers of the
+# exceptions get no gate.
+set gate_cell [expr {[info exists ::env(SYNTH_CLOCK_GATE)] ? $::env(SYNTH_CLOCK_GATE) : ""}]
+if {$gate_cell ne ""} {
+  set gating [list -cells $gate_cell -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)]
+  if {$::env(SYNTH_CLOCK_GATE_EXCEPT) ne ""} {
+    lappend gating -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+  }
+  set_clock_gating {*}$gating
+
+  # An enable that may be unknown while its registers are in reset is gated
+  # only behind a reset that is timed to their clock. The constraints bound
+  # each reset port by a maximum delay instead, which counts as an exception,
+  # so here each port named in SYNTH_TIMED_RESETS is timed to its clock.
+  foreach {port clock} $::env(SYNTH_TIMED_RESETS) {
+    unset_path_exceptions -from [get_ports $port]
+    set_input_delay 0.0 -clock $clock [get_ports $port]
+  }
+}
+
 # BUILD
-synthesize
+if {$gate_cell eq ""} {
+  synthesize
+} else {
+  file delete -force $out/hints
+  synthesize -stages $out/hints
+  write_hints $out/hints
+}
 
 # REPORTS
 report_results > $out/reports/synth_results.txt
@@ -110,6 +138,24 @@ foreach unit [lsort $units_seen] {
 }
 puts $handle [format "%-32s %8d %8d %7s %12.1f" total $total_cells $total_flops "" $total_area]
 close $handle
+
+# Each gate with the register bits behind it, by enable
+if {$gate_cell ne ""} {
+  set handle [open $out/reports/synth_clock_gates.txt w]
+  puts $handle [format "%-40s %-40s %6s" gate enable bits]
+  set gates 0
+  set bits 0
+  foreach gate [get_cells -hierarchical -filter "ref_name == $gate_cell"] {
+    set name [get_full_name $gate]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction == input"]
+    set enable [get_full_name [get_nets -of_objects [get_pins $name/GATE]]]
+    puts $handle [format "%-40s %-40s %6d" $name $enable [llength $loads]]
+    incr gates
+    incr bits [llength $loads]
+  }
+  puts $handle [format "%-40s %-40s %6d" "total $gates" "" $bits]
+  close $handle
+}
 
 # NETLIST
 write_netlist -flat -paths $out/synth.v
