@@ -30,7 +30,7 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sd
   sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
 
 # CONSTRAINTS
-sdc_of = constraints/$(1)/func.sdc
+sdc_of = $(call mode_sdc,$(1),func)
 # A level can take a mode's constraints from another folder (LEVEL_MODE_sdc).
 # $(1) level, $(2) mode
 mode_sdc = $(or $($(1)_$(2)_sdc),constraints/$(1)/$(2).sdc)
@@ -86,7 +86,7 @@ $(1)_grade := $(2)
 $(1)_dir := $(BUILD)/$(1)
 $(1)_partition_dir := $(BUILD)/acq_part$(if $(2),_$(2))
 $(1)_views_dir := $$($(1)_partition_dir)/views
-$(1)_rtl := $(if $(2),$$(GRADE_RTL_$$($(1)_role)),$$(RTL))
+$(1)_rtl := $(if $(2),$$(RTL_$(2)_$$($(1)_role)),$$(RTL))
 $(1)_config := $$(call level_files,$(1),config.tcl)
 $(1)_floorplan := $$(call level_files,$(1),macros.tcl pins.tcl guides.tcl)
 $(1)_pdn := $$(call level_files,$(1),pdn.tcl taps.tcl)
@@ -667,3 +667,6 @@ include checks/antenna.mk
 
 # POWER BY UNIT AND KIND
 include power/power.mk
+
+# RELEASE 1.3
+include lp/lp.mk

@@ -25,6 +25,10 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $tree_skew -buf_list $tree_buffers \
   -root_buf sg13g2_buf_16
 report_cts -out_file $build/reports/cts_tree.txt
+if {[info exists clock_gate_cell]} {
+  source flow/clock_gates.tcl
+  buffer_gated_nets [lindex $tree_buffers 0]
+}
 
 # CONSTRAINTS ON THE TREE
 read_constraints_after_tree $::env(SDC)

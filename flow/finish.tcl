@@ -2,7 +2,8 @@ source flow/config.tcl
 source flow/corners.tcl
 
 read_corner_libraries $timing_corners
-read_db $build/route.odb
+# A level with a step after routing (RECOVERED) starts from its database.
+read_db $build/[expr {[info exists ::env(RECOVERED)] ? "recover" : "route"}].odb
 read_constraints_after_tree $::env(SDC)
 stage_hook finish
 

@@ -5,6 +5,13 @@ read_libraries $corner
 read_verilog $build/synth.v
 link_design $level
 
+# CLOCK GATES FROM SYNTHESIS
+# Joined before the outline is sized, since the join removes cells.
+if {[info exists clock_gate_cell]} {
+  source flow/clock_gates.tcl
+  join_clock_gates
+}
+
 # OUTLINE
 set cell_area [planned_cell_area]
 lassign [core_size $cell_area] core_width core_height

@@ -77,4 +77,11 @@ if {$flops > 0} {
   puts "Scan enable net [$enable getName]"
 }
 
+# TEST PINS OF THE CLOCK GATES FROM SYNTHESIS
+if {[info exists clock_gate_cell]} {
+  source flow/clock_gates.tcl
+  connect_gate_test_pins $enable
+  report_clock_gates $build/reports/clock_gates.txt
+}
+
 write_db $build/scan.odb

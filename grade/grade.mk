@@ -7,8 +7,8 @@ GRADE := 133
 GRADE_PART := acq_part_$(GRADE)
 GRADE_TOP := acq_top_$(GRADE)
 GRADE_LEVELS := $(GRADE_PART) $(GRADE_TOP)
-GRADE_RTL_acq_part := $(ECO_STAGE_RTL)
-GRADE_RTL_acq_top := $(ECO_STAGE_RTL)
+RTL_$(GRADE)_acq_part := $(ECO_STAGE_RTL)
+RTL_$(GRADE)_acq_top := $(ECO_STAGE_RTL)
 
 $(ECO_STAGE_RTL): $(ECO_SRC)/stamp
 	@test -f $@

@@ -15,7 +15,8 @@ Column         Meaning
 ============== ===========================================================
 run            Number of the run, which names its record
 level          ``acq_part`` or ``acq_top``, ``acq_top_eco`` for the ECO level,
-               ``acq_part_133`` or ``acq_top_133`` for the 133 MHz grade
+               ``acq_part_133`` or ``acq_top_133`` for the 133 MHz grade,
+               ``acq_part_lp`` or ``acq_top_lp`` for the gated levels
 cells          Synthesized cells without macros (``synth_units.txt``)
 stage          Last stage reached: ``floorplan``, ``place`` (detailed
                placement), ``grt`` (a trial global route after placement)
@@ -91,6 +92,12 @@ Records
 - ``024-power-baseline.rst``: release 1.1's power by unit and kind in
   sign-off's window, over a whole block and in idle, checked against
   sign-off's figure, as the baseline of release 1.3.
+- ``025-lp-partition.rst``: the gated partition of release 1.3, its clock
+  gates from synthesis, outline, the 512x64's clock against its gated
+  captures, and the data slew and hold margin that sign-off asked for.
+- ``026-lp-top.rst``: the gated top, the reset timing that lets synthesis
+  gate it, and the partitions' clock buffers that balance the crossing
+  registers.
 - ``027-antenna-strict.rst``: the stricter antenna deck on the ECO top and
   both grade levels, with its planted faults.
 

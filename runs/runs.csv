@@ -43,3 +43,11 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 021c,acq_top_133,12018,route,0.000,0.434,0.000,0.142,0,0,292280,,as 021b on run 020h's partition; whole sign-off PASS (+0.349 / +0.122)
 024,acq_top_eco acq_part,,route,,,,,,,,,power by unit and kind on the final netlists at typical: engine 131.246 mW in sign-off's window (sign-off 131.256; partition 27.363 against 27.432); 158.783 mW over a block of 9293 cycles (11805 nJ); 89.666 mW idle
 027,acq_top_eco acq_part_133 acq_top_133,,route,,,,,,,,,stricter antenna deck on each final GDS: no marker on any rule; worst Ant.b ratio 198.9 / 196.6 / 199.9 against 200
+025a,acq_part_lp,25442,route,0.000,0.400,0.000,0.111,0,0,554669,66.21,gated partition with release 1.1's settings; 20 gates on 1106 bits; 512x64 captures 0.146 ns after its clock; sign-off slack +0.341 / +0.069
+025b,acq_part_lp,25442,route,0.000,0.181,0.000,0.069,0,0,552719,65.98,512x64 clock on a buffer of its own (0.029 ns from its captures); sign-off slack +0.114 / +0.019
+025c,acq_part_lp,25442,route,0.000,0.281,0.000,0.144,0,0,556905,66.48,hold margin 0.15 ns and setup margin 0.2 ns; sign-off electrical fails (3.3 ns slew into bank 3's BIST done); slack +0.242 / +0.113
+025d,acq_part_lp,25442,route,0.000,0.194,0.000,0.106,0,0,554807,66.23,hold margin 0.15 ns; sign-off setup -0.024 on the coherent bank select (9 endpoints); hold +0.072
+025e,acq_part_lp,25442,route,0.000,0.251,0.000,0.141,0,0,565429,67.49,data nets held to 0.6 ns slew and hold margin 0.15 ns; sign-off slack +0.217 / +0.104 (slack; electrical and clocks pass)
+026a,acq_top_lp,10029,route,0.000,0.716,0.000,0.096,0,0,280771,34.06,gated top with release 1.1's settings on run 025a's partition; 38 gates on 1954 bits; sign-off slack +0.526 / +0.027
+026b,acq_top_lp,10029,route,0.000,0.950,0.000,0.092,0,0,281270,34.12,as 026a on run 025e's partition; crossing registers 0.100 ns from their mean (limit 0.1); sign-off slack +0.807 / +0.071
+026c,acq_top_lp,10029,route,0.000,0.797,0.000,0.097,0,0,278679,33.80,buffer on each partition's clock pin; crossing registers 0.076 ns; sign-off slack +0.619 / +0.067 (slack; electrical and clocks pass)

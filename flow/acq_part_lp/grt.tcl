@@ -1,0 +1,1 @@
+set_max_transition $data_max_transition [current_design]

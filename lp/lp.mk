@@ -1,0 +1,122 @@
+# RELEASE 1.3: CLOCK GATING AND POWER RECOVERY
+# Release 1.1's engine with the gating patch, built again at 8 ns with clock
+# gates from synthesis at both levels. The levels read a copy of release 1.1's
+# patched sources with lp/rtl.patch applied, take release 1.1's constraints in
+# every mode, and have build folders and settings of their own (flow/LEVEL_lp).
+LP := lp
+LP_PART := acq_part_$(LP)
+LP_TOP := acq_top_$(LP)
+LP_LEVELS := $(LP_PART) $(LP_TOP)
+LP_DIR := $(BUILD)/$(LP_TOP)
+LP_SRC := $(LP_DIR)/src
+LP_PATCH := lp/rtl.patch
+LP_RTL := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL))
+RTL_$(LP)_acq_part := $(LP_RTL)
+RTL_$(LP)_acq_top := $(LP_RTL)
+
+# SOURCES
+# Release 1.1's patched copy with the gating patch on top. The copy is
+# hashed file by file, since the stamp of release 1.1's copy is empty.
+.PHONY: lp-src
+lp-src: $(LP_SRC)/stamp
+
+$(LP_DIR)/stamps/src: FORCE $(ECO_SRC)/stamp $(LP_PATCH) \
+    $(shell find $(ECO_SRC) -type f ! -name stamp ! -name '*.pyc' 2>/dev/null)
+	$(call stamp)
+$(LP_SRC)/stamp: $(LP_DIR)/stamps/src
+	@rm -rf $(LP_SRC)
+	@mkdir -p $(LP_SRC) $(LP_DIR)/logs
+	@cp -r $(ECO_SRC)/. $(LP_SRC)/
+	@rm -f $(LP_SRC)/stamp
+	@patch -s -p1 -d $(LP_SRC) < $(LP_PATCH)
+	@touch $@
+	@echo "gated sources in $(LP_SRC)"
+
+$(LP_RTL): $(LP_SRC)/stamp
+	@test -f $@
+
+# CONSTRAINTS
+# Release 1.1's files in every mode
+$(foreach level,$(LP_LEVELS),$(foreach mode,func shift capture bist,\
+  $(eval $(level)_$(mode)_sdc := constraints/$(if $(filter acq_top%,$(level)),acq_top,acq_part)/$(mode).sdc)))
+
+# CLOCK GATES FROM SYNTHESIS
+# A set of registers on one enable gets gates from eleven bits on. At the top
+# no gate goes in front of the TAP, the test control with its stagger
+# sequencer and the registers that the constraints name, or a synchronizer.
+# The resets are timed to their clocks in synthesis alone (see the synthesis
+# script), since most enables of the top read the partitions' pins.
+$(LP_PART)_clock_gate := sg13g2_slgcp_1
+$(LP_PART)_gate_min_bits := 11
+$(LP_PART)_gate_except :=
+$(LP_PART)_timed_resets :=
+$(LP_TOP)_clock_gate := sg13g2_slgcp_1
+$(LP_TOP)_gate_min_bits := 11
+$(LP_TOP)_gate_except := u_tap u_test *_sync.*
+$(LP_TOP)_timed_resets := rst_n clk ring_rst_n ring_clk trst_n tck
+
+$(foreach level,$(LP_LEVELS),$(eval $(call level_rules,$(level),$(LP))))
+$(eval $(call partition_view_rules,$(LP_PART)))
+
+# The settings above, and the gate script of the floorplan, scan and clock
+# tree stages
+$(foreach level,$(LP_LEVELS),$(eval $(BUILD)/$(level)/stamps/synth: lp/lp.mk))
+$(foreach level,$(LP_LEVELS),$(foreach stage,floorplan scan cts,\
+  $(eval $(BUILD)/$(level)/stamps/$(stage): flow/clock_gates.tcl)))
+
+# POWER RECOVERY
+# A stage between detailed routing and the final database, on with
+# LP_RECOVERY=1: flow/recover.tcl reads route.odb and writes recover.odb, from
+# which the final stage then starts.
+LP_RECOVERY ?= 0
+define lp_recovery_rules
+$$($(1)_dir)/stamps/recover: FORCE $$($(1)_dir)/route.odb flow/recover.tcl $(STAGE_COMMON) $$($(1)_config) \
+    $$(call level_files,$(1),recover.tcl) $$(call sdc_of,$(1)) $$($(1)_corner_models)
+	$$(call stamp,$(DONT_USE))
+$$($(1)_dir)/recover.odb: $$($(1)_dir)/stamps/recover
+	$$(call layout,$(1),flow/recover.tcl,$$(@D)/logs/recover.log,LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+$$($(1)_dir)/stamps/finish: $$($(1)_dir)/recover.odb
+$$($(1)_dir)/final.odb: export RECOVERED := 1
+endef
+ifeq ($(LP_RECOVERY),1)
+$(foreach level,$(LP_LEVELS),$(eval $(call lp_recovery_rules,$(level))))
+endif
+
+.PHONY: lp lp-synth lp-part-place lp-top-place lp-place lp-part-route lp-top-route lp-route lp-gds
+lp: lp-gds
+lp-synth: $(BUILD)/$(LP_PART)/synth.v $(BUILD)/$(LP_TOP)/synth.v
+lp-part-place: $(BUILD)/$(LP_PART)/place.def $(BUILD)/$(LP_PART)/place.png
+lp-top-place: $(BUILD)/$(LP_TOP)/place.def $(BUILD)/$(LP_TOP)/place.png
+lp-place: lp-part-place lp-top-place
+lp-part-route: $(BUILD)/$(LP_PART)/final.def \
+  $(foreach corner,$(VIEW_CORNERS),$(acq_part_$(LP)_views_dir)/acq_part_$(corner).lib)
+lp-top-route: $(BUILD)/$(LP_TOP)/final.def
+lp-route: lp-part-route lp-top-route
+lp-gds: $(BUILD)/$(LP_PART)/final.gds $(BUILD)/$(LP_TOP)/final.gds lp-part-route
+
+# EQUIVALENCE
+# Each level's last netlist of the flow against the gated sources, with the
+# hints of its synthesis. Once on a copy with one gate changed, which must be
+# found unequal.
+LP_EQUIVALENCE_DIR := $(BUILD)/checks/equivalence
+LP_PART_NETLIST ?= $(or $(call latest_netlist,$(LP_PART)),$(BUILD)/$(LP_PART)/synth.v)
+LP_TOP_NETLIST ?= $(or $(call latest_netlist,$(LP_TOP)),$(BUILD)/$(LP_TOP)/synth.v)
+lp_fault_run = $(call gated_equivalence,$(1),$(2),$(LP_EQUIVALENCE_DIR)/$(1)_fault,$(3),$(4),$(5)) \
+  > $(LP_EQUIVALENCE_DIR)/$(1)_fault.log 2>&1; \
+  status=$$?; \
+  if ! grep -q '^planted fault' $(LP_EQUIVALENCE_DIR)/$(1)_fault.log; then \
+    echo "no gate of $(5) was changed in the copy of $(1)"; exit 1; \
+  fi; \
+  if [ $$status -ne 1 ]; then \
+    echo "equivalence gave exit $$status on $(1) with a changed gate in $(5), expected 1"; exit 1; \
+  fi
+.PHONY: lp-equivalence lp-equivalence-fault
+lp-equivalence: lp-equivalence-fault
+	@$(call gated_equivalence,$(LP_PART),$(LP_PART_NETLIST),$(LP_EQUIVALENCE_DIR)/$(LP_PART),,0)
+	@$(call gated_equivalence,$(LP_TOP),$(LP_TOP_NETLIST),$(LP_EQUIVALENCE_DIR)/$(LP_TOP),acq_part,1)
+
+lp-equivalence-fault:
+	@mkdir -p $(LP_EQUIVALENCE_DIR)
+	@$(call lp_fault_run,$(LP_PART),$(LP_PART_NETLIST),,0,$(EQUIVALENCE_PART_FAULT))
+	@$(call lp_fault_run,$(LP_TOP),$(LP_TOP_NETLIST),acq_part,1,$(EQUIVALENCE_TOP_FAULT))
+	@echo "equivalence finds the changed gates in the gated levels' $(EQUIVALENCE_PART_FAULT) and $(EQUIVALENCE_TOP_FAULT)"

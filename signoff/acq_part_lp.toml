@@ -1,0 +1,96 @@
+include = "signoff/acq_part_lp.limits.toml"
+name = "acq_part-lp"
+design = "designs/acq_part_lp.json"
+
+# RELEASE 1.3
+# The partition of release 1.1 with the gating patch, built again at 8 ns
+# with clock gates from synthesis in its own folder. Its modes, constraints
+# and port budgets are release 1.1's.
+
+# The layout stage, so that a placed database can be judged with -D layout=place
+[vars]
+layout = "final"
+
+[files]
+synth = "build/acq_part_lp/synth.v"
+def = "build/acq_part_lp/$layout.def"
+gds = "build/acq_part_lp/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_part/func.sdc"]
+vars = { TEST_PINS_HELD = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_part/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/acq_part/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/acq_part/bist.sdc"]
+
+# PORT BUDGETS
+# The top's share of each path across the partition's edge, derived from the
+# top's floorplan in the constraints notes.
+[[timing.port]]
+name = ["seg_*", "cfg_*", "pk_*", "bist_*"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift", "capture"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_pct = [0, 40]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["clk", "test_mode", "scan_en"]
+driver = "sg13g2_buf_4"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flops are swapped for scan flops after the floorplan and stitched by location after global placement, so the synthesized netlist has plain flops and the scan outputs tied low."
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "lastseg_from_ns"
+to_ns = "lastseg_to_ns"
