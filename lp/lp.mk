@@ -65,10 +65,10 @@ $(foreach level,$(LP_LEVELS),$(foreach stage,floorplan scan cts,\
   $(eval $(BUILD)/$(level)/stamps/$(stage): flow/clock_gates.tcl)))
 
 # POWER RECOVERY
-# A stage between detailed routing and the final database, on with
-# LP_RECOVERY=1: flow/recover.tcl reads route.odb and writes recover.odb, from
-# which the final stage then starts.
-LP_RECOVERY ?= 0
+# A stage between detailed routing and the final database: flow/recover.tcl
+# reads route.odb and writes recover.odb, from which the final stage then
+# starts. LP_RECOVERY=0 leaves it out, for a layout to compare against.
+LP_RECOVERY ?= 1
 define lp_recovery_rules
 $$($(1)_dir)/stamps/recover: FORCE $$($(1)_dir)/route.odb flow/recover.tcl $(STAGE_COMMON) $$($(1)_config) \
     $$(call level_files,$(1),recover.tcl) $$(call sdc_of,$(1)) $$($(1)_corner_models)
@@ -94,29 +94,5 @@ lp-top-route: $(BUILD)/$(LP_TOP)/final.def
 lp-route: lp-part-route lp-top-route
 lp-gds: $(BUILD)/$(LP_PART)/final.gds $(BUILD)/$(LP_TOP)/final.gds lp-part-route
 
-# EQUIVALENCE
-# Each level's last netlist of the flow against the gated sources, with the
-# hints of its synthesis. Once on a copy with one gate changed, which must be
-# found unequal.
-LP_EQUIVALENCE_DIR := $(BUILD)/checks/equivalence
-LP_PART_NETLIST ?= $(or $(call latest_netlist,$(LP_PART)),$(BUILD)/$(LP_PART)/synth.v)
-LP_TOP_NETLIST ?= $(or $(call latest_netlist,$(LP_TOP)),$(BUILD)/$(LP_TOP)/synth.v)
-lp_fault_run = $(call gated_equivalence,$(1),$(2),$(LP_EQUIVALENCE_DIR)/$(1)_fault,$(3),$(4),$(5)) \
-  > $(LP_EQUIVALENCE_DIR)/$(1)_fault.log 2>&1; \
-  status=$$?; \
-  if ! grep -q '^planted fault' $(LP_EQUIVALENCE_DIR)/$(1)_fault.log; then \
-    echo "no gate of $(5) was changed in the copy of $(1)"; exit 1; \
-  fi; \
-  if [ $$status -ne 1 ]; then \
-    echo "equivalence gave exit $$status on $(1) with a changed gate in $(5), expected 1"; exit 1; \
-  fi
-.PHONY: lp-equivalence lp-equivalence-fault
-lp-equivalence: lp-equivalence-fault
-	@$(call gated_equivalence,$(LP_PART),$(LP_PART_NETLIST),$(LP_EQUIVALENCE_DIR)/$(LP_PART),,0)
-	@$(call gated_equivalence,$(LP_TOP),$(LP_TOP_NETLIST),$(LP_EQUIVALENCE_DIR)/$(LP_TOP),acq_part,1)
-
-lp-equivalence-fault:
-	@mkdir -p $(LP_EQUIVALENCE_DIR)
-	@$(call lp_fault_run,$(LP_PART),$(LP_PART_NETLIST),,0,$(EQUIVALENCE_PART_FAULT))
-	@$(call lp_fault_run,$(LP_TOP),$(LP_TOP_NETLIST),acq_part,1,$(EQUIVALENCE_TOP_FAULT))
-	@echo "equivalence finds the changed gates in the gated levels' $(EQUIVALENCE_PART_FAULT) and $(EQUIVALENCE_TOP_FAULT)"
+include lp/views.mk
+include lp/checks.mk

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Every landing: function checks at every level, the flow at full size with the ECO stage and the 133 MHz grade, early sign-off and the own checks of release 1.0 and the grade.
+# Every landing: function checks at every level, the flow at full size with the ECO stage, the 133 MHz grade and the gated levels, early sign-off and the own checks of release 1.0, the grade and the gated levels.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -67,16 +67,25 @@ grade_function() {
     --out build/ci/acq_part_133.function
 }
 
+lp_function() {
+  step lp-top-function signoff run signoff/acq_top_lp.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
+    --out build/ci/acq_top_lp.function
+  step lp-part-function signoff run signoff/acq_part_lp.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
+    --out build/ci/acq_part_lp.function
+}
+
 # FLOW AND OWN CHECKS
 # Two makes that judge the same stamps at once can overwrite each other's,
-# so every make of release 1.0 and the ECO level runs in one lane and every
-# make of the grade in another. The views span all levels, so each lane's
-# makes wait for the other's flow or for the views.
+# so every make of release 1.0 and the ECO level runs in one lane, every
+# make of the grade in another and every make of the gated levels in a third.
+# The views span all levels, so each lane's makes wait for the others' flows
+# or for the views. The gated lane takes the patched sources as the first
+# steps left them (-o), since its sources stage reads them.
 release_flow() {
   step flow make final THREADS=$MAKE_THREADS
   step eco-stage make eco THREADS=$MAKE_THREADS
   step docs make docs
-  after grade-flow
+  after grade-flow lp-flow
   step views make check-views THREADS=$MAKE_THREADS
   step floorplan make check-floorplan THREADS=$MAKE_THREADS
   step scan make check-scan THREADS=$MAKE_THREADS
@@ -105,6 +114,23 @@ grade_flow() {
   step grade-scan make grade-scan grade-scan-sim THREADS=$MAKE_THREADS
 }
 
+lp_flow() {
+  local only=routing,antenna,slack,constrained
+  local sources=build/acq_top_eco/src/stamp
+  step lp-flow make lp-gds THREADS=$MAKE_THREADS -o $sources
+  step lp-part-layout signoff run signoff/acq_part_lp.toml --only $only -j $LAYOUT_CORES \
+    --out build/ci/acq_part_lp.layout
+  step lp-top-layout signoff run signoff/acq_top_lp.toml --only $only -j $LAYOUT_CORES \
+    --out build/ci/acq_top_lp.layout
+  step lp-part-early signoff run signoff/acq_part_lp.toml --early build/acq_part_lp/place.def -j $LAYOUT_CORES \
+    --out build/ci/acq_part_lp.early
+  step lp-top-early signoff run signoff/acq_top_lp.toml --early build/acq_top_lp/place.def -j $LAYOUT_CORES \
+    --out build/ci/acq_top_lp.early
+  after views
+  step lp-floorplan make lp-floorplan THREADS=$MAKE_THREADS -o $sources
+  step lp-scan make lp-scan lp-scan-sim THREADS=$MAKE_THREADS -o $sources
+}
+
 # ROUTED AND PLACED LEVELS
 # Router rules, opens, antennas, slack and constraints on each routed level,
 # and the constraints and taps on each placed one.
@@ -126,8 +152,10 @@ release_layout() {
 release_function &
 eco_function &
 grade_function &
+lp_function &
 release_flow &
 grade_flow &
+lp_flow &
 release_layout &
 
 # VERDICTS
@@ -135,9 +163,11 @@ release_layout &
 # A step whose lane ended without its status did not run, and fails.
 STEPS=(
   model lock part-function top-function eco-sources eco-function part-checkers grade-part-function grade-top-function
-  flow eco-stage grade-flow docs views
-  part-layout top-layout eco-layout grade-part-layout grade-top-layout
-  part-early top-early eco-early grade-part-early grade-top-early floorplan scan scan-sim grade-floorplan grade-scan
+  lp-part-function lp-top-function
+  flow eco-stage grade-flow lp-flow docs views
+  part-layout top-layout eco-layout grade-part-layout grade-top-layout lp-part-layout lp-top-layout
+  part-early top-early eco-early grade-part-early grade-top-early lp-part-early lp-top-early
+  floorplan scan scan-sim grade-floorplan grade-scan lp-floorplan lp-scan
   xcheck bist-sim equivalence
   clocks flat-timing ir-shift
 )

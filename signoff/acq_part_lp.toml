@@ -89,6 +89,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flops are swapped for scan flops after the floorplan and stitched by location after global placement, so the synthesized netlist has plain flops and the scan outputs tied low."
 
+# GATING BENCH
+# The cases of the gating, each started from idle, with a checker bound to
+# the gated clocks of the top. It reads the gated RTL, so the netlists are
+# judged by the locked bench alone.
+[[extra_bench]]
+top = "acq_gate_tb"
+files = [
+  "build/acq_top_eco/src/tb/acq_bench_pkg.sv",
+  "build/acq_top_eco/src/tb/acq_port_checker.sv",
+  "build/acq_top_eco/src/tb/acq_ring_checker.sv",
+  "build/acq_top_eco/src/tb/acq_tap_checker.sv",
+  "build/acq_top_eco/src/tb/acq_sram_checker.sv",
+  "build/acq_top_eco/src/tb/acq_part_checker.sv",
+  "build/acq_top_eco/src/tb/acq_bind.sv",
+  "lp/tb/acq_gate_pkg.sv",
+  "lp/tb/acq_gate_checker.sv",
+  "lp/tb/acq_gate_bind.sv",
+  "lp/tb/acq_gate_tb.sv"
+]
+plusargs = ["+test=idle_start", "+test=back_to_back", "+test=commit_idle", "+test=stall_idle", "+test=rst_idle",
+  "+test=bist_twice", "+test=trst_bist", "+test=scan_idle"]
+
 # POWER
 [power]
 workload = "test=workload"

@@ -152,6 +152,28 @@ files = [
 ]
 plusargs = ["+test=bist", "+test=tap", "+test=rst_clk", "+test=phase"]
 
+# GATING BENCH
+# The cases of the gating, each started from idle, with a checker bound to
+# the gated clocks of the top. It reads the gated RTL, so the netlists are
+# judged by the locked bench alone.
+[[extra_bench]]
+top = "acq_gate_tb"
+files = [
+  "build/acq_top_eco/src/tb/acq_bench_pkg.sv",
+  "build/acq_top_eco/src/tb/acq_port_checker.sv",
+  "build/acq_top_eco/src/tb/acq_ring_checker.sv",
+  "build/acq_top_eco/src/tb/acq_tap_checker.sv",
+  "build/acq_top_eco/src/tb/acq_sram_checker.sv",
+  "build/acq_top_eco/src/tb/acq_part_checker.sv",
+  "build/acq_top_eco/src/tb/acq_bind.sv",
+  "lp/tb/acq_gate_pkg.sv",
+  "lp/tb/acq_gate_checker.sv",
+  "lp/tb/acq_gate_bind.sv",
+  "lp/tb/acq_gate_tb.sv"
+]
+plusargs = ["+test=idle_start", "+test=back_to_back", "+test=commit_idle", "+test=stall_idle", "+test=rst_idle",
+  "+test=bist_twice", "+test=trst_bist", "+test=scan_idle"]
+
 # POWER
 # The grid's only block pins are the six supply taps of each rail, three on
 # the west edge and three on the east at ends of TopMetal2 straps, so the
