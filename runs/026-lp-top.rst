@@ -109,6 +109,19 @@ given:
      - +0.067
      - 0.076
      - 0.22%
+   * - 026d
+     - as 026c at four threads with power recovery, around run 025f's
+       partition
+     -
+     -
+     - 0.118
+     - 0.28%
+   * - 026e
+     - as 026d without the partition clock buffers
+     - +0.103
+     - +0.068
+     - 0.072
+     - 0.28%
 
 The crossing balance is our clock check's largest distance at the slow
 corner of a crossing register from the mean of all of them, at the top and
@@ -136,6 +149,30 @@ latency taken from its view (``flow/acq_top_lp/tree.tcl``,
 the slow corner and 0.043 ns at the fast one::
 
   late means u_part0 135 at 2.487, u_part1 135 at 2.547, u_part2 135 at 2.539, u_part3 135 at 2.479, top 528 at 2.483
+
+Runs 026d and 026e are built as ``make`` builds the release, at four
+threads (the flow's default) with the power-recovery stage on both levels,
+around the partition of run 025f. There the buffers overshot: with
+``sg13g2_buf_8`` on each partition's clock pin, the placement estimate put
+the partitions' registers 0.018 ns after the top's, but routed they came
+0.08 ns late, and the balance failed::
+
+  crossing_registers 0.118 ns from their mean at most, limit 0.10; late means
+  u_part0 135 at 2.317, u_part1 135 at 2.319, u_part2 135 at 2.327, u_part3 135 at 2.326, top 528 at 2.238
+
+Unbuffered, the estimate had put them 0.088 ns early, and the long wire to
+each partition's clock pin gains more delay in routing than the top's
+leaves do. Run 026e builds the top without the buffers, and the balance is
+0.072 ns at the slow corner and 0.042 ns at the fast one::
+
+  late means u_part0 135 at 2.193, u_part1 135 at 2.194, u_part2 135 at 2.203, u_part3 135 at 2.203, top 528 at 2.224
+
+The buffer step is therefore taken out of the gated top's settings. Its
+worst setup path in ``func`` is now ``scan_in[14]`` into partition 2's scan
+input at +0.103 ns (run 026c: ``scan_in[10]`` into partition 1 at +0.619
+ns), a port budget of 40% of the period that meets the partition's pin. We
+did not trace which of the partition's view, the recovery stage or the top's
+routing took the difference. The figures of run 026e are in run 028.
 
 Figures of run 026c
 -------------------

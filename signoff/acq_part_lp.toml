@@ -92,10 +92,29 @@ reason = "The flops are swapped for scan flops after the floorplan and stitched 
 # GATING BENCH
 # The cases of the gating, each started from idle, with a checker bound to
 # the gated clocks of the top. It reads the gated RTL, so the netlists are
-# judged by the locked bench alone.
+# judged by the locked bench alone. The top's sources come first, as in the
+# design's own bench.
 [[extra_bench]]
 top = "acq_gate_tb"
 files = [
+  "build/acq_top_lp/src/rtl/acq_clock_mux.sv",
+  "build/acq_top_lp/src/rtl/acq_lockup_latch.sv",
+  "build/acq_top_lp/src/rtl/acq_sync.sv",
+  "build/acq_top_lp/src/rtl/acq_reset_sync.sv",
+  "build/acq_top_lp/src/rtl/acq_ring_node.sv",
+  "build/acq_top_lp/src/rtl/acq_regfile.sv",
+  "build/acq_top_lp/src/rtl/acq_cfg_cdc.sv",
+  "build/acq_top_lp/src/rtl/acq_ring.sv",
+  "build/acq_top_lp/src/rtl/acq_tap.sv",
+  "build/acq_top_lp/src/rtl/acq_test.sv",
+  "build/acq_top_lp/src/rtl/acq_top_bist.sv",
+  "build/acq_top_lp/src/rtl/acq_smp_in.sv",
+  "build/acq_top_lp/src/rtl/acq_smp_buf.sv",
+  "build/acq_top_lp/src/rtl/acq_seq.sv",
+  "build/acq_top_lp/src/rtl/acq_code.sv",
+  "build/acq_top_lp/src/rtl/acq_bcast.sv",
+  "build/acq_top_lp/src/rtl/acq_peak.sv",
+  "build/acq_top_lp/src/rtl/acq_top.sv",
   "build/acq_top_eco/src/tb/acq_bench_pkg.sv",
   "build/acq_top_eco/src/tb/acq_port_checker.sv",
   "build/acq_top_eco/src/tb/acq_ring_checker.sv",

@@ -4,6 +4,3 @@
 # clock tree stage buffers a gated net that its tree leaves over the fanout
 # limit.
 set clock_gate_cell sg13g2_slgcp_1
-
-# PARTITION CLOCKS
-set partition_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
