@@ -545,23 +545,26 @@ ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq
 	@echo "drop check rejects the partition with one pin shape a rail and the top without its east taps"
 
 # SIGN-OFF
-# Outside CI: release 1.0's two levels, the ECO level of release 1.1 and the
-# two levels of the 133 MHz grade from the committed files to GDS, the whole
+# Outside CI: release 1.0's two levels, the ECO level of release 1.1, the
+# two levels of the 133 MHz grade and the two gated levels of release 1.3
+# from the committed files to GDS, the whole
 # sign-off of each (a top after its partition, whose result it reads), and
 # the project's own checks of the routed levels and the hand-off views. A
 # failing level stops it, and every own check runs before any failure ends it.
 # SIGNOFF_FLAGS takes --record for the run that records the figures, or
 # --release for a release run, which compares them with the record.
 OWN_CHECKS := check-floorplan check-scan scan-sim xcheck bist-sim equivalence check-clocks flat-timing ir-shift \
-  check-views eco-checks eco-check-views grade-checks
+  check-views eco-checks eco-check-views grade-checks lp-checks power-lp
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: final eco-src eco grade-gds
+signoff: final eco-src eco grade-gds lp-gds
 	signoff run signoff/acq_part.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/acq_top.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/acq_top_eco.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/acq_part_133.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/acq_top_133.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/acq_part_lp.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/acq_top_lp.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -k $(OWN_CHECKS)
 
 # HAND-OFF VIEWS

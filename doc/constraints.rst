@@ -313,6 +313,28 @@ the least at a top register fed by a partition 4.07 ns. Hold leaves
 0.29 ns at a partition pin and 0.22 ns at a top register.
 
 
+The gated levels of release 1.3
+-------------------------------
+
+The gated partition and top read release 1.1's constraint files in every
+mode (``constraints/acq_part`` and ``constraints/acq_top``), and no
+exception was added. The gated clocks need no clock of their own: the root
+gates, ``u_gate_eng`` and the gates from synthesis pass ``clk``, which the
+timer propagates through each ``sg13g2_slgcp_1``, and it checks each gate's
+enable against the clock at the gate (clock-gating setup at the slow corner
+and hold at the fast one) from the cell's own timing arcs.
+
+Synthesis leaves a register ungated where its enable lies on a path that the
+constraints name in an exception, and the top's list of registers without
+gates adds the TAP, ``u_test`` and every synchronizer stage. The reset ports
+are bounded by ``set_max_delay`` with ``set_false_path -hold``, and that
+bound counts as an exception in synthesis. Most enables of the top read a
+partition pin or a register that those resets clear, so for synthesis alone
+each reset port is timed to its own clock with an input delay of 0 ns.
+Layout and sign-off read the constraint files unchanged, where the bound
+holds.
+
+
 Resets and crossings
 --------------------
 

@@ -12,7 +12,10 @@ check, and their findings join this table: E1 and E2 come from the check of
 the release 1.1 plan, which found no case of a wrong SET in a report, and G1
 to G3 from the check of the release 1.2 plan (the 133 MHz grade), which found
 no fault in the crossings, the cycle budget, the drop, insertion delay or the
-hold share.
+hold share, and H1 to H5 from the check of the release 1.3 plan (clock
+gating), which found no fault in back-to-back dwells and read-outs, the
+stalled report, a commit in idle, scan entry and exit, the busy bit's timing
+into the root gates, the block budget, the outline or the drop.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +262,67 @@ hold share.
        in area, and the partition's die grew from 1,235,887 to 1,242,225 um2.
      - the floorplan check on the grade's partition (61.79%), and the
        die-area goals of both grade levels in their sign-off (run 023)
+   * - H1
+     - Release 1.3 plan. The partitions never see a BIST end: a partition
+       needs three of its own edges after the synchronized run bit falls to
+       clear its run, done and fail bits, so with the gates closed as soon
+       as the engine looks idle a second BIST reads a stale fail bit and
+       does not restart March C-.
+     - high
+     - The hold counter in ``u_test`` keeps the gates open from the rise of
+       the synchronized run bit until 16 cycles after it falls, also when
+       ``trst_n`` ends a test, and while ``rst_n`` is asserted and 16 cycles
+       after.
+     - the locked bench's ``bist`` run on the gated RTL and netlists in both
+       gated levels' sign-off (run 028), the gating bench's ``bist_twice``
+       and ``trst_bist`` runs, which fail on a copy whose run bit does not
+       reload the hold, the assertion ``engine_clocks_stop``, and the
+       netlist BIST of all 24 SRAMs started from idle (``make lp-bist``)
+   * - H2
+     - Release 1.3 plan. Power recovery to the flow's margin of 0.1 ns on
+       its nominal extraction leaves about -0.05 ns at sign-off's slow
+       corner, which reads 0.11 to 0.15 ns less at the top.
+     - high
+     - The recovery stage (``flow/recover.tcl``) times setup on sign-off's
+       maximum extraction and hold on its minimum one, keeps 0.05 ns of
+       setup slack there and every data slew limit of release 1.0, and
+       the level's sign-off slack check runs after it.
+     - the recovery stage's figures before and after (runs 025, 026 and
+       028) and the gated levels' sign-off slack after it (run 028)
+   * - H3
+     - Release 1.3 plan. A group of ten bits behind one gate breaks the
+       fanout limit of 8 and reaches about 170 ps of slew, and the layout
+       may leave a clock of ten registers or fewer with no tree.
+     - medium
+     - Synthesis gates only enables of eleven bits or more, the floorplan
+       stage joins the gates of one enable, and the clock tree stage
+       buffers every gated net of more than eight sinks. Our clock check
+       lists every gated net with its fanout and worst sink slew.
+     - the gated levels' electrical and clock sign-off (run 028), and the
+       gated-net report of ``make lp-clocks``, which rejects a copy whose
+       gated net lost a leaf buffer
+   * - H4
+     - Release 1.3 plan. About 1,150 of the top's registers have no enable,
+       about 9.5% of release 1.1's clocked sinks in idle, so idle power
+       cannot reach a tenth of release 1.1's with the top running.
+     - medium
+     - An inner gate of the top (``u_gate_eng``) stops the broadcast, the
+       code generator, the sorter, the sample buffer's read pipeline and the
+       top's BIST in idle, and the patch gives their registers enables.
+     - the idle power against release 1.1's from our own power script,
+       calibrated on sign-off's window (runs 024 and 028)
+   * - H5
+     - Release 1.3 plan. Synthesis gating alone cannot reach the block
+       energy target: the tap registers are gated already, the SRAM enables
+       are low outside accesses, and few other registers have an enable.
+     - medium
+     - The patch gives enables to the registers that hold for most of a
+       block (the differential unit's pipelines and read-out, the BIST
+       captures, the partition's pin registers, the broadcast, sorter and
+       read pipeline).
+     - the block energy against release 1.1's (runs 024 and 028), and the
+       equivalence of the gated netlists with the synthesis hints
+       (``make lp-equivalence``, sign-off equiv)
 
 The bench runs named above pass at RTL in the sign-off command's bench check
 (all eleven runs, commit 4bb1d67 onwards), and the assertions in the SRAM

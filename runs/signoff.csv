@@ -29,6 +29,21 @@ acq_part-133,setup_slack_ns,0.137683
 acq_part-133,synth_cells,25835
 acq_part-133,timed_endpoints,46447
 acq_part-133,wire_length_um,1.43581e+06
+acq_part-lp,bench_block_cycles,9396
+acq_part-lp,bench_lastseg_from_ns,296220
+acq_part-lp,bench_lastseg_to_ns,304260
+acq_part-lp,cell_area_um2,563790
+acq_part-lp,core_area_um2,1.20699e+06
+acq_part-lp,die_area_um2,1.23321e+06
+acq_part-lp,excepted_endpoints,0
+acq_part-lp,exceptions,7
+acq_part-lp,hold_slack_ns,0.116102
+acq_part-lp,period_ns,8
+acq_part-lp,power_mw,23.354
+acq_part-lp,setup_slack_ns,0.186756
+acq_part-lp,synth_cells,25442
+acq_part-lp,timed_endpoints,46547
+acq_part-lp,wire_length_um,1.42484e+06
 acq_top,bench_block_cycles,9396
 acq_top,bench_lastseg_from_ns,296220
 acq_top,bench_lastseg_to_ns,304260
