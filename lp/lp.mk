@@ -94,5 +94,17 @@ lp-top-route: $(BUILD)/$(LP_TOP)/final.def
 lp-route: lp-part-route lp-top-route
 lp-gds: $(BUILD)/$(LP_PART)/final.gds $(BUILD)/$(LP_TOP)/final.gds lp-part-route
 
+# PICTURES
+# The gated levels' routed layouts, as the README shows them
+.PHONY: lp-pictures
+lp-pictures: $(BUILD)/$(LP_PART)/final.def $(BUILD)/$(LP_TOP)/final.def
+	@mkdir -p doc/images
+	@for level in $(LP_LEVELS); do \
+	  LEVEL=$$(echo $$level | sed 's/_$(LP)$$//') BUILD_DIR=$(BUILD)/$$level STAGE=final \
+	    PARTITION_VIEWS=$(acq_part_$(LP)_views_dir) WIDTH=900 OUT=doc/images/$$level.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/render.tcl > $(BUILD)/$$level/logs/picture.log 2>&1 || exit 1; \
+	done
+	@ls -l $(foreach level,$(LP_LEVELS),doc/images/$(level).png)
+
 include lp/views.mk
 include lp/checks.mk
