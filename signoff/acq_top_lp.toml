@@ -153,9 +153,12 @@ files = [
 plusargs = ["+test=bist", "+test=tap", "+test=rst_clk", "+test=phase"]
 
 # GATING BENCH
-# The cases of the gating, each started from idle, with a checker bound to
-# the gated clocks of the top. It reads the gated RTL, so the netlists are
-# judged by the locked bench alone.
+# The cases of the gating, each started from idle, judged at the ports. The
+# checker of the gated clocks binds to nets inside the top, which the
+# mutant runs of this level read flattened and renamed, so it is left out
+# here (+ungated) and runs in the partition's configuration, which
+# simulates the top as written. The netlists are judged by the locked bench
+# alone.
 [[extra_bench]]
 top = "acq_gate_tb"
 files = [
@@ -167,12 +170,11 @@ files = [
   "build/acq_top_eco/src/tb/acq_part_checker.sv",
   "build/acq_top_eco/src/tb/acq_bind.sv",
   "lp/tb/acq_gate_pkg.sv",
-  "lp/tb/acq_gate_checker.sv",
-  "lp/tb/acq_gate_bind.sv",
   "lp/tb/acq_gate_tb.sv"
 ]
-plusargs = ["+test=idle_start", "+test=back_to_back", "+test=commit_idle", "+test=stall_idle", "+test=rst_idle",
-  "+test=bist_twice", "+test=trst_bist", "+test=scan_idle"]
+plusargs = ["+test=idle_start +ungated", "+test=back_to_back +ungated", "+test=commit_idle +ungated",
+  "+test=stall_idle +ungated", "+test=rst_idle +ungated", "+test=bist_twice +ungated", "+test=trst_bist +ungated",
+  "+test=scan_idle +ungated"]
 
 # POWER
 # The grid's only block pins are the six supply taps of each rail, three on

@@ -26,11 +26,6 @@ module acq_gate_checker
   localparam int STOP_EDGES = 4;    // edges after engine_busy falls by which every gate is closed
   localparam int SHOWN = 3;         // violations printed for each rule
 
-  // From power-up the reset synchronizers and the test-mode synchronizer act only on their own
-  // clock edges, and the top's reset synchronizer is clocked through a root gate that the
-  // test-mode synchronizer opens, so the first reset is judged from its fourth edge on.
-  localparam int POWER_UP_EDGES = 4;
-
   initial gate_checkers++;
 
   // GATED CLOCK EDGES
@@ -79,7 +74,6 @@ module acq_gate_checker
   realtime    clk_rise_time = 0;
   longint     edge_count = 0;
   int         reset_edges = 0;
-  bit         reset_seen = 1'b0;  // a whole reset has been released
   int         since_release = 1000;
   int         busy_edges = 0;
   int         busy_low = 1000;
@@ -102,8 +96,6 @@ module acq_gate_checker
       reset_edges++;
       since_release = 0;
     end else begin
-      if (reset_edges > 0)
-        reset_seen = 1'b1;
       reset_edges = 0;
       if (since_release < 1000)
         since_release++;
@@ -163,7 +155,7 @@ module acq_gate_checker
     end
 
     if (armed) begin
-      reset_open = reset_edges >= (reset_seen ? 2 : POWER_UP_EDGES) || (since_release >= 1 && since_release <= RESET_OPEN);
+      reset_open = reset_edges >= 2 || (since_release >= 1 && since_release <= RESET_OPEN);
       busy_open = busy_edges >= 2;
       bist_open = bist_edges >= 2 || (bist_low >= 1 && bist_low <= BIST_OPEN);
       must_stop = reset_edges == 0 && since_release > RESET_CLOSE && busy_low > STOP_EDGES && bist_low > BIST_CLOSE;
