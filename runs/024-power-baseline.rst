@@ -33,7 +33,8 @@ The harness (``activity.cpp``) writes a snapshot of the counts at each
 window edge in one run, and each window is the difference of two snapshots
 (``saif_window.py``). It therefore holds the toggles inside the window and
 nothing else. OpenROAD reads the window per pin (``read_saif``) and gives
-each cell's power (``power.tcl``). The run stops when the activity file
+each cell's power (``power.tcl``), with no clock defined, so that every pin
+takes its simulated toggles. The run stops when the activity file
 covers less than 95% of the pins, or when a driver has no parasitics.
 
 Each cell is counted in one kind:
@@ -321,9 +322,15 @@ Not run or not checked:
 - Glitches. The toggles come from a zero-delay run, as in sign-off.
 - The top's registers draw 0.150 mW (1.0%) less than in sign-off, which we
   have not traced to a cause.
-- A register clock pin on an ungated clock takes its clock's period from the
-  constraints, not its toggles. In the workload run ``ring_clk`` and ``tck``
-  run at 20.02 and 100.03 ns, 0.1% slower than counted.
+- The first version of the analysis kept the constraints' clocks, and the
+  timer then gave every pin of a clock network its clock's activity,
+  whatever the simulation recorded. That counted a stopped clock as
+  running, which release 1.1 never shows. The clocks now serve only to class
+  the cells and are removed before power is computed, as in sign-off, so
+  every pin takes its simulated toggles. Release 1.1's figures above came
+  out the same to the last digit after the change. The gated levels' idle
+  power was the first figure to show it (partition 10.28 mW before, 0.008 mW
+  after).
 - The SRAM figures are estimates. An access energy counts by the product of
   the duties of ``A_MEN`` and ``A_WEN`` or ``A_REN``, as if they were
   independent. Bursts of accesses are then undercounted, the more the rarer

@@ -195,6 +195,14 @@ dict for {name class} $classes {
   }
 }
 
+# CLOCKS OFF
+# The timer gives every pin of a clock network its clock's activity, whatever
+# the simulation recorded, so a gated clock that stood still would count as
+# running. The clocks served only to class the cells above, and are removed
+# before any power is computed, so that every pin takes its simulated
+# activity, as in sign-off's power check.
+delete_clock [all_clocks]
+
 # POWER OF EACH SCOPE
 set scene [sta::cmd_scene]
 set all_pins [get_pins */*]
@@ -242,7 +250,7 @@ foreach scope $::env(SCOPES) {
     dict lappend held [lindex [get_property $pin activity] 1] $pin
   }
   dict for {duty pins} $held {
-    set_power_activity -pins $pins -activity 0 -duty $duty
+    set_power_activity -pins $pins -density 0 -duty $duty
   }
   set clocked {}
   dict for {name class} $classes {
