@@ -95,3 +95,20 @@ acq_top-eco,setup_slack_ns,0.35755
 acq_top-eco,synth_cells,12312
 acq_top-eco,timed_endpoints,33117
 acq_top-eco,wire_length_um,1.13594e+06
+acq_top-lp,bench_block_cycles,9396
+acq_top-lp,bench_lastseg_from_ns,296220
+acq_top-lp,bench_lastseg_to_ns,304260
+acq_top-lp,cell_area_um2,278570
+acq_top-lp,core_area_um2,6.0831e+06
+acq_top-lp,die_area_um2,6.60328e+06
+acq_top-lp,excepted_endpoints,10956
+acq_top-lp,exceptions,46
+acq_top-lp,hold_slack_ns,0.068182
+acq_top-lp,max_delays_ns,8
+acq_top-lp,multicycles,17
+acq_top-lp,period_ns,8
+acq_top-lp,power_mw,102.235
+acq_top-lp,setup_slack_ns,0.103429
+acq_top-lp,synth_cells,10025
+acq_top-lp,timed_endpoints,33449
+acq_top-lp,wire_length_um,1.12109e+06
