@@ -665,11 +665,11 @@ include eco/eco.mk
 include checks/pair.mk
 include grade/grade.mk
 
-# STRICT ANTENNA DECK
-include checks/antenna.mk
-
 # POWER BY UNIT AND KIND
 include power/power.mk
 
 # RELEASE 1.3
 include lp/lp.mk
+
+# STRICT ANTENNA DECK
+include checks/antenna.mk

@@ -301,5 +301,5 @@ $(2)-check-views-fault: $$($(1)_HANDOFF_VIEWS)
 	@grep -q '^FAIL missing .*/$$($(1)_TOP).lef$$$$' $$($(1)_VIEWS_FAULT)/check.txt
 	@grep -q '^FAIL sources .*/$$($(1)_TOP)_shift.sdc$$$$' $$($(1)_VIEWS_FAULT)/check.txt
 	@test $$$$(grep -c '^FAIL ' $$($(1)_VIEWS_FAULT)/check.txt) -eq 3
-	@echo "view check rejects the empty, the missing and the sourcing view of release 1.2"
+	@echo "view check rejects the empty, the missing and the sourcing view of release $(3)"
 endef
