@@ -122,8 +122,13 @@ Runs
      - +0.217
      - +0.104
 
-Run 025e is the gated partition. Sign-off's electrical check failed in run
-025c and passed in every other run, and its clock check passed in all.
+Run 025f is run 025e built as ``make`` builds the release, at four threads
+(the flow's default) and with the power-recovery stage after routing, which
+downsized 653 cells and took setup on sign-off's maximum extraction from
++0.122 to +0.087 ns. It is the gated partition, and its whole sign-off
+(run 028) reads +0.187 ns of setup and +0.116 ns of hold. Sign-off's
+electrical check failed in run 025c and passed in every other run, and its
+clock check passed in all.
 
 512x64 and its captures
 -----------------------

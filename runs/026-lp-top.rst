@@ -170,9 +170,11 @@ leaves do. Run 026e builds the top without the buffers, and the balance is
 The buffer step is therefore taken out of the gated top's settings. Its
 worst setup path in ``func`` is now ``scan_in[14]`` into partition 2's scan
 input at +0.103 ns (run 026c: ``scan_in[10]`` into partition 1 at +0.619
-ns), a port budget of 40% of the period that meets the partition's pin. We
-did not trace which of the partition's view, the recovery stage or the top's
-routing took the difference. The figures of run 026e are in run 028.
+ns), a port budget of 40% of the period that meets the partition's pin. The
+recovery stage took the difference: on sign-off's maximum extraction it
+brought the top's worst setup slack from +0.797 to +0.076 ns with 355 cells
+downsized (``reports/recover_summary.txt``), as it is set to, and sign-off
+then reads +0.103 ns. The figures of run 026e are in run 028.
 
 Figures of run 026c
 -------------------

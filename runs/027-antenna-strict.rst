@@ -77,6 +77,21 @@ are those of the run at 100, during which nothing else used the three
 cores. During the first runs a simulator build shared the same cores for
 most of their length. Each run took at most 2.3 GB.
 
+Gated levels
+------------
+
+The same copy of the deck on the gated levels' GDS of run 028
+(``make antenna-acq_part_lp antenna-acq_top_lp``, one thread each, side by
+side with a sign-off run)::
+
+  strict antenna deck on build/acq_part_lp/final.gds (acq_part), 1 thread(s), 390 s
+  0 markers in 0 rules, 0 over a ratio of 220
+  strict antenna deck on build/acq_top_lp/final.gds (acq_top), 1 thread(s), 649 s
+  0 markers in 0 rules, 0 over a ratio of 220
+
+We did not repeat the run at a limit of 100 for the gated levels, so their
+worst ratios are not known beyond being under 200.
+
 Planted faults
 --------------
 

@@ -96,10 +96,12 @@ Records
   gates from synthesis, outline, the 512x64's clock against its gated
   captures, and the data slew and hold margin that sign-off asked for.
 - ``026-lp-top.rst``: the gated top, the reset timing that lets synthesis
-  gate it, and the partitions' clock buffers that balance the crossing
-  registers.
-- ``027-antenna-strict.rst``: the stricter antenna deck on the ECO top and
-  both grade levels, with its planted faults.
+  gate it, and the partitions' clock buffers that balanced the crossing
+  registers until the recovery stage came in, and were then taken out.
+- ``027-antenna-strict.rst``: the stricter antenna deck on the ECO top, both
+  grade levels and both gated levels, with its planted faults.
+- ``028-lp-signoff.rst``: the recording runs, own checks and power of the
+  gated levels, with release 1.1's power beside them in the three windows.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run CONFIG
 --record``) and holds the main figures of the last recorded run of each

@@ -51,3 +51,7 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 026a,acq_top_lp,10029,route,0.000,0.716,0.000,0.096,0,0,280771,34.06,gated top with release 1.1's settings on run 025a's partition; 38 gates on 1954 bits; sign-off slack +0.526 / +0.027
 026b,acq_top_lp,10029,route,0.000,0.950,0.000,0.092,0,0,281270,34.12,as 026a on run 025e's partition; crossing registers 0.100 ns from their mean (limit 0.1); sign-off slack +0.807 / +0.071
 026c,acq_top_lp,10029,route,0.000,0.797,0.000,0.097,0,0,278679,33.80,buffer on each partition's clock pin; crossing registers 0.076 ns; sign-off slack +0.619 / +0.067 (slack; electrical and clocks pass)
+025f,acq_part_lp,25442,route,0.000,0.087,0.000,0.118,0,0,563790,,as 025e at four threads with the recovery stage (653 cells downsized; setup on sign-off's maximum extraction +0.122 to +0.087); whole sign-off PASS (+0.187 / +0.116)
+026d,acq_top_lp,10025,route,,,,,0,0,,,as 026c at four threads with recovery around 025f; crossing registers 0.118 ns from their mean (fails 0.1)
+026e,acq_top_lp,10025,route,0.000,0.076,0.000,0.064,0,0,278570,,as 026d without the partition clock buffers; crossing registers 0.072 / 0.042 ns; recovery 355 cells (+0.797 to +0.076 on sign-off's maximum extraction); whole sign-off PASS (+0.103 / +0.068)
+027b,acq_part_lp acq_top_lp,,route,,,,,,,,,stricter antenna deck on the gated levels' final GDS: no marker on any rule
