@@ -740,6 +740,91 @@ format holds.
      - 139.9 mW
 
 
+Release 1.3: clock gating
+-------------------------
+
+Release 1.3 is release 1.1's engine at 8 ns with clock gating: enables on
+the registers that hold for most of a block, gates from synthesis behind
+them, idle gating of each partition's root gate and of an inner gate of the
+top's engine units, and a power-recovery step on the routed layouts (runs
+024 to 028). Its views are in ``build/acq_top_lp/handoff/`` and
+``build/acq_part_lp/handoff/``, with ``lp`` in each file name
+(``acq_top_lp_slow.lib``), while the LEF macro, the netlist module and the
+Liberty cell keep their names. The chip takes either release's views whole,
+never a mix.
+
+What changes for the chip:
+
+- The outline is derived again from the gated netlist at 62%: the top's die
+  is 2,502.72 x 2,638.44 um against 2,507.52 x 2,638.44 um, and the
+  partition's 1,105.92 x 1,115.10 um. The pins keep their names, edges and
+  order, and 141 of the top's 180 pin shapes stand 4.8 um from their release
+  1.1 place, so the release 1.3 LEF replaces 1.1's. The keep-out stays at
+  the north-east corner of the new die.
+- The engine wakes up from idle at a dwell start. The busy bit is set as the
+  sequencer leaves idle, at least three cycles before ``dwell_start``, and a
+  dwell's first block is released after as many cycles as in release 1.1
+  (the gating bench's ``idle_start`` run: 8,285 cycles from RUN, the same in
+  both). Blocks of a dwell and back-to-back dwells keep the clocks running.
+  The host sees no change in the protocol.
+- Power of the engine, from our script calibrated on sign-off's window (run
+  028):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 20 20
+
+     * - Window
+       - Release 1.1
+       - Release 1.3
+     * - Sign-off's workload window (sign-off)
+       - 131.3 mW
+       - 102.2 mW
+     * - Whole block (74.3 us)
+       - 158.8 mW, 11,805 nJ
+       - 124.0 mW, 9,217 nJ
+     * - Idle, all three clocks running
+       - 89.7 mW
+       - 3.3 mW
+
+  The drop stays within its limits (0.74% at 1.25 times the functional
+  load, summed over both levels, and 0.82% at 1.25 times the shift load).
+- Port timing arcs are the gated levels' own. Compared with release 1.1's
+  views arc by arc at common grid points
+  (``scripts/liberty_compare.py --list-differing``), no port changes its
+  kind of arc or its clock. At the slow corner the largest changes are on
+  ``scan_out`` (1.57 ns) and ``tck`` (1.51 ns), the ring inputs (0.99 ns),
+  ``scan_in`` (0.97 ns), the stream (0.72 ns) and ``rpt_ready`` (0.71 ns),
+  and the resets by at most 0.08 ns. Every budget of every mode is met, as
+  the gated top's sign-off slack check shows.
+
+What does not change: the modes, clocks, constraints and port budgets of
+release 1.1, the report format, the number, sides and order of the pins,
+the six supply taps of each rail and the core ring, the test access, scan
+and BIST procedures, and the reset and crossing scheme. In ``shift`` and
+``capture`` every gate is open as in release 1.0, and in ``bist`` the run
+bit opens them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (run 019)
+     - Release 1.3 (run 028)
+   * - Worst setup slack, top, every mode (slow)
+     - +0.358 ns
+     - +0.103 ns
+   * - Worst hold slack, top, every mode (fast)
+     - +0.069 ns
+     - +0.068 ns
+   * - Worst setup and hold slack, partition
+     - +0.331 ns, +0.099 ns
+     - +0.187 ns, +0.116 ns
+   * - Top die
+     - 6.616 mm²
+     - 6.603 mm²
+
 What was run
 ------------
 
@@ -763,6 +848,10 @@ What was run
   the release run of all five levels. The grade's port timing was compared
   with release 1.1's on the views that ``make views`` wrote from the
   grade's recorded layouts, which the release run rebuilt unchanged.
+- Runs 028 and 029 are the recording runs of the gated levels and the
+  release run of all seven levels. The gated port timing was compared with
+  release 1.1's on the views that ``make views`` wrote from the recorded
+  layouts.
 - We did not check a placement in any orientation but R0, the window for
   the release of ``rst_n`` in scan mode beyond sign-off's bound, or the
   chip's supply from its pads to the taps. Of the hand-off views we read
