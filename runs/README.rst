@@ -102,6 +102,8 @@ Records
   grade levels and both gated levels, with its planted faults.
 - ``028-lp-signoff.rst``: the recording runs, own checks and power of the
   gated levels, with release 1.1's power beside them in the three windows.
+- ``029-release-1.3.rst``: the release run of ``make signoff`` over all
+  seven levels from a clean checkout.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run CONFIG
 --record``) and holds the main figures of the last recorded run of each

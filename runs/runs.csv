@@ -55,3 +55,4 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 026d,acq_top_lp,10025,route,,,,,0,0,,,as 026c at four threads with recovery around 025f; crossing registers 0.118 ns from their mean (fails 0.1)
 026e,acq_top_lp,10025,route,0.000,0.076,0.000,0.064,0,0,278570,,as 026d without the partition clock buffers; crossing registers 0.072 / 0.042 ns; recovery 355 cells (+0.797 to +0.076 on sign-off's maximum extraction); whole sign-off PASS (+0.103 / +0.068)
 027b,acq_part_lp acq_top_lp,,route,,,,,,,,,stricter antenna deck on the gated levels' final GDS: no marker on any rule
+029,all seven levels,,signoff,,,,,,,,,release run of make signoff from a clean clone of a99d8ee: SIGNOFF PASS at all seven levels with --release; own checks, power and views pass; 88.8 minutes

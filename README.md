@@ -17,7 +17,96 @@ The pictures of the routed top (above) and partition (`doc/images/acq_part.png`)
 come from `make pictures` on the layouts of release 1.0, which release 1.1
 changes only in the area of the ECO picture below. `make grade-pictures`
 draws the grade's routed levels (`doc/images/acq_top_133.png`,
-`doc/images/acq_part_133.png`).
+`doc/images/acq_part_133.png`), and `make lp-pictures` the gated levels
+(`doc/images/acq_top_lp.png`, `doc/images/acq_part_lp.png`).
+
+**Release 1.3** is commit `a99d8ee`: clock gating and power recovery of
+the 125 MHz engine. It is release 1.1's engine (1.0's partition RTL, the
+top with the report set) at 8 ns, implemented again with enables on the
+registers that hold for most of a block, clock gates from synthesis behind
+them, idle gating of each partition's root gate and of an inner gate of the
+top's engine units from a registered busy bit, and a power-recovery stage on
+the routed layouts. Function at the ports, modes, clocks, constraints and
+port budgets are release 1.1's. From a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` built all seven levels and gave,
+under the release bars with the lock compared, `SIGNOFF PASS acq_part`
+(30 checks), `SIGNOFF PASS acq_top` (31), `SIGNOFF PASS acq_top-eco` (33),
+`SIGNOFF PASS acq_part-133` (30), `SIGNOFF PASS acq_top-133` (31),
+`SIGNOFF PASS acq_part-lp` (30) and `SIGNOFF PASS acq_top-lp` (31), with
+every own check of all four releases, the gated levels' power and their
+hand-off views passing, in 88.8 minutes (run 029). Releases 1.0, 1.1 and
+1.2 rebuild as released and match their record.
+
+![Routed top of release 1.3](doc/images/acq_top_lp.png)
+
+What release 1.3 adds:
+
+- The RTL patch `lp/rtl.patch` on a copy of release 1.1's patched sources
+  (`make lp-src`), with the specification's section "Release 1.3: clock
+  gating": enables by stage, the busy bit in `u_seq`, the hold counter in
+  `u_test` that keeps the gates open through reset and 16 cycles after it
+  and from a BIST's start until 16 cycles after its end (design review H1),
+  the gate `u_gate_eng` for the broadcast, code generator, sorter, sample
+  buffer's read pipeline and top BIST (H4), and four assertions of the
+  gating.
+- Levels `acq_part_lp` and `acq_top_lp` (`lp/lp.mk`, `make lp`) with
+  release 1.1's constraints in every mode, settings in `flow/acq_part_lp`
+  and `flow/acq_top_lp`, and configurations `signoff/acq_part_lp.toml` and
+  `signoff/acq_top_lp.toml`. Synthesis gates enables of eleven bits or more
+  with `sg13g2_slgcp_1`, the floorplan stage joins the gates of one enable,
+  the scan stage puts their test pins on the scan enable, and the clock
+  tree stage buffers any gated net over eight sinks (H3). The outline is
+  derived again at 62%: partition 1,105.92 x 1,115.10 um, top 2,502.72 x
+  2,638.44 um. The recovery stage (`flow/recover.tcl`) downsizes cells on
+  sign-off's maximum extraction down to 0.05 ns of setup slack, with hold
+  on the minimum one (H2).
+- A gating testbench beside the locked one (`lp/tb/`, eight runs from idle)
+  with a checker bound to the gated clocks, run by both configurations.
+- Our own power script (`make power-baseline`, `make power-lp`; run 024)
+  by unit and kind in sign-off's window, over a whole block and in idle,
+  calibrated on sign-off's window.
+- Own checks of the gated levels (`make lp-checks`, with a report of every
+  gated clock net), their hand-off views (`make lp-views`, part of
+  `make views`), CI lanes, the stricter antenna deck on the ECO's, the
+  grade's and the gated levels' GDS (run 027), and the integration note's
+  section "Release 1.3".
+
+Release 1.3's targets, on the gated levels (run 028; release 1.1's figure in
+brackets):
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Energy of a whole block | at least 15% below release 1.1's | 9,217 nJ (11,805 nJ), 21.9% below | `make power-lp`, 028 |
+| Idle power | at most 10% of release 1.1's | 3.25 mW (89.67 mW), 3.6% | `make power-lp`, 028 |
+| Power in sign-off's workload window | at most release 1.1's | engine 102.2 mW (131.3 mW), partition 23.35 mW (27.43 mW) | sign-off power, 028 |
+| Setup, every mode and corner | 8 ns, slack >= 0 | partition +0.187 ns, top +0.103 ns | sign-off slack, 028 |
+| Hold, every mode and corner | slack >= 0 | partition +0.116 ns, top +0.068 ns | sign-off slack, 028 |
+| Flat timing across the hierarchy | slack >= 0 in every mode | passes in all four modes at both corners | `make lp-flat-timing`, 028 |
+| Block interval | at most 10,000 cycles | 9,396 cycles (9,396) | sign-off bench, 028 |
+| Outline (die area goals) | at most release 1.0's | partition 1.2332 mm2 (1.0: 1.2359), top 6.6033 mm2 (1.0: 6.6163) | sign-off goals, 028 |
+| Partition utilization | 62.0% at the floorplan | 61.72% | `make lp-floorplan`, 028 |
+| Insertion delay and skew per domain, gated sinks included | 5.1 ns, 0.6 ns | at most 2.290 ns; skew `clk_top` 0.197, partitions 0.134, `ring_clk` 0.020, `tck` 0.044 ns (slow) | `make lp-clocks`, 028 |
+| Gated nets | at most 8 sinks, clock slew 150 ps | 128 gates in the engine, at most 8 sinks a net, worst slew 104.2 ps (typical) | `make lp-clocks`, sign-off clocks, 028 |
+| Crossing registers, 512x64 captures | 0.1 ns, 0.15 ns | 0.072 ns, 0.038 ns (slow) | `make lp-clocks`, 028 |
+| Hold buffers | under 2% of cell area | partition 1.31%, top 0.41%, engine 1.21% | `make lp-clocks`, 028 |
+| Scan chains | at most 1,000 flops, within 10% | 32 chains, flush passes with the gates in place | `make lp-scan lp-scan-sim`, 028 |
+| Static drop | 2% at 1.25 times the load | 0.74% (functional, both levels), VDD 0.824% and VSS 0.771% (shift) | sign-off ir, `make lp-ir-shift`, 028 |
+| Coverage and mutants | 90% lines and branches, 85% and 70% | coverage: partition 97.8% and 97.3%, top 97.2% and 94.5%; mutants by the bench proper, which a release counts: partition 86.7% and 90.0%, top 93.3% and 75.0%; with the gating and checker benches: partition 96.7% and 100%, top 100% and 85.0% | sign-off, 028 and 029 |
+| Netlist BIST, reset, equivalence | pass | BIST of 24 SRAMs from idle, four-state reset and equivalence with the synthesis hints pass at both levels | `make lp-checks`, 028 |
+
+Sign-off excerpt of the gated levels (run 028, recording runs; run 029
+with `--release` gave the same figures):
+
+```
+PASS  slack        84 of 84 items passed, 172 s
+PASS  power        3 of 3 items passed, 519 s
+PASS  mutants      2 of 2 items passed, 664 s
+SIGNOFF PASS acq_part-lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+PASS  slack        96 of 96 items passed, 269 s
+PASS  clocks       41 of 41 items passed, 331 s
+PASS  mutants      2 of 2 items passed, 697 s
+SIGNOFF PASS acq_top-lp: 30 passed; not applicable: frozen, rebuilt, faults, record
+```
 
 **Release 1.2** is commit `ade2da9`: a 133 MHz speed grade of the engine.
 It is release 1.1's engine (1.0's partition RTL, the top with the report
@@ -237,6 +326,15 @@ SIGNOFF PASS acq_top-eco: 33 passed; not applicable: rebuilt
   recording runs of both grade levels (run 022), the grade's own checks and
   views, CI steps for the grade, the integration note's section on the
   grade, and the release run of all five levels (run 023).
+- Closed for release 1.3: the power baseline of release 1.1 (run 024), the
+  gating patch and its specification, the gating testbench, the gated
+  levels with synthesis gates, recovery stage and settings (runs 025 and
+  026), their recording runs, own checks and power in the three windows
+  (run 028), their views, CI lanes, design review rows H1 to H5, the
+  integration note's section "Release 1.3", the stricter antenna deck on
+  the ECO's, the grade's and the gated GDS (run 027), the trace of the
+  grade's 9,395 cycles (below), and the release run of all seven levels
+  (run 029).
 - Open, and left as they are at the release:
   - Four mutants of release 1.0's sign-off draws change nothing at any port,
     BIST result or macro pin (specification, section Mutants that no run
@@ -281,13 +379,55 @@ SIGNOFF PASS acq_top-eco: 33 passed; not applicable: rebuilt
     slow corner, against the limit of 0.6 ns. The offset rule at the fast
     corner (ahead by at most 0.38 ns) is our own reading of a window that
     the plan gives for the slow corner.
-  - The grade's bench counts 9,395 cycles a block against 9,396 at 8 ns;
-    the cycle was not traced.
+  - The grade's bench counts 9,395 cycles a block against 9,396 at 8 ns
+    because of the phase of the bench's asynchronous `ring_clk`, not of the
+    grade. The bench takes `block_cycles` as the longest interval between
+    rises of `smp_ready`, in `clk` cycles, and only the first block of a
+    dwell waits for a configuration copy across the ring crossing. Its round
+    trip to `cfg_ack_clk` took 8 cycles at 7.5 ns (the first ring edge came
+    7.1 ns after `cfg_req`) and 9 cycles at 8 ns (19.9 ns after, just past
+    an edge). Every other part of the block has the same cycles at both
+    periods. A sweep of 16 periods from 7.40 to 8.20 ns gave 9,394 to 9,396
+    cycles, and by the same count a block can take up to 9,397 cycles at
+    7.5 ns, within the limit of 10,000 (traced on copies of the sign-off
+    benches; the 9,397 bound is derived, not measured).
   - The grade's top times `scan_in[30]` against `clk` where release 1.1
     times it against `ring_clk` (its chain starts on another register), and
     its pins stand up to 7.62 um from release 1.1's, so the chip takes the
     grade's views whole (integration note, section "Release 1.2").
-  - The stricter antenna deck was not run on the ECO's or the grade's GDS.
+  - The stricter antenna deck finds no marker on the ECO's, the grade's or
+    the gated levels' GDS (run 027), with the worst ratios 198.9 (ECO top),
+    196.6 and 199.9 (grade) just under 200. The deck runs outside CI and
+    `make signoff` (`make antenna`, up to 16 minutes a level), and the gated
+    levels' worst ratios were not measured.
+  - In release 1.3's top configuration the gating bench judges the ports
+    alone: sign-off's mutant runs read the top flattened, with the nets
+    that the clock checker binds to renamed, so the checker runs only in the
+    partition's configuration, on the top as written. A mutant of the top
+    that only keeps a gated clock running longer is then caught only where
+    a port or the partition's run shows it. The busy bit's 17-cycle hold
+    can be set to 0 without any bench run failing. Survivors of the gated
+    draws (run 028): in the top's, the lost resets of `seg_diff_init` (as in
+    release 1.1) and of a BIST engine's `run_seen`, and the enable of
+    `u_ctl.cell_a` stuck at 1, which only loads the register in more cycles;
+    in the partition's, a BIST engine's `inject_armed` stuck at 0. No
+    better test for them was written in this release.
+  - The gated top's slack is thin: setup +0.103 ns (a scan input into
+    partition 2, after the recovery stage took the top from +0.797 to
+    +0.076 ns on sign-off's maximum extraction) and hold +0.068 ns. The
+    recovery stage saved 0.3% of cell area and about 0.4% of power by the
+    timer's default activity, since most cells are already the smallest.
+  - At the slow corner four nets inside each partition's tree reach
+    158.8 ps of slew below the partition's root gate when seen from the
+    top (release 1.0: 157 ps). Sign-off judges clock slew at the typical
+    corner, where the worst gated net has 104.2 ps, and our gated-net check
+    lists the slow corner without failing on it.
+  - In idle the report buffer and port and the sample buffer's write side
+    keep a running clock behind their synthesis gates, as well as the units
+    that the plan names, so that a stalled report can leave and the stream
+    is taken at any time. The block energy is measured on the workload
+    run's last block, which holds no read-out, and the SRAM access energy
+    is an estimate from the duties of the enables, as in sign-off.
   - Not checked: placement of the top in any orientation but R0, the window
     for the release of `rst_n` in scan mode beyond sign-off's 8 ns bound, and
     the chip's supply from its pads to the taps. The top's Liberty view
@@ -323,14 +463,23 @@ which is the project's sign-off and is configured in `signoff/`.
   `build/acq_top_133/` (release 1.1's patched sources, `make eco-src`), its
   own checks, each after its planted fault, and its hand-off views (named
   `acq_part_133_slow.lib` and so on, in each level's `handoff/`).
+- `make lp`, `make lp-checks`, `make lp-views`: release 1.3's gated levels
+  to GDS in `build/acq_part_lp/` and `build/acq_top_lp/` (sources from
+  `make lp-src`, with the recovery stage unless `LP_RECOVERY=0`), their own
+  checks, each after its planted fault, and their hand-off views.
+  `make power-baseline` and `make power-lp` give power by unit and kind in
+  three windows for release 1.1 and 1.3, from routed levels and their views.
+  `make antenna` runs the stricter antenna deck on the ECO's, the grade's
+  and the gated levels' GDS.
 - `make bench`: the testbench runs in the simulator outside sign-off.
 - `make check-floorplan`, `make check-scan`, `make scan-sim`, `make xcheck`,
   `make bist-sim`, `make equivalence`, `make check-clocks`, `make flat-timing`,
   `make ir-shift`: the project's own checks, each run after a planted fault
   that it must reject.
-- `make signoff`: release 1.0's two levels, the ECO level and the grade's
-  two levels to GDS, the whole sign-off of each, the own checks of each and
-  the hand-off views (outside CI, 53.5 minutes in run 023). `SIGNOFF_FLAGS=--release` applies the release bars, and
+- `make signoff`: release 1.0's two levels, the ECO level, the grade's
+  two levels and the gated levels to GDS, the whole sign-off of each, the
+  own checks of each, the gated levels' power and the hand-off views
+  (outside CI, 88.8 minutes in run 029). `SIGNOFF_FLAGS=--release` applies the release bars, and
   `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`.
 - `signoff run signoff/acq_part_checkers.toml --only mutants`: the
   partition's mutants with the checkers at the SRAM and partition pins.
@@ -338,20 +487,23 @@ which is the project's sign-off and is configured in `signoff/`.
 - `make docs`: every document parses, and the committed pin table equals a
   fresh one once the top is routed.
 - Test command (what CI runs): `bash scripts/ci.sh`. It runs the model tests,
-  `signoff run --only lock,design,bench,coverage,mutants` at all five
+  `signoff run --only lock,design,bench,coverage,mutants` at all seven
   levels and the partition's mutants with the pin checkers, the flow at full
-  size to GDS for release 1.0, the ECO stage and the grade, the documents,
-  the hand-off views of all three releases, the routing, antenna, slack and
-  constraint checks of the five routed levels, `signoff run --early` on each
-  placed level (the ECO level on its placement before routing), release
-  1.0's own checks and the grade's floorplan and scan checks, and ends with
-  a line `ci: N passed, N failed`. Independent steps run side by side in
-  lanes (function runs at `-j 3`, make at 4 threads, one lane for every make
-  of releases 1.0 and 1.1 and one for the grade), and each step's log is
-  kept in `build/ci/logs/`. The ECO level's and the grade's other own checks
+  size to GDS for release 1.0, the ECO stage, the grade and the gated
+  levels, the documents, the hand-off views of all four releases, the
+  routing, antenna, slack and constraint checks of the seven routed levels,
+  `signoff run --early` on each placed level (the ECO level on its placement
+  before routing), release 1.0's own checks and the grade's and the gated
+  levels' floorplan and scan checks, and ends with a line
+  `ci: N passed, N failed`. Independent steps run side by side in lanes
+  (function runs at `-j 3`, make at 4 threads, one lane for every make of
+  releases 1.0 and 1.1, one for the grade and one for the gated levels), and
+  each step's log is kept in `build/ci/logs/`. The other own checks of the
+  ECO level, the grade and the gated levels, and the gated levels' power,
   run in `make signoff`, not in CI. A clean clone of `585e68d` (release 1.2
-  with its records) with an empty HOME passed all 35 steps in 21 minutes 50
-  seconds.
+  with its records) with an empty HOME passed all 35 steps of release 1.2's
+  CI in 21 minutes 50 seconds; CI with the gated levels (44 steps) is run
+  at each landing.
 - `signoff` accepts `--record` or `--release`, not both in one run.
 
 `build/` is meant to be a link to a folder outside the checkout. Every result
@@ -370,6 +522,9 @@ is rebuilt from committed files by `make`.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `eco/` | release 1.1's patches, bench faults and the ECO level's make rules |
 | `grade/` | release 1.2's make rules: the grade's levels, own checks and views |
+| `lp/` | release 1.3's RTL patch, gating testbench and make rules: the gated levels, own checks and views |
+| `power/` | make rules of the power script (scripts in `scripts/power/`) |
+| `checks/` | make templates of a partition and its top's own checks and views, and the strict antenna deck |
 | `scripts/` | CI entry and the project's own checks |
 | `doc/` | specification, interface, constraints, design review, integration note and its pin table |
 | `runs/` | table of runs and records of the runs that decided something |
