@@ -502,8 +502,9 @@ which is the project's sign-off and is configured in `signoff/`.
   ECO level, the grade and the gated levels, and the gated levels' power,
   run in `make signoff`, not in CI. A clean clone of `585e68d` (release 1.2
   with its records) with an empty HOME passed all 35 steps of release 1.2's
-  CI in 21 minutes 50 seconds; CI with the gated levels (44 steps) is run
-  at each landing.
+  CI in 21 minutes 50 seconds; a clean clone of `d2c175b` (release 1.3 with
+  its records) with an empty HOME passed all 44 steps in 25 minutes 45
+  seconds.
 - `signoff` accepts `--record` or `--release`, not both in one run.
 
 `build/` is meant to be a link to a folder outside the checkout. Every result
