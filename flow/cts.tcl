@@ -22,8 +22,15 @@ foreach settings [level_settings cts.tcl] {
   source $settings
 }
 estimate_parasitics -placement
+if {[info exists spare_prefix]} {
+  source flow/spares.tcl
+  spare_flops_touchable 1
+}
 clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $tree_skew -buf_list $tree_buffers \
   -root_buf sg13g2_buf_16
+if {[info exists spare_prefix]} {
+  spare_flops_touchable 0
+}
 report_cts -out_file $build/reports/cts_tree.txt
 if {[info exists clock_gate_cell]} {
   source flow/clock_gates.tcl

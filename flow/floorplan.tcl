@@ -14,6 +14,10 @@ if {[info exists clock_gate_cell]} {
 
 # OUTLINE
 set cell_area [planned_cell_area]
+if {[info exists spare_prefix]} {
+  source flow/spares.tcl
+  lassign [spare_outline $cell_area] spare_groups cell_area
+}
 lassign [core_size $cell_area] core_width core_height
 set core_x [expr {ceil($core_margin / 0.48) * 0.48}]
 set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
@@ -98,6 +102,15 @@ foreach inst [$block getInsts] {
 
 # PINS
 source flow/$level/pins.tcl
+
+# SPARE CELLS
+if {[info exists spare_prefix]} {
+  file mkdir $build/reports
+  set placed [place_spare_groups $build/reports/spare_map.csv]
+  if {$placed != $spare_groups} {
+    error "$placed spare groups placed where the outline counted $spare_groups"
+  }
+}
 
 # REPORTS
 file mkdir $build/reports

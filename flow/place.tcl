@@ -9,6 +9,10 @@ foreach settings [level_settings place.tcl] {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+if {[info exists spare_prefix]} {
+  source flow/spares.tcl
+  pair_revision_cells
+}
 
 # SCAN CHAINS
 # Stitched by location once the flops have their global places.

@@ -137,6 +137,9 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_*df* $master]} {
     continue
   }
+  if {[info exists spare_prefix] && [string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
   set root [scan_clock_root [[$inst findITerm CLK] getNet]]
   if {[string match sg13g2_sdf* $master]} {
     dict lappend flops_by_root $root $inst

@@ -1,0 +1,1 @@
+source flow/acq_part_lp/place.tcl

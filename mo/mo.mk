@@ -1,0 +1,28 @@
+# RELEASE 1.4: THE METAL-ONLY ECO
+# STATUS.IDLE and revision 2, made in metal on the spared top. The patches in
+# mo/ change a copy of the spared sources (RTL, model and bench), and the
+# cases are written again from the patched model.
+MO_LEVEL := acq_top_mo
+MO_DIR := $(BUILD)/$(MO_LEVEL)
+MO_SRC := $(MO_DIR)/src
+MO_PATCHES := mo/rtl.patch $(wildcard mo/model.patch mo/bench.patch)
+
+.PHONY: mo-src
+mo-src: $(MO_SRC)/stamp
+
+$(MO_DIR)/stamps/src: FORCE $(SP_SRC)/stamp $(MO_PATCHES) \
+    $(shell find $(SP_SRC) -type f ! -name stamp ! -name '*.pyc' 2>/dev/null)
+	$(call stamp)
+$(MO_SRC)/stamp: $(MO_DIR)/stamps/src
+	@rm -rf $(MO_SRC)
+	@mkdir -p $(MO_SRC) $(MO_DIR)/logs
+	@cp -r $(SP_SRC)/. $(MO_SRC)/
+	@rm -f $(MO_SRC)/stamp
+	@rm -rf $(MO_SRC)/tests/cases/*/
+	@for patch in $(MO_PATCHES); do patch -s -p1 -d $(MO_SRC) < $$patch || exit 1; done
+	@python3 $(MO_SRC)/tests/gen_cases.py --out $(MO_SRC)/tests/cases > $(MO_DIR)/logs/cases.log
+	@touch $@
+	@echo "patched sources in $(MO_SRC)"
+
+# STAGE AND CHECKS OF THE ECO LEVEL
+include $(wildcard tools/mo.mk mo/stage.mk mo/checks.mk)
