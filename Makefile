@@ -673,3 +673,7 @@ include lp/lp.mk
 
 # STRICT ANTENNA DECK
 include checks/antenna.mk
+
+# RELEASE 1.4
+include sp/sp.mk
+include mo/mo.mk
