@@ -213,7 +213,7 @@ proc place_spare_groups {file} {
     # Every input low: data, scan enable, clock, and the flops' reset asserted
     set index 0
     foreach tie $ties {
-      set net [odb::dbNet_create $block [$tie getName]]
+      set net [odb::dbNet_create $block [string map {_tie _low} [$tie getName]]]
       [$tie findITerm L_LO] connect $net
       foreach iterm [lrange $inputs $index [expr {$index + $spare_tie_fanout - 1}]] {
         $iterm connect $net
