@@ -676,4 +676,6 @@ include checks/antenna.mk
 
 # RELEASE 1.4
 include sp/sp.mk
+include sp/views.mk
+include sp/checks.mk
 include mo/mo.mk

@@ -303,3 +303,61 @@ $(2)-check-views-fault: $$($(1)_HANDOFF_VIEWS)
 	@test $$$$(grep -c '^FAIL ' $$($(1)_VIEWS_FAULT)/check.txt) -eq 3
 	@echo "view check rejects the empty, the missing and the sourcing view of release $(3)"
 endef
+
+# CLOCK CHECKS OF A GATED PAIR
+# Both routed levels at the slow and fast corner, the top flat with every
+# partition copy, as for release 1.0. Every gated net is then listed with its
+# fanout and its worst sink slew at the typical corner, at which sign-off
+# judges clock slew, and at the slow corner for the record. The faults are
+# the pair's partition copy with release 1.0's clock faults, alone and in the
+# top, and a gated copy that lost one leaf buffer below a gate. $(1), $(2)
+# and $(3) are as for pair_checks.
+define gated_clock_checks
+$(1)_GATED_FAULT := $$($(1)_PART_TIMING)/gated_fault
+$(1)_GATED_CORNERS := typ slow
+# $$(1) level, $$(2) log, $$(3) corner, $$(4) partition layout, $$(5) more environment
+$(2)_clocks = $$(call $(2)_check_layout,$$(1),scripts/check_clocks.tcl,$$(2),CORNER=$$(3) PARTITION_LAYOUT=$$(4) $$(5))
+$(2)_gated = $$(call $(2)_check_layout,$$(1),scripts/check_gated_clocks.tcl,$$(2),CORNER=$$(3) PARTITION_LAYOUT=$$(4) $$(5))
+
+$(2)-clocks: $(2)-clocks-fault
+	@mkdir -p $$($(1)_PART_TIMING) $$($(1)_TOP_TIMING)
+	@failed=0; \
+	for corner in $$(TIMING_CORNERS); do \
+	  $$(foreach level,$$($(1)_LEVELS),log=$$(call $(2)_dir,$$(level))/checks/timing/clocks_$$$$corner.log; \
+	  $$(call $(2)_clocks,$$(level),$$$$log,$$$$corner,$$($(1)_PART_LAYOUT)) || failed=1; \
+	  grep -E $$(VERDICT_LINES)'|^clock check' $$$$log || echo "clock check $$(level) $$$$corner gave no verdict ($$$$log)";) \
+	done; \
+	for corner in $$($(1)_GATED_CORNERS); do \
+	  $$(foreach level,$$($(1)_LEVELS),log=$$(call $(2)_dir,$$(level))/checks/timing/gated_$$$$corner.log; \
+	  $$(call $(2)_gated,$$(level),$$$$log,$$$$corner,$$($(1)_PART_LAYOUT)) || { [ $$$$corner = slow ] || failed=1; }; \
+	  grep -E $$(VERDICT_LINES)'|^gated clock' $$$$log || echo "gated clock check $$(level) $$$$corner gave no verdict ($$$$log)";) \
+	done; \
+	test $$$$failed -eq 0
+
+$$($(1)_GATED_FAULT)/acq_part/final.spef: $$($(1)_PART_ROUTED) scripts/gated_clock_fault.tcl
+	@mkdir -p $$(@D)
+	@$$(call $(2)_check_layout,$$($(1)_PART),scripts/gated_clock_fault.tcl,$$($(1)_GATED_FAULT)/fault.log,\
+	  LAYOUT=$$($(1)_PART_LAYOUT) OUT=$$(@D))
+
+$(2)-clocks-fault: $$($(1)_CLOCK_FAULT)/acq_part/final.spef $$($(1)_GATED_FAULT)/acq_part/final.spef $$($(1)_TOP_ROUTED)
+	@mkdir -p $$($(1)_PART_TIMING) $$($(1)_TOP_FAULT)
+	@if $$(call $(2)_clocks,$$($(1)_PART),$$($(1)_CLOCK_FAULT)/clocks.log,slow,,LAYOUT=$$($(1)_CLOCK_FAULT)/acq_part); then \
+	  echo "clock check passed a $(3) partition with planted faults"; exit 1; \
+	fi
+	@for item in parasitics coverage insertion-clk skew-clk sram512-u_diff-u_sram pin_registers; do \
+	  grep -q "^FAIL .*-$$($(1)_PART)-slow-$$$$item " $$($(1)_CLOCK_FAULT)/clocks.log || { echo "missed $$$$item"; exit 1; }; \
+	done
+	@grep -q '^FAIL .*-$$($(1)_PART)-hold_cells ' $$($(1)_CLOCK_FAULT)/clocks.log
+	@if $$(call $(2)_clocks,$$($(1)_TOP),$$($(1)_TOP_FAULT)/clocks.log,slow,$$($(1)_CLOCK_FAULT)/acq_part); then \
+	  echo "clock check passed a $(3) top with a faulty partition"; exit 1; \
+	fi
+	@for item in insertion-clk_part0 skew-clk_part3 sram512-u_part1-u_diff-u_sram crossing_registers; do \
+	  grep -q "^FAIL .*-$$($(1)_TOP)-slow-$$$$item " $$($(1)_TOP_FAULT)/clocks.log || { echo "missed $$$$item"; exit 1; }; \
+	done
+	@grep -q '^FAIL .*-$$($(1)_TOP)-hold_cells-engine ' $$($(1)_TOP_FAULT)/clocks.log
+	@if $$(call $(2)_gated,$$($(1)_PART),$$($(1)_GATED_FAULT)/gated.log,typ,,LAYOUT=$$($(1)_GATED_FAULT)/acq_part); then \
+	  echo "gated clock check passed a $(3) partition without a leaf buffer"; exit 1; \
+	fi
+	@grep -q '^FAIL .*gated_clocks-$$($(1)_PART)-typ-.*over a limit' $$($(1)_GATED_FAULT)/gated.log
+	@echo "clock check rejects release 1.0's clock faults in the $(3) levels and a gated net of more than eight sinks"
+endef

@@ -21,9 +21,20 @@ result $prefix-parasitics [expr {$unannotated == 0}] \
 # CLOCK PINS
 # Early and late latency of the rising clock edge at each register clock pin,
 # SRAM clock pins included, keyed by the pin's name.
+# Unused spare flops have their clock pins tied low by their group and are
+# left out. A spare put to use by a metal change counts as any register.
 set register_pins [dict create]
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-  dict set register_pins [get_full_name $pin] [regsub {/[^/]+$} [get_full_name $pin] {}]
+  set instance [regsub {/[^/]+$} [get_full_name $pin] {}]
+  if {[info exists spare_prefix] && [string match ${spare_prefix}* [lindex [split $instance /] end]]} {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver ne "" && [get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tielo"} {
+      incr spare_flops
+      continue
+    }
+  }
+  dict set register_pins [get_full_name $pin] $instance
 }
 set pin_of_register [dict create]
 dict for {pin instance} $register_pins {
@@ -191,9 +202,10 @@ dict for {pin count} $clocks_of {
     incr shared
   }
 }
+set spare_note [expr {$spare_flops > 0 ? "; $spare_flops unused spare flops left out" : ""}]
 result $prefix-coverage [expr {$loose == 0 && $shared == 0 && [llength $untimed] == 0}] \
   "[dict size $register_pins] register clock pins in [dict size $domains] domains;\
-  $loose in none, $shared in two or reached by two clocks, [llength $untimed] without an arrival [lrange $untimed 0 2]"
+  $loose in none, $shared in two or reached by two clocks, [llength $untimed] without an arrival [lrange $untimed 0 2]$spare_note"
 
 # INSERTION DELAY AND SKEW
 dict for {domain sinks} $domains {

@@ -214,10 +214,33 @@ proc phase_of {root} {
   return -1
 }
 
+# SPARE FLOPS
+# An unused spare flop has its clock held by a tie cell of its own group, and
+# stays off the chains. A spare that a metal change has put to use is clocked
+# and is judged as every other flop.
+proc unused_spare {inst} {
+  global spare_prefix
+  if {![info exists spare_prefix] || ![string match ${spare_prefix}* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  return [expr {$driver ne "NULL" && [string match ${spare_prefix}* [[$driver getInst] getName]] &&
+    [string match sg13g2_tielo [master_of [$driver getInst]]]}]
+}
+
 # FLOPS BY DOMAIN
 set flop_domain [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[is_flop $inst]} {
+    if {[unused_spare $inst]} {
+      incr spare_flops
+      continue
+    }
     dict set flop_domain $inst [domain_of $inst CLK]
   }
 }
@@ -456,6 +479,9 @@ dict for {inst root} $flop_domain {
   }
 }
 set summary [lmap {name count} $non_scan_count {expr {"$count on $name"}}]
+if {$spare_flops > 0} {
+  lappend summary "$spare_flops unused spares"
+}
 result coverage [expr {[llength $missing] == 0 && [llength $unlisted] == 0 && [dict size $on_chain] > 0}] \
   "[dict size $on_chain] flops on chains[some {non-scan flops} $summary][some {scan flops on no chain} $missing][some {plain flops not listed as non-scan} $unlisted]"
 
