@@ -896,3 +896,76 @@ Requests that meet
      - ``rpt_valid`` falls at once and the rest of the report is lost. The
        next report starts with ``rpt_first`` high, and the receiver drops the
        part that it holds.
+
+
+Release 1.4
+-----------
+
+Release 1.4's base reads and captures the same values as release 1.3. Its
+metal-only ECO adds STATUS bit 3 (IDLE) and sets the revision to 2, which
+changes ID and IDCODE. Nothing else at the ports or registers changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Register
+     - Base
+     - ECO
+   * - ID (ring, 0x00)
+     - 16'hAC01
+     - 16'hAC02
+   * - IDCODE (TAP)
+     - 32'h1ACA_0001, version 1
+     - 32'h2ACA_0001, version 2
+   * - STATUS[3]
+     - 0
+     - IDLE
+
+With the ECO, STATUS reads as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 12 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x10
+     - STATUS
+     - RO
+     - 0
+     - [0] RUNNING, [1] REPORT_FULL, [2] ALIGNED, [3] IDLE, [7:4] SET,
+       [15:8] ALIGN_ERRORS
+
+IDLE is 1 while the engine's gated clocks are stopped and the report buffer is
+empty. It is 0 while ``rst_n`` is asserted and for 16 ``clk`` cycles after the
+reset synchronizer releases the engine, from a dwell's start fetch until the
+last word of the last report has been sent, during a BIST and for 16 cycles
+after run falls, and in scan mode.
+It crosses to the ring with the other status bits, so it reads 0 after
+``ring_rst_n`` until the next copy arrives, and a change is seen by reads
+within 20 ``ring_clk`` cycles. While ``rst_n`` is asserted, reads return the
+last copy from before the reset, which may show IDLE = 1. The specification, section "Release 1.4: spare
+cells and revision 2", gives its exact source.
+
+Stopping ``clk``
+~~~~~~~~~~~~~~~~
+
+A host that stops ``clk`` to save the clock power of the running top must wait
+for IDLE, because a report that waits in the report buffer, a read-out or a
+BIST still needs ``clk``.
+
+1. Write RUN = 0. A running dwell completes and reports.
+2. Read STATUS until IDLE is 1. Only reads whose frame starts at least 40
+   ``ring_clk`` cycles after the RUN write count, since the write takes up to
+   20 cycles to reach the engine and the status up to 20 to return.
+3. Stop ``clk``.
+
+While ``clk`` is stopped the ring keeps working. Writes are stored, and reads
+of STATUS and DWELLS return the last copy, with IDLE = 1. Writes reach the
+engine once ``clk`` runs again, so ``clk`` must run before RUN is set to 1, a
+BIST is started or scan mode is entered. With RUN = 1, IDLE reads 0 apart from
+a short time after ``rst_n``, because busy stays set between dwells.

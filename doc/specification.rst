@@ -1505,3 +1505,180 @@ a matching fault: busy without its hold and without the partitions and sorter,
 busy set only from the wait for a block, a hold counter that the run bit does
 not reload, and a hold of 24 cycles after a test. The names ``clk_part``,
 ``clk_eng`` and ``engine_busy`` in the top are kept for the gating bench.
+
+Release 1.4: spare cells and revision 2
+---------------------------------------
+
+Release 1.3's layouts hold no spare logic, and synthesis folds the engine's
+revision into the logic that reads it, so any change of function needs new
+base layers. Release 1.4 builds the gated engine of release 1.3 again with a
+reserve of spare cells and with revision bits that a change of metal alone can
+move. These base levels are ``acq_part_sp`` and ``acq_top_sp``. Their RTL
+differs from release 1.3's only in the revision cells, and their function at
+the ports, modes, clocks, constraints and gating are release 1.3's. A first
+metal-only ECO on the routed base top, ``acq_top_mo``, then adds STATUS bit 3
+(IDLE) and sets the revision to 2.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+The revision is 1 in the base. It is read in two places: the IDCODE version
+field (IDCODE bits [31:28]) and bits [3:0] of the ring register ID. Each of
+these eight bits comes from its own ``acq_revision_bit``, which holds a
+``sg13g2_tiehi`` (``u_tie_high``, pin ``L_HI``) and a ``sg13g2_tielo``
+(``u_tie_low``, pin ``L_LO``). Its parameter ``VALUE`` puts the bit's net on
+one of the two outputs and leaves the other open. Both cells carry ``keep``, so
+synthesis leaves them and the logic reads the tie net rather than a folded
+constant. The layout fixes each pair in place beside the register that reads
+it, and a later revision moves the net to the other cell of the pair by a
+change of Metal1, Via1 and Metal2 only.
+
+``VALUE`` of each instance is one bit of ``acq_pkg::REVISION``. The fixed parts
+of IDCODE and ID stay in ``acq_pkg::IDCODE`` and ``acq_pkg::RING_ID``. The
+layout finds the pairs by name: every instance path contains ``revision``, and
+the cells inside are ``u_tie_high`` and ``u_tie_low``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Instance
+     - Bit
+     - Base (revision 1)
+     - ECO (revision 2)
+   * - ``u_tap.u_revision0``
+     - IDCODE[28]
+     - 1, ``u_tie_high``
+     - 0, ``u_tie_low``
+   * - ``u_tap.u_revision1``
+     - IDCODE[29]
+     - 0, ``u_tie_low``
+     - 1, ``u_tie_high``
+   * - ``u_tap.u_revision2``, ``u_tap.u_revision3``
+     - IDCODE[31:30]
+     - 0, ``u_tie_low``
+     - 0, ``u_tie_low``
+   * - ``u_ring.u_regs.u_revision0``
+     - ID[0]
+     - 1, ``u_tie_high``
+     - 0, ``u_tie_low``
+   * - ``u_ring.u_regs.u_revision1``
+     - ID[1]
+     - 0, ``u_tie_low``
+     - 1, ``u_tie_high``
+   * - ``u_ring.u_regs.u_revision2``, ``u_ring.u_regs.u_revision3``
+     - ID[3:2]
+     - 0, ``u_tie_low``
+     - 0, ``u_tie_low``
+
+The base reads ID 16'hAC01 and captures IDCODE 32'h1ACA_0001, as releases 1.0
+to 1.3 do. After the ECO, ID reads 16'hAC02 and IDCODE captures 32'h2ACA_0001.
+The ECO moves four nets (bits 0 and 1 of each register).
+
+Spare cells
+~~~~~~~~~~~
+
+Both base levels carry groups of spare cells on a regular grid, at most 200 µm
+between neighbouring groups, over the standard-cell area only. No group lies in
+a macro's halo, a channel between partitions, the north-east keep-out or the
+rows of the pin strips. A group holds:
+
+- two ``sg13g2_sdfrbp_1`` scan flops with reset,
+- two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_2``,
+- one each of ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``,
+  ``sg13g2_o21ai_1``, ``sg13g2_buf_2`` and ``sg13g2_dlygate4sd3_1``.
+
+Inputs are tied through the group's own tie cells, the flops' clock pins held
+low and their resets asserted, and outputs are left open. The groups are placed
+and fixed before global placement, and the scan stitch and the chain check
+take them as non-scan, since a tied clock would otherwise form a domain of its
+own. They count in the 62% utilization.
+
+Status bit IDLE
+~~~~~~~~~~~~~~~
+
+IDLE tells a host when it may stop ``clk``. It is 1 only while the idle gating
+holds the partitions' and the engine units' clocks stopped and the report
+buffer is empty. In the top it is ``st_idle``, one NOR of ``engine_enable``
+and ``st_report_full``.
+
+``engine_enable`` (``u_test``) is low only in ``func`` with no busy bit, no
+BIST run bit and no hold count, and the partitions' root gates close with it.
+The report buffer keeps a running clock so that a waiting report can leave in
+idle, so REPORT_FULL is needed as well. IDLE is therefore 0:
+
+- while ``rst_n`` is asserted and for 16 cycles after ``rst_n_top`` is
+  released,
+- from the state that leaves the sequencer's idle for a dwell's start fetch
+  until the report of the last dwell has sent its last word (busy with its
+  17-cycle tail, then REPORT_FULL),
+- from the rise of the synchronized BIST run bit until 16 cycles after it
+  falls,
+- in scan mode.
+
+With RUN = 1 busy stays set between dwells, so IDLE stays 0. A start fetch
+that brings RUN = 0 sets busy for the fetch and its 17-cycle tail without a
+dwell. After ``rst_n`` with RUN = 1, IDLE can be 1 from the end of the hold
+until the engine's first copy of RUN arrives and the start fetch begins.
+
+IDLE reaches the ring through the status snapshot, as the other status bits
+do. ``snap_idle`` beside ``snap_status`` has no reset, and ``ring_idle`` beside
+``ring_status`` is cleared by ``ring_rst_n``, so IDLE reads 0 after a ring
+reset until the next copy arrives. A change reaches ring reads within 20
+``ring_clk`` cycles, like every status bit. The engine side sends no copy
+while ``rst_n`` is asserted or for 15 cycles after it, so ring reads in that
+time show the last copy from before the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bit
+     - Name
+     - Value
+   * - STATUS[3]
+     - IDLE
+     - 1 while ``engine_enable`` is low and REPORT_FULL is 0, as of the last
+       status copy. Read 0 in every release before the ECO.
+
+The ECO adds one ``nor2`` for ``st_idle``, the two snapshot flops and a
+change of bit 3 of the register file's read multiplexer, and moves the four
+revision nets. It may use at most 20 spare cells, counting any spare buffer
+that serves as a new clock or reset leaf, and it adds, removes, moves or
+resizes no cell. A used spare flop takes the reset of the register that it
+stands for, so the one for ``snap_idle`` has its reset pin held inactive and
+the one for ``ring_idle`` takes the ring domain's reset.
+
+Verification of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base must pass the locked bench, model and cases of release 1.3 unchanged,
+including the ID and IDCODE values. The ECO's bench differs from it in the
+expected ID (16'hAC02), IDCODE (32'h2ACA_0001) and STATUS bit 3, which the
+locked bench requires to be 0. With the engine idle, STATUS reads 16'h0008
+where the locked bench expects its reset value after a ring reset, and a
+write to STATUS answers with IDLE = 1, since a dropped write returns the value
+that the register holds. The model gives the new ID and marks bit 3 of STATUS
+as used. It models neither the TAP nor the status bits over time.
+
+Four RTL copies that take IDLE from the wrong signal stand as faults in the
+ECO level's sign-off, and the bench must fail on each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - IDLE taken from
+   * - ``idle_from_busy``
+     - the busy bit of ``u_seq`` without the reset and BIST hold and without
+       test mode, ``~(engine_busy | st_report_full)``, which reads 1 during a
+       BIST
+   * - ``idle_from_running``
+     - RUNNING, ``~(st_running | st_report_full)``, which reads 1 during a
+       BIST and during a start fetch
+   * - ``idle_inverted``
+     - the inverse, ``engine_enable | st_report_full``
+   * - ``idle_without_report``
+     - the gate enable alone, ``~engine_enable``, which reads 1 while a report
+       waits behind a low ``rpt_ready`` with RUN = 0
