@@ -83,12 +83,14 @@ proc spare_group_area {} {
 }
 
 # SITES
-# A regular grid over the core, from the level's pitch and phase. A group
+# A regular grid over the core, from the level's pitch (spare_pitch_y where
+# the rows are spaced otherwise) and phase. A group
 # stands at a grid point only if its box keeps clear of every macro's halo,
 # the level's own keep-outs and the rows along the core's edges, where the
 # pins come in. Points that fail are left empty, never moved.
 proc spare_sites {core_x core_y width height} {
-  global spare_pitch spare_edge_clearance row_height
+  global spare_pitch spare_pitch_y spare_edge_clearance row_height
+  set pitch_y [expr {[info exists spare_pitch_y] ? $spare_pitch_y : $spare_pitch}]
   lassign [spare_group_size] group_width group_height
   lassign [spare_phase $width $height] phase_x phase_y
   set blocked {}
@@ -100,7 +102,7 @@ proc spare_sites {core_x core_y width height} {
   }
   lappend blocked {*}[spare_keepouts $core_x $core_y $width $height]
   set sites {}
-  for {set grid_y $phase_y} {$grid_y < $height} {set grid_y [expr {$grid_y + $spare_pitch}]} {
+  for {set grid_y $phase_y} {$grid_y < $height} {set grid_y [expr {$grid_y + $pitch_y}]} {
     for {set grid_x $phase_x} {$grid_x < $width} {set grid_x [expr {$grid_x + $spare_pitch}]} {
       set x [expr {$core_x + round(($grid_x - $group_width / 2.0) / 0.48) * 0.48}]
       set y [expr {$core_y + round(($grid_y - $group_height / 2.0) / $row_height) * $row_height}]

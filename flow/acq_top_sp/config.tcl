@@ -22,3 +22,11 @@ proc spare_keepouts {core_x core_y width height} {
   set die_y [expr {2 * $core_y + $height}]
   return [list [list [expr {$die_x - $keepout_size}] [expr {$die_y - $keepout_size}] $die_x $die_y]]
 }
+
+# PARTITION CLOCKS
+# Routed, a partition clock buffer chosen on the tree's estimates put the
+# partitions' pin registers 0.07 ns later than the top's crossing registers
+# (0.19 ns later than estimated against 0.12 ns for the top's), so the
+# buffer aims that much early.
+set partition_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set partition_clock_routed_excess 0.07
