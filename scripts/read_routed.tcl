@@ -41,9 +41,29 @@ if {$level eq $partition} {
 
 # PARASITICS
 # Every driver must have extracted wires, or a check would pass on ideal ones.
-with_output_to_variable annotation {report_parasitic_annotation}
+# An output that drives nothing (an unused spare, the open cell of a revision
+# pair) has no wire to extract and is counted apart.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set open_outputs 0
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   set unannotated -1
   set partial -1
+} elseif {$unannotated > 0} {
+  set listing 0
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set listing 1
+    } elseif {[regexp {^Found} $line]} {
+      set listing 0
+    } elseif {$listing && [string trim $line] ne ""} {
+      set pin [get_pins -quiet [string trim $line]]
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $pin] == 1 && ([llength $net] == 0 ||
+          [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1)} {
+        incr open_outputs
+      }
+    }
+  }
+  set unannotated [expr {$unannotated - $open_outputs}]
 }

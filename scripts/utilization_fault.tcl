@@ -4,7 +4,7 @@ read_db [expr {[info exists ::env(DB)] ? $::env(DB) : "build/acq_part/scan.odb"}
 set block [ord::get_db_block]
 set count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
     continue
   }
   incr count
