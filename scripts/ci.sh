@@ -1,5 +1,5 @@
 #!/bin/bash
-# Every landing: function checks at every level, the flow at full size with the ECO stage, the 133 MHz grade and the gated levels, early sign-off and the own checks of release 1.0, the grade and the gated levels.
+# Every landing: function checks at every level, the flow at full size with the ECO stage, the 133 MHz grade, the gated and the spared levels, early sign-off and the own checks of release 1.0, the grade, the gated and the spared levels.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -39,11 +39,11 @@ after() {
 }
 
 # FIRST STEPS
-# The patched sources are made once here, because the ECO level and the
-# grade read them from several lanes.
+# The patched sources are made once here, because the ECO level, the grade,
+# the gated and the spared levels read them from several lanes.
 step model /usr/bin/python3 -m pytest -q tests/test_model.py
 step lock signoff lock
-step eco-sources make eco-src
+step eco-sources make eco-src lp-src sp-src
 
 # FUNCTION AT EACH LEVEL
 release_function() {
@@ -67,6 +67,13 @@ grade_function() {
     --out build/ci/acq_part_133.function
 }
 
+sp_function() {
+  step sp-top-function signoff run signoff/acq_top_sp.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
+    --out build/ci/acq_top_sp.function
+  step sp-part-function signoff run signoff/acq_part_sp.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
+    --out build/ci/acq_part_sp.function
+}
+
 lp_function() {
   step lp-top-function signoff run signoff/acq_top_lp.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
     --out build/ci/acq_top_lp.function
@@ -77,15 +84,17 @@ lp_function() {
 # FLOW AND OWN CHECKS
 # Two makes that judge the same stamps at once can overwrite each other's,
 # so every make of release 1.0 and the ECO level runs in one lane, every
-# make of the grade in another and every make of the gated levels in a third.
+# make of the grade in another, every make of the gated levels in a third
+# and every make of the spared levels in a fourth.
 # The views span all levels, so each lane's makes wait for the others' flows
 # or for the views. The gated lane takes the patched sources as the first
-# steps left them (-o), since its sources stage reads them.
+# steps left them (-o), since its sources stage reads them, and so does the
+# spared lane with the gated sources.
 release_flow() {
   step flow make final THREADS=$MAKE_THREADS
   step eco-stage make eco THREADS=$MAKE_THREADS
   step docs make docs
-  after grade-flow lp-flow
+  after grade-flow lp-flow sp-flow
   step views make check-views THREADS=$MAKE_THREADS
   step floorplan make check-floorplan THREADS=$MAKE_THREADS
   step scan make check-scan THREADS=$MAKE_THREADS
@@ -131,6 +140,23 @@ lp_flow() {
   step lp-scan make lp-scan lp-scan-sim THREADS=$MAKE_THREADS -o $sources
 }
 
+sp_flow() {
+  local only=routing,antenna,slack,constrained
+  local sources="-o build/acq_top_eco/src/stamp -o build/acq_top_lp/src/stamp"
+  step sp-flow make sp-gds THREADS=$MAKE_THREADS $sources
+  step sp-part-layout signoff run signoff/acq_part_sp.toml --only $only -j $LAYOUT_CORES \
+    --out build/ci/acq_part_sp.layout
+  step sp-top-layout signoff run signoff/acq_top_sp.toml --only $only -j $LAYOUT_CORES \
+    --out build/ci/acq_top_sp.layout
+  step sp-part-early signoff run signoff/acq_part_sp.toml --early build/acq_part_sp/place.def -j $LAYOUT_CORES \
+    --out build/ci/acq_part_sp.early
+  step sp-top-early signoff run signoff/acq_top_sp.toml --early build/acq_top_sp/place.def -j $LAYOUT_CORES \
+    --out build/ci/acq_top_sp.early
+  after views
+  step sp-floorplan make sp-floorplan sp-spares THREADS=$MAKE_THREADS $sources
+  step sp-scan make sp-scan sp-spare-scan-fault sp-scan-sim THREADS=$MAKE_THREADS $sources
+}
+
 # ROUTED AND PLACED LEVELS
 # Router rules, opens, antennas, slack and constraints on each routed level,
 # and the constraints and taps on each placed one.
@@ -153,9 +179,11 @@ release_function &
 eco_function &
 grade_function &
 lp_function &
+sp_function &
 release_flow &
 grade_flow &
 lp_flow &
+sp_flow &
 release_layout &
 
 # VERDICTS
@@ -163,11 +191,12 @@ release_layout &
 # A step whose lane ended without its status did not run, and fails.
 STEPS=(
   model lock part-function top-function eco-sources eco-function part-checkers grade-part-function grade-top-function
-  lp-part-function lp-top-function
-  flow eco-stage grade-flow lp-flow docs views
+  lp-part-function lp-top-function sp-part-function sp-top-function
+  flow eco-stage grade-flow lp-flow sp-flow docs views
   part-layout top-layout eco-layout grade-part-layout grade-top-layout lp-part-layout lp-top-layout
-  part-early top-early eco-early grade-part-early grade-top-early lp-part-early lp-top-early
-  floorplan scan scan-sim grade-floorplan grade-scan lp-floorplan lp-scan
+  sp-part-layout sp-top-layout
+  part-early top-early eco-early grade-part-early grade-top-early lp-part-early lp-top-early sp-part-early sp-top-early
+  floorplan scan scan-sim grade-floorplan grade-scan lp-floorplan lp-scan sp-floorplan sp-scan
   xcheck bist-sim equivalence
   clocks flat-timing ir-shift
 )
