@@ -56,3 +56,9 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 026e,acq_top_lp,10025,route,0.000,0.076,0.000,0.064,0,0,278570,,as 026d without the partition clock buffers; crossing registers 0.072 / 0.042 ns; recovery 355 cells (+0.797 to +0.076 on sign-off's maximum extraction); whole sign-off PASS (+0.103 / +0.068)
 027b,acq_part_lp acq_top_lp,,route,,,,,,,,,stricter antenna deck on the gated levels' final GDS: no marker on any rule
 029,all seven levels,,signoff,,,,,,,,,release run of make signoff from a clean clone of a99d8ee: SIGNOFF PASS at all seven levels with --release; own checks, power and views pass; 88.8 minutes
+030a,acq_part_sp,25442,route,,,,,0,0,,,spare grid 180 um from the core's corner: 24 groups; registers in the bank channel 326 um from a group
+030b,acq_part_sp,25442,route,0.000,0.108,0.000,0.118,0,0,,,grid on the bank channels: 31 groups; a group at the channel crossing; sign-off electrical 64.86 fF on a bank output (limit 64) after recovery
+030c,acq_part_sp,25442,floorplan,,,,,,-,,,grid beside the crossing: 32 groups; die 1249647 um2 over the goal of 1249000
+030d,acq_part_sp,25442,route,0.000,0.237,0.000,0.138,0,0,570954,,grid 180 x 186 centred with the crossing and the north pin strip clear: 29 groups; die 1244374 um2; sign-off all but record PASS (+0.214 / +0.128)
+030e,acq_top_sp,10059,route,,,,,0,0,,,top with 25 groups without partition clock buffers: crossing registers 0.138 ns from their mean (fails 0.1)
+030f,acq_top_sp,10059,route,0.000,0.598,0.000,0.090,0,0,286200,,partition clock buffers aimed 0.07 ns early (buf_8): crossing registers 0.068 / 0.028 ns; recovery to 0.2 ns (+0.423 to +0.341); sign-off all but record and levels PASS (+0.383 / +0.056)
