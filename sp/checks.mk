@@ -24,13 +24,20 @@ SP_REVISION_PAIRS := 8
 sp_spares = $(SPARE_CHECK) $(2) --level $(1) $(foreach lef,$(SP_SPARE_LEFS),--lef $(lef)) \
   --revision-pairs $$(if [ $(1) = $(SP_TOP) ]; then echo $(SP_REVISION_PAIRS); else echo 0; fi) > $(3) 2>&1
 
-.PHONY: sp-spares sp-spares-fault sp-revision-fault sp-spare-scan-fault
+.PHONY: sp-spares sp-spares-fault sp-revision-fault sp-spare-scan-fault sp-spare-maps
 SP_OWN_CHECKS += sp-spares sp-spare-scan-fault
 sp-checks: sp-spares sp-spare-scan-fault
 
 sp-spares: sp-spares-fault sp-revision-fault $(foreach level,$(SP_LEVELS),$(addprefix $(BUILD)/$(level)/,place.def final.def))
 	@mkdir -p $(SP_PART_CHECKS) $(SP_TOP_CHECKS)
 	@failed=0; \
+	for level in $(SP_LEVELS); do \
+	  if cmp -s doc/spares/$$level.csv $(BUILD)/$$level/reports/spare_map.csv; then \
+	    echo "PASS     spares-$$level-map doc/spares/$$level.csv equals the floorplan's map"; \
+	  else \
+	    echo "FAIL     spares-$$level-map doc/spares/$$level.csv differs from the floorplan's map: make sp-spare-maps"; failed=1; \
+	  fi; \
+	done; \
 	for level in $(SP_LEVELS); do \
 	  for stage in place final; do \
 	    report=$(BUILD)/$$level/checks/spares_$$stage.txt; \
@@ -46,9 +53,21 @@ sp-spares-fault: $(BUILD)/$(SP_PART)/final.def scripts/spare_fault.py
 	@if $(call sp_spares,$(SP_PART),$(SP_SPARE_FAULT)/final.def,$(SP_SPARE_FAULT)/check.txt); then \
 	  echo "spare check passed a spared partition with a moved group and a foreign input"; exit 1; \
 	fi
+	@awk -F, -v OFS=, 'NR == 2 {$$2 = $$2 + 0.48} {print}' doc/spares/$(SP_PART).csv > $(SP_SPARE_FAULT)/map.csv
+	@if cmp -s $(SP_SPARE_FAULT)/map.csv $(BUILD)/$(SP_PART)/reports/spare_map.csv; then \
+	  echo "map comparison passed a map with a cell one site off"; exit 1; \
+	fi
 	@grep -q '^FAIL .*spares-$(SP_PART)-halos ' $(SP_SPARE_FAULT)/check.txt
 	@grep -q '^FAIL .*spares-$(SP_PART)-ties ' $(SP_SPARE_FAULT)/check.txt
-	@echo "spare check rejects the spared partition with a group in the 512x64 halo and a foreign spare input"
+	@echo "spare check rejects the spared partition with a group in the 512x64 halo and a foreign spare input, and the map one site off"
+
+# SPARE MAPS
+# The floorplan stage writes each level's map (group, place, instance,
+# cell), and the committed copies under doc/spares must equal them.
+sp-spare-maps: $(foreach level,$(SP_LEVELS),$(BUILD)/$(level)/floorplan.odb)
+	@mkdir -p doc/spares
+	@for level in $(SP_LEVELS); do cp $(BUILD)/$$level/reports/spare_map.csv doc/spares/$$level.csv; done
+	@wc -l doc/spares/*.csv
 
 sp-revision-fault: $(BUILD)/$(SP_TOP)/final.def scripts/spare_fault.py
 	@mkdir -p $(SP_TOP_CHECKS)/revision_fault
