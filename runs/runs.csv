@@ -62,3 +62,4 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 030d,acq_part_sp,25442,route,0.000,0.237,0.000,0.138,0,0,570954,,grid 180 x 186 centred with the crossing and the north pin strip clear: 29 groups; die 1244374 um2; sign-off all but record PASS (+0.214 / +0.128)
 030e,acq_top_sp,10059,route,,,,,0,0,,,top with 25 groups without partition clock buffers: crossing registers 0.138 ns from their mean (fails 0.1)
 030f,acq_top_sp,10059,route,0.000,0.598,0.000,0.090,0,0,286200,,partition clock buffers aimed 0.07 ns early (buf_8): crossing registers 0.068 / 0.028 ns; recovery to 0.2 ns (+0.423 to +0.341); sign-off all but record and levels PASS (+0.383 / +0.056)
+031,acq_part_sp acq_top_sp,,signoff,,,,,,,,,recording runs: SIGNOFF PASS at both levels (+0.214 / +0.127 and +0.383 / +0.056); partition mutants 83.3% by the design's own bench alone (release bar 85%)

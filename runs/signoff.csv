@@ -44,6 +44,21 @@ acq_part-lp,setup_slack_ns,0.186756
 acq_part-lp,synth_cells,25442
 acq_part-lp,timed_endpoints,46547
 acq_part-lp,wire_length_um,1.42484e+06
+acq_part-sp,bench_block_cycles,9396
+acq_part-sp,bench_lastseg_from_ns,296220
+acq_part-sp,bench_lastseg_to_ns,304260
+acq_part-sp,cell_area_um2,570954
+acq_part-sp,core_area_um2,1.21802e+06
+acq_part-sp,die_area_um2,1.24437e+06
+acq_part-sp,excepted_endpoints,0
+acq_part-sp,exceptions,7
+acq_part-sp,hold_slack_ns,0.127498
+acq_part-sp,period_ns,8
+acq_part-sp,power_mw,22.9766
+acq_part-sp,setup_slack_ns,0.214456
+acq_part-sp,synth_cells,25442
+acq_part-sp,timed_endpoints,46547
+acq_part-sp,wire_length_um,1.40126e+06
 acq_top,bench_block_cycles,9396
 acq_top,bench_lastseg_from_ns,296220
 acq_top,bench_lastseg_to_ns,304260
@@ -112,3 +127,20 @@ acq_top-lp,setup_slack_ns,0.103429
 acq_top-lp,synth_cells,10025
 acq_top-lp,timed_endpoints,33449
 acq_top-lp,wire_length_um,1.12109e+06
+acq_top-sp,bench_block_cycles,9396
+acq_top-sp,bench_lastseg_from_ns,296220
+acq_top-sp,bench_lastseg_to_ns,304260
+acq_top-sp,cell_area_um2,286200
+acq_top-sp,core_area_um2,6.13296e+06
+acq_top-sp,die_area_um2,6.65522e+06
+acq_top-sp,excepted_endpoints,10996
+acq_top-sp,exceptions,46
+acq_top-sp,hold_slack_ns,0.055651
+acq_top-sp,max_delays_ns,8
+acq_top-sp,multicycles,17
+acq_top-sp,period_ns,8
+acq_top-sp,power_mw,100.687
+acq_top-sp,setup_slack_ns,0.382743
+acq_top-sp,synth_cells,10059
+acq_top-sp,timed_endpoints,33445
+acq_top-sp,wire_length_um,1.1409e+06
