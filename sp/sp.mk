@@ -9,7 +9,7 @@ SP_TOP := acq_top_$(SP)
 SP_LEVELS := $(SP_PART) $(SP_TOP)
 SP_DIR := $(BUILD)/$(SP_TOP)
 SP_SRC := $(SP_DIR)/src
-SP_PATCH := sp/rtl.patch
+SP_PATCHES := sp/rtl.patch $(wildcard sp/bench.patch)
 SP_RTL := $(shell jq -r '.files[]' designs/$(SP_TOP).json 2>/dev/null)
 RTL_$(SP)_acq_part := $(SP_RTL)
 RTL_$(SP)_acq_top := $(SP_RTL)
@@ -18,7 +18,7 @@ RTL_$(SP)_acq_top := $(SP_RTL)
 .PHONY: sp-src
 sp-src: $(SP_SRC)/stamp
 
-$(SP_DIR)/stamps/src: FORCE $(LP_SRC)/stamp $(SP_PATCH) \
+$(SP_DIR)/stamps/src: FORCE $(LP_SRC)/stamp $(SP_PATCHES) \
     $(shell find $(LP_SRC) -type f ! -name stamp ! -name '*.pyc' 2>/dev/null)
 	$(call stamp)
 $(SP_SRC)/stamp: $(SP_DIR)/stamps/src
@@ -26,7 +26,7 @@ $(SP_SRC)/stamp: $(SP_DIR)/stamps/src
 	@mkdir -p $(SP_SRC) $(SP_DIR)/logs
 	@cp -r $(LP_SRC)/. $(SP_SRC)/
 	@rm -f $(SP_SRC)/stamp
-	@patch -s -p1 -d $(SP_SRC) < $(SP_PATCH)
+	@for patch in $(SP_PATCHES); do patch -s -p1 -d $(SP_SRC) < $$patch || exit 1; done
 	@touch $@
 	@echo "spared sources in $(SP_SRC)"
 
