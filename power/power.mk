@@ -1,15 +1,18 @@
 # POWER BY UNIT AND KIND
 # An engine's routed netlists (a partition and its top) with their hand-off
-# parasitics at typical RC and the typical corner, in three windows: the last
+# parasitics at typical RC and the typical corner, in four windows: the last
 # segment of a block that sign-off measures, the whole block that ends with
-# it, and idle. Release 1.1 by default (make power-baseline), the gated
-# levels with make power-lp. The levels must be routed and their hand-off
-# views written first; nothing here builds them.
+# it, idle, and that block on until its dwell's report has left. Release 1.1
+# by default (make power-baseline), the gated levels of release 1.3 with make
+# power-lp and the spared levels of release 1.4 with make power-sp. The levels
+# must be routed and their hand-off views written first; nothing here builds
+# them.
 POWER_PARTITION ?= acq_part
 POWER_TOP ?= acq_top_eco
 POWER_SOURCES ?= $(BUILD)/acq_top_eco/src
 POWER_SIGNOFF_PARTITION ?= acq_part
 POWER_SIGNOFF_TOP ?= acq_top-eco
+POWER_SIGNOFF_CSV ?= runs/signoff.csv
 POWER_OUT := $(BUILD)/power/$(POWER_TOP)
 
 POWER_PARTITION_UNITS := u_ctl u_nco u_pmf u_coh u_diff u_bist
@@ -57,12 +60,16 @@ $(POWER_OUT)/models/cells.v: scripts/power/cell_models.py $(POWER_LIBERTY)
 
 # SIMULATIONS
 # The workload run of the level's bench, and our idle bench, each on both
-# netlists with every partition copy as the partition's netlist.
-$(POWER_OUT)/workload/files.f: $(POWER_OUT)/stamps/inputs $(POWER_OUT)/models/cells.v
+# netlists with every partition copy as the partition's netlist. A monitor
+# bound into the bench prints when each report's last word leaves.
+$(POWER_OUT)/workload/files.f: $(POWER_OUT)/stamps/inputs $(POWER_OUT)/models/cells.v scripts/power/report_monitor.sv
 	@mkdir -p $(@D)
+	@echo 'bind $(POWER_BENCH_TOP) acq_report_monitor u_report_monitor (.clk(clk), .rpt_valid(rpt_valid),' \
+	  '.rpt_ready(rpt_ready), .rpt_first(rpt_first), .rpt_data(rpt_data));' > $(@D)/report_bind.sv
 	@{ for file in $(POWER_OUT)/models/cells.v $(POWER_SRAM_MODELS) $(POWER_PARTITION_NETLIST) $(POWER_TOP_NETLIST) \
 	    $(POWER_SOURCES)/rtl/acq_pkg.sv; do echo $$file; done; \
-	  jq -r '.bench.files[]' $(POWER_SOURCES)/design.json | sed 's#^#$(POWER_SOURCES)/#'; } > $@
+	  jq -r '.bench.files[]' $(POWER_SOURCES)/design.json | sed 's#^#$(POWER_SOURCES)/#'; \
+	  echo scripts/power/report_monitor.sv; echo $(@D)/report_bind.sv; } > $@
 
 $(POWER_OUT)/idle/files.f: $(POWER_OUT)/stamps/inputs $(POWER_OUT)/models/cells.v scripts/power/idle_tb.sv
 	@mkdir -p $(@D)
@@ -78,9 +85,10 @@ $(POWER_OUT)/%/obj/sim: $(POWER_OUT)/%/files.f scripts/power/activity.cpp tools/
 	@echo "built $@"
 
 # WINDOWS
-# A first workload run finds sign-off's window and the half releases around
-# it; the second takes cumulative snapshots of the toggles at the windows'
-# edges, and each window is the difference of two snapshots.
+# A first workload run finds sign-off's window, the half releases around it
+# and the end of the dwell's report; the second takes cumulative snapshots of
+# the toggles at the windows' edges, and each window is the difference of two
+# snapshots.
 $(POWER_OUT)/windows.txt: $(POWER_OUT)/workload/obj/sim scripts/power/windows.py
 	@$(call power_run,$(POWER_OUT)/workload/obj,+test=workload +period_ns=$(POWER_PERIOD_NS),$(POWER_OUT)/workload/run.log)
 	python3 scripts/power/windows.py $(POWER_OUT)/workload/run.log $(POWER_PERIOD_NS) $@
@@ -102,6 +110,10 @@ $(POWER_OUT)/block.saif: $(POWER_OUT)/workload/traced scripts/power/saif_window.
 	python3 scripts/power/saif_window.py $(POWER_OUT)/workload/activity_$$($(call power_window,block_from_ns)).saif \
 	  $(POWER_OUT)/workload/activity_$$($(call power_window,lastseg_to_ns)).saif $@
 
+$(POWER_OUT)/readout.saif: $(POWER_OUT)/workload/traced scripts/power/saif_window.py
+	python3 scripts/power/saif_window.py $(POWER_OUT)/workload/activity_$$($(call power_window,block_from_ns)).saif \
+	  $(POWER_OUT)/workload/activity_$$($(call power_window,readout_to_ns)).saif $@
+
 $(POWER_OUT)/idle.saif: $(POWER_OUT)/idle/obj/sim scripts/power/saif_window.py
 	@rm -f $(POWER_OUT)/idle/activity_*.saif
 	@$(call power_run,$(POWER_OUT)/idle/obj,+idle_from_ns=$(POWER_IDLE_FROM_NS) +idle_to_ns=$(POWER_IDLE_TO_NS) \
@@ -122,6 +134,7 @@ power_verdict = grep -h '^POWER FAIL' $(1) || tail -n 5 $(1)
 
 POWER_SCOPE_workload = TOP/$(POWER_BENCH_TOP)/dut
 POWER_SCOPE_block = TOP/$(POWER_BENCH_TOP)/dut
+POWER_SCOPE_readout = TOP/$(POWER_BENCH_TOP)/dut
 POWER_SCOPE_idle := TOP/acq_idle_tb/dut
 $(POWER_OUT)/partition/%.tsv: $(POWER_OUT)/%.saif scripts/power/power.tcl
 	@mkdir -p $(@D)
@@ -139,22 +152,23 @@ $(POWER_OUT)/top/%.tsv: $(POWER_OUT)/%.saif scripts/power/power.tcl
 
 # REPORT
 # Sign-off's window must agree with sign-off's figures within 3% before the
-# block and idle figures are written. Once against an engine figure of
+# other windows' figures are written. Once against an engine figure of
 # sign-off raised by 4%, which must fail.
-POWER_TABLES := $(foreach level,partition top,$(foreach window,workload block idle,$(POWER_OUT)/$(level)/$(window).tsv))
+POWER_WINDOWS := workload block idle readout
+POWER_TABLES := $(foreach level,partition top,$(foreach window,$(POWER_WINDOWS),$(POWER_OUT)/$(level)/$(window).tsv))
 power_report = python3 scripts/power/report.py --partition $(POWER_OUT)/partition --top $(POWER_OUT)/top \
   --partition-units "$(POWER_PARTITION_UNITS)" --top-units "$(POWER_TOP_UNITS)" \
   --windows $(POWER_OUT)/windows.txt --period-ns $(POWER_PERIOD_NS) --signoff $(1) \
   --signoff-partition $(POWER_SIGNOFF_PARTITION) --signoff-top $(POWER_SIGNOFF_TOP) --output $(2) --tables $(3)
-$(POWER_OUT)/report.txt: $(POWER_TABLES) $(POWER_OUT)/windows.txt scripts/power/report.py runs/signoff.csv
+$(POWER_OUT)/report.txt: $(POWER_TABLES) $(POWER_OUT)/windows.txt scripts/power/report.py $(POWER_SIGNOFF_CSV)
 	@mkdir -p $(POWER_FAULT)
-	@awk -F, -v OFS=, '$$1 == "$(POWER_SIGNOFF_TOP)" && $$2 == "power_mw" {$$3 = $$3 * 1.04} {print}' runs/signoff.csv \
-	  > $(POWER_FAULT)/signoff.csv
+	@awk -F, -v OFS=, '$$1 == "$(POWER_SIGNOFF_TOP)" && $$2 == "power_mw" {$$3 = $$3 * 1.04} {print}' \
+	  $(POWER_SIGNOFF_CSV) > $(POWER_FAULT)/signoff.csv
 	@if $(call power_report,$(POWER_FAULT)/signoff.csv,$(POWER_FAULT)/report.txt,$(POWER_FAULT)/tables.rst) \
 	    > $(POWER_FAULT)/report.log 2>&1; then \
 	  echo "the calibration passed against a sign-off figure 4% higher"; exit 1; fi
 	@grep -h '^FAIL engine\|^POWER FAIL calibration' $(POWER_FAULT)/report.log
-	@$(call power_report,runs/signoff.csv,$@.new,$(POWER_OUT)/tables.rst)
+	@$(call power_report,$(POWER_SIGNOFF_CSV),$@.new,$(POWER_OUT)/tables.rst)
 	@mv $@.new $@
 
 # BAD INPUTS
@@ -180,8 +194,30 @@ power-fault: $(POWER_OUT)/workload.saif scripts/power/power.tcl
 	@grep -h '^POWER FAIL no parasitics' $(POWER_FAULT)/absent.log
 	@echo "power analysis rejects the thin activity file, the thin parasitics and the missing ones"
 
-.PHONY: power power-baseline power-lp
-power: power-fault $(POWER_OUT)/report.txt
+# Once on copies of the workload log in which the report of the window's
+# dwell never ends, starts a cycle late or belongs to no dwell that ends
+# with the block, each of which must stop the read-out window.
+power_windows_fault = python3 scripts/power/windows.py $(POWER_FAULT)/$(1).log $(POWER_PERIOD_NS) \
+  $(POWER_FAULT)/$(1)_windows.txt > $(POWER_FAULT)/$(1)_windows.log 2>&1
+.PHONY: power-windows-fault
+power-windows-fault: $(POWER_OUT)/windows.txt
+	@mkdir -p $(POWER_FAULT)
+	@dwell=$$($(call power_window,readout_dwell)); \
+	  sed "/^power: report of dwell $$dwell from /d" $(POWER_OUT)/workload/run.log > $(POWER_FAULT)/no_end.log; \
+	  awk -v dwell=$$dwell '$$1 == "power:" && $$5 == dwell {$$8 = $$8 + 1} {print}' $(POWER_OUT)/workload/run.log \
+	    > $(POWER_FAULT)/late_start.log
+	@blocks=$$(( $$($(call power_window,block)) + 2 )); \
+	  sed "s/^\(case workload: .*, N = \)[0-9]*/\1$$blocks/" $(POWER_OUT)/workload/run.log > $(POWER_FAULT)/no_dwell.log
+	@if $(call power_windows_fault,no_end); then echo "the read-out window passed without its report's end"; exit 1; fi
+	@grep -h 'reports of dwell .* left the report port' $(POWER_FAULT)/no_end_windows.log
+	@if $(call power_windows_fault,late_start); then echo "the read-out window passed a late report"; exit 1; fi
+	@grep -h 'but the bench saw it start' $(POWER_FAULT)/late_start_windows.log
+	@if $(call power_windows_fault,no_dwell); then echo "the read-out window passed a block that ends no dwell"; exit 1; fi
+	@grep -h 'ends no dwell' $(POWER_FAULT)/no_dwell_windows.log
+	@echo "the read-out window rejects a missing report end, a late report and a block that ends no dwell"
+
+.PHONY: power power-baseline power-lp power-sp
+power: power-fault power-windows-fault $(POWER_OUT)/report.txt
 	@cat $(POWER_OUT)/report.txt
 
 power-baseline: power
@@ -189,3 +225,7 @@ power-baseline: power
 power-lp:
 	$(MAKE) power POWER_PARTITION=acq_part_lp POWER_TOP=acq_top_lp POWER_SOURCES=$(BUILD)/acq_top_lp/src \
 	  POWER_SIGNOFF_PARTITION=acq_part-lp POWER_SIGNOFF_TOP=acq_top-lp
+
+power-sp:
+	$(MAKE) power POWER_PARTITION=acq_part_sp POWER_TOP=acq_top_sp POWER_SOURCES=$(BUILD)/acq_top_sp/src \
+	  POWER_SIGNOFF_PARTITION=acq_part-sp POWER_SIGNOFF_TOP=acq_top-sp

@@ -29,10 +29,30 @@ if {![file exists $spef]} {
 if {[catch {read_spef $spef} message]} {
   stop "no parasitics: $spef could not be read: $message"
 }
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers[^\n]*\n(.*)Found (\d+) partially unannotated drivers} $annotation \
+    -> unannotated listing partial]} {
   stop "no parasitics: the annotation report of $spef could not be read"
+}
+
+# Open outputs, such as the spare cells' and that of the unused tie cell
+# in each revision pair, drive no net or a net without a load. Such a net
+# has no wire to extract, so these drivers are taken off the count. A pin
+# that cannot be looked up stays on it.
+set open_outputs 0
+foreach name [split $listing \n] {
+  set iterm [[ord::get_db_block] findITerm [string trim $name]]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    incr open_outputs
+  }
+}
+set unannotated [expr {$unannotated - $open_outputs}]
+if {$open_outputs > 0} {
+  puts "parasitics: $open_outputs open outputs without a load"
 }
 if {$unannotated > 0 || $partial > 0} {
   stop "parasitics missing: $unannotated drivers without and $partial only partly covered by $spef"

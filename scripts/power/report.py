@@ -7,7 +7,8 @@ from collections import defaultdict
 
 KINDS = [('clock_tree', 'clock tree'), ('register_clock', 'register clock pins'), ('logic', 'logic'),
          ('sram', 'SRAMs'), ('leakage', 'leakage')]
-WINDOWS = [('workload', 'sign-off window (last segment)'), ('block', 'whole block'), ('idle', 'idle')]
+WINDOWS = [('workload', 'sign-off window (last segment)'), ('block', 'whole block'), ('idle', 'idle'),
+           ('readout', 'whole block with its read-out')]
 LIMIT_PCT = 3.0
 
 
@@ -109,7 +110,8 @@ def main():
     calibration = '\n'.join(lines) + '\n'
     if failed:
         with open(arguments.output, 'w') as handle:
-            handle.write(calibration + '\nThe block and idle figures do not count until the calibration passes.\n')
+            handle.write(calibration + '\nThe block, idle and read-out figures do not count until the calibration '
+                         'passes.\n')
         sys.stdout.write(calibration)
         sys.exit('POWER FAIL calibration against sign-off is off by more than %.0f%%' % LIMIT_PCT)
 
@@ -118,6 +120,7 @@ def main():
     rst = []
     figures = []
     block_ns = int(windows['block_cycles']) * arguments.period_ns
+    readout_ns = int(windows['readout_cycles']) * arguments.period_ns
     for window, title in WINDOWS:
         scopes, part, top = tables[window]
         first = part[scopes[0]]
@@ -148,6 +151,10 @@ def main():
         if window == 'block':
             figures.append('block energy %.3f mW x %.3f us = %.1f nJ (%s cycles)'
                            % (engine_mw, block_ns / 1000, engine_mw * block_ns / 1000, windows['block_cycles']))
+        if window == 'readout':
+            figures.append('read-out energy %.3f mW x %.3f us = %.1f nJ (%s cycles, report of dwell %s)'
+                           % (engine_mw, readout_ns / 1000, engine_mw * readout_ns / 1000, windows['readout_cycles'],
+                              windows['readout_dwell']))
 
     summary = '\n'.join(figures) + '\n'
     with open(arguments.output, 'w') as handle:
