@@ -15,7 +15,12 @@ no fault in the crossings, the cycle budget, the drop, insertion delay or the
 hold share, and H1 to H5 from the check of the release 1.3 plan (clock
 gating), which found no fault in back-to-back dwells and read-outs, the
 stalled report, a commit in idle, scan entry and exit, the busy bit's timing
-into the root gates, the block budget, the outline or the drop.
+into the root gates, the block budget, the outline or the drop, and I1 to I5
+from the check of the release 1.4 plan (spare cells and a metal-only ECO),
+which found no fault in the ECO's gate count, the group area, the outlines
+against their goals, the source of IDLE, the revision cells through
+synthesis and the stitch, unused spares in scan and the four-state check,
+the frozen check with spares, the base's margins and power, or the masks.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +328,66 @@ into the root gates, the block budget, the outline or the drop.
      - the block energy against release 1.1's (runs 024 and 028), and the
        equivalence of the gated netlists with the synthesis hints
        (``make lp-equivalence``, sign-off equiv)
+
+   * - I1
+     - Release 1.4 plan. IDLE reads 1 while a report waits: the busy bit
+       does not cover the report buffer, whose clock keeps running so that
+       a stalled report drains in idle, so with RUN = 0 and ``rpt_ready``
+       low after the last dwell IDLE reads 1 beside REPORT_FULL, and a host
+       that stops ``clk`` on IDLE strands the report.
+     - high
+     - IDLE is one NOR of the engine gate enable and REPORT_FULL, so it
+       stays 0 until the report's last word has left.
+     - the IDLE bench's case with N = 2, RUN cleared and ``rpt_ready`` low,
+       and the fault copy without the report term, which the bench rejects
+       (run 033)
+   * - I2
+     - Release 1.4 plan. A used spare flop gets a reset that its RTL
+       register lacks: the status snapshot registers have none on purpose,
+       so equivalence fails on the reset, and the spare keeps its own name,
+       so the crossing listing of the snapshot misses it.
+     - high
+     - A used spare flop takes the reset of the register that it stands
+       for, or its reset pin is held inactive by its group's ``tiehi``; the
+       ECO level's configuration names the spare where it names the
+       register.
+     - equivalence and the crossing check of ``acq_top-mo`` (run 033)
+   * - I3
+     - Release 1.4 plan. The nearest scan link can be a chain's end: the
+       top's chains end at ``scan_out`` ports beside ``u_ring.u_cdc``, where
+       both IDLE flops go, and a reset-less flop there leaves ``scan_out``
+       unknown after reset, while a ring-side flop there repeats run 014's
+       crossing fault on a scan output.
+     - high
+     - A used spare flop joins a chain only between two chain flops whose
+       sender is no synchronizer's first stage, never after a chain's last
+       flop.
+     - the ECO level's chain check, scan flush and four-state reset check
+       (``make mo-scan mo-scan-sim mo-xcheck``, run 033)
+   * - I4
+     - Release 1.4 plan. No fanout room and no fallback: 316 of the top's
+       318 clock leaves drove eight sinks in run 018, a metal change can add
+       no buffer, and the reset and scan enable pins were outside E1's rule,
+       so a ninth sink fails the electrical check.
+     - medium
+     - Clock, reset and scan enable pins each join a net of at most seven
+       sinks, and where none lies near, a spare ``sg13g2_buf_2`` becomes a
+       new leaf and counts among the spares used.
+     - sign-off's electrical and clock checks of ``acq_top-mo`` and our
+       clock check of the ECO top (``make mo-clocks``, run 033)
+   * - I5
+     - Release 1.4 plan. Spare scan flops stop the base flow: the stitch
+       takes every scan flop and stops on a tied clock as a domain of its
+       own, and if they are skipped there, the chain check fails on scan
+       flops on no chain.
+     - medium
+     - The groups share the instance prefix ``spare_``, which the stitch and
+       our chain and clock checks take as non-scan with a written reason in
+       the levels' settings; a used spare, clocked again, is judged as any
+       flop.
+     - the spared levels' stitch and chain check, which finds a spare flop
+       renamed outside the prefix on no chain (``make sp-spare-scan-fault``,
+       run 030)
 
 The bench runs named above pass at RTL in the sign-off command's bench check
 (all eleven runs, commit 4bb1d67 onwards), and the assertions in the SRAM
