@@ -399,7 +399,8 @@ notes = []
 
 def new_net(name):
     name = name.replace("\\", "").replace(" ", "")
-    while name in base.driver or name in base.loads or name in created:
+    # A net may not share a cell's name, which the netlist readers refuse.
+    while name in base.driver or name in base.loads or name in created or name in base.instances:
         name = PREFIX + name
     created.append(name)
     return name
