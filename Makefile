@@ -545,27 +545,36 @@ ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq
 	@echo "drop check rejects the partition with one pin shape a rail and the top without its east taps"
 
 # SIGN-OFF
-# Outside CI: release 1.0's two levels, the ECO level of release 1.1, the
-# two levels of the 133 MHz grade and the two gated levels of release 1.3
-# from the committed files to GDS, the whole
-# sign-off of each (a top after its partition, whose result it reads), and
-# the project's own checks of the routed levels and the hand-off views. A
-# failing level stops it, and every own check runs before any failure ends it.
-# SIGNOFF_FLAGS takes --record for the run that records the figures, or
-# --release for a release run, which compares them with the record.
+# Outside CI: every level of releases 1.0 to 1.4 from the committed files to
+# GDS, the whole sign-off of each (a top after its partition, whose result it
+# reads), and the project's own checks of the routed levels, the power of
+# the gated and spared engines and the hand-off views. Levels build and sign
+# off side by side under make -j. A failing level stops its top, and every
+# own check runs before any failure ends the run. SIGNOFF_FLAGS takes
+# --record for the run that records the figures, or --release for a release
+# run, which compares them with the record.
 OWN_CHECKS := check-floorplan check-scan scan-sim xcheck bist-sim equivalence check-clocks flat-timing ir-shift \
-  check-views eco-checks eco-check-views grade-checks lp-checks power-lp
+  check-views eco-checks eco-check-views grade-checks lp-checks power-lp sp-checks sp-check-views power-sp \
+  mo-checks
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: final eco-src eco grade-gds lp-gds
-	signoff run signoff/acq_part.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/acq_top.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/acq_top_eco.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/acq_part_133.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/acq_top_133.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/acq_part_lp.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/acq_top_lp.toml $(SIGNOFF_FLAGS)
+SIGNOFF_LEVELS := acq_part acq_top acq_top_eco acq_part_133 acq_top_133 acq_part_lp acq_top_lp acq_part_sp acq_top_sp \
+  acq_top_mo
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(MAKE) -k $(OWN_CHECKS)
+
+signoff-acq_part: final
+signoff-acq_top: final signoff-acq_part
+signoff-acq_top_eco: eco-src eco signoff-acq_part
+signoff-acq_part_133: grade-gds
+signoff-acq_top_133: grade-gds signoff-acq_part_133
+signoff-acq_part_lp: lp-gds
+signoff-acq_top_lp: lp-gds signoff-acq_part_lp
+signoff-acq_part_sp: sp-gds
+signoff-acq_top_sp: sp-gds signoff-acq_part_sp
+signoff-acq_top_mo: mo-src mo signoff-acq_part_sp
+$(addprefix signoff-,$(SIGNOFF_LEVELS)):
+	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS)
 
 # HAND-OFF VIEWS
 # Each level's views for chip integration, from its routed layout and the
@@ -671,11 +680,11 @@ include power/power.mk
 # RELEASE 1.3
 include lp/lp.mk
 
-# STRICT ANTENNA DECK
-include checks/antenna.mk
-
 # RELEASE 1.4
 include sp/sp.mk
 include sp/views.mk
 include sp/checks.mk
 include mo/mo.mk
+
+# STRICT ANTENNA DECK
+include checks/antenna.mk

@@ -1,0 +1,23 @@
+# RTL COPIES THAT TAKE IDLE FROM THE WRONG SIGNAL
+# Each patch changes mo/rtl.patch, and make mo-src then writes the faulty
+# copy. The copy itself is not patched, because patch refuses to write
+# through the build folder's link.
+[[fault]]
+patch = "mo/faults/idle_from_busy.patch"
+build = "make mo-src"
+fails = "bench"
+
+[[fault]]
+patch = "mo/faults/idle_from_running.patch"
+build = "make mo-src"
+fails = "bench"
+
+[[fault]]
+patch = "mo/faults/idle_inverted.patch"
+build = "make mo-src"
+fails = "bench"
+
+[[fault]]
+patch = "mo/faults/idle_without_report.patch"
+build = "make mo-src"
+fails = "bench"
