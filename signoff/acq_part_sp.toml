@@ -130,6 +130,50 @@ files = [
 plusargs = ["+test=idle_start", "+test=back_to_back", "+test=commit_idle", "+test=stall_idle", "+test=rst_idle",
   "+test=bist_twice", "+test=trst_bist", "+test=scan_idle"]
 
+# ENGINE, ENABLE AND DRAIN CHECKERS
+# Checkers bound to each March C- engine, to the partition's pin registers
+# and to the partitions' clock gates: an engine's own fail bit with inject,
+# the enables of the partition's pin registers in a reset, and the 16 idle
+# cycles before a partition's clock stops. The mutant runs read the level
+# flattened, where the checkers are optional (+flat=partition).
+[[extra_bench]]
+top = "acq_spare_tb"
+files = [
+  "build/acq_top_sp/src/rtl/acq_revision_bit.sv",
+  "build/acq_top_sp/src/rtl/acq_clock_mux.sv",
+  "build/acq_top_sp/src/rtl/acq_lockup_latch.sv",
+  "build/acq_top_sp/src/rtl/acq_sync.sv",
+  "build/acq_top_sp/src/rtl/acq_reset_sync.sv",
+  "build/acq_top_sp/src/rtl/acq_ring_node.sv",
+  "build/acq_top_sp/src/rtl/acq_regfile.sv",
+  "build/acq_top_sp/src/rtl/acq_cfg_cdc.sv",
+  "build/acq_top_sp/src/rtl/acq_ring.sv",
+  "build/acq_top_sp/src/rtl/acq_tap.sv",
+  "build/acq_top_sp/src/rtl/acq_test.sv",
+  "build/acq_top_sp/src/rtl/acq_top_bist.sv",
+  "build/acq_top_sp/src/rtl/acq_smp_in.sv",
+  "build/acq_top_sp/src/rtl/acq_smp_buf.sv",
+  "build/acq_top_sp/src/rtl/acq_seq.sv",
+  "build/acq_top_sp/src/rtl/acq_code.sv",
+  "build/acq_top_sp/src/rtl/acq_bcast.sv",
+  "build/acq_top_sp/src/rtl/acq_peak.sv",
+  "build/acq_top_sp/src/rtl/acq_top.sv",
+  "build/acq_top_eco/src/tb/acq_bench_pkg.sv",
+  "build/acq_top_eco/src/tb/acq_port_checker.sv",
+  "build/acq_top_eco/src/tb/acq_ring_checker.sv",
+  "build/acq_top_eco/src/tb/acq_tap_checker.sv",
+  "build/acq_top_eco/src/tb/acq_sram_checker.sv",
+  "build/acq_top_eco/src/tb/acq_part_checker.sv",
+  "build/acq_top_eco/src/tb/acq_bind.sv",
+  "sp/tb/acq_spare_pkg.sv",
+  "sp/tb/acq_engine_checker.sv",
+  "sp/tb/acq_enable_checker.sv",
+  "sp/tb/acq_drain_checker.sv",
+  "sp/tb/acq_spare_bind.sv",
+  "sp/tb/acq_spare_tb.sv"
+]
+plusargs = ["+test=bist_inject +flat=partition", "+test=rst_sweep +flat=partition", "+test=drain +flat=partition"]
+
 # POWER
 [power]
 workload = "test=workload"

@@ -219,15 +219,13 @@ files = [
 ]
 plusargs = ["+test=bist", "+test=tap", "+test=rst_clk", "+test=phase"]
 
-# GATING BENCH
-# The cases of the gating, each started from idle, judged at the ports. The
-# checker of the gated clocks binds to nets inside the top, which the
-# mutant runs of this level read flattened and renamed, so it is left out
-# here (+ungated) and runs in the partition's configuration, which
-# simulates the top as written. The netlists are judged by the locked bench
-# alone.
+# IDLE BENCH
+# The cases of IDLE, each at the ports and with a checker bound to the top's
+# gate enable, report buffer and snapshot. The mutant runs of this level read
+# the top flattened, so there the checker is optional (+flat=top). The
+# bench reads the patched checkers, which expect revision 2.
 [[extra_bench]]
-top = "acq_gate_tb"
+top = "acq_idle_tb"
 files = [
   "build/acq_top_mo/src/tb/acq_bench_pkg.sv",
   "build/acq_top_mo/src/tb/acq_port_checker.sv",
@@ -236,12 +234,14 @@ files = [
   "build/acq_top_mo/src/tb/acq_sram_checker.sv",
   "build/acq_top_mo/src/tb/acq_part_checker.sv",
   "build/acq_top_mo/src/tb/acq_bind.sv",
-  "lp/tb/acq_gate_pkg.sv",
-  "lp/tb/acq_gate_tb.sv"
+  "mo/tb/acq_idle_pkg.sv",
+  "mo/tb/acq_idle_checker.sv",
+  "mo/tb/acq_idle_bind.sv",
+  "mo/tb/acq_idle_tb.sv"
 ]
-plusargs = ["+test=idle_start +ungated", "+test=back_to_back +ungated", "+test=commit_idle +ungated",
-  "+test=stall_idle +ungated", "+test=rst_idle +ungated", "+test=bist_twice +ungated", "+test=trst_bist +ungated",
-  "+test=scan_idle +ungated"]
+plusargs = ["+test=idle_reset +flat=top", "+test=idle_start +flat=top", "+test=back_to_back +flat=top",
+  "+test=readout_idle +flat=top", "+test=report_wait +flat=top", "+test=rst_idle +flat=top", "+test=bist_idle +flat=top",
+  "+test=scan_idle +flat=top", "+test=revision +flat=top"]
 
 # POWER
 # The grid's only block pins are the six supply taps of each rail, three on

@@ -176,6 +176,31 @@ plusargs = ["+test=idle_start +ungated", "+test=back_to_back +ungated", "+test=c
   "+test=stall_idle +ungated", "+test=rst_idle +ungated", "+test=bist_twice +ungated", "+test=trst_bist +ungated",
   "+test=scan_idle +ungated"]
 
+# ENGINE, ENABLE AND DRAIN CHECKERS
+# Checkers bound to each March C- engine, to the partition's pin registers
+# and to the partitions' clock gates: an engine's own fail bit with inject,
+# the enables of the partition's pin registers in a reset, and the 16 idle
+# cycles before a partition's clock stops. The mutant runs read the level
+# flattened, where the checkers are optional (+flat=top).
+[[extra_bench]]
+top = "acq_spare_tb"
+files = [
+  "build/acq_top_eco/src/tb/acq_bench_pkg.sv",
+  "build/acq_top_eco/src/tb/acq_port_checker.sv",
+  "build/acq_top_eco/src/tb/acq_ring_checker.sv",
+  "build/acq_top_eco/src/tb/acq_tap_checker.sv",
+  "build/acq_top_eco/src/tb/acq_sram_checker.sv",
+  "build/acq_top_eco/src/tb/acq_part_checker.sv",
+  "build/acq_top_eco/src/tb/acq_bind.sv",
+  "sp/tb/acq_spare_pkg.sv",
+  "sp/tb/acq_engine_checker.sv",
+  "sp/tb/acq_enable_checker.sv",
+  "sp/tb/acq_drain_checker.sv",
+  "sp/tb/acq_spare_bind.sv",
+  "sp/tb/acq_spare_tb.sv"
+]
+plusargs = ["+test=bist_inject +flat=top", "+test=rst_sweep +flat=top", "+test=drain +flat=top"]
+
 # POWER
 # The grid's only block pins are the six supply taps of each rail, three on
 # the west edge and three on the east at ends of TopMetal2 straps, so the
