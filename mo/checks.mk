@@ -13,7 +13,7 @@ $(MO_LEVEL)_grade := mo
 $(MO_LEVEL)_views_dir := $(SP_VIEWS)
 $(foreach mode,func shift capture bist,$(eval $(MO_LEVEL)_$(mode)_sdc := constraints/acq_top/$(mode).sdc))
 
-MO_OWN_CHECKS := mo-scan mo-scan-sim mo-xcheck mo-bist mo-clocks mo-flat-timing
+MO_OWN_CHECKS := mo-scan mo-scan-sim mo-xcheck mo-bist mo-clocks mo-flat-timing mo-check-views
 .PHONY: mo-checks $(MO_OWN_CHECKS) mo-scan-fault mo-xcheck-fault mo-bist-fault
 mo-checks: $(MO_OWN_CHECKS)
 
@@ -138,3 +138,41 @@ mo-flat-timing: $(MO_ROUTED) $(SP_PART_ROUTED)
 # The ECO's GDS under the stricter copy of the kit's deck (checks/antenna.mk),
 # outside the own checks of make signoff, since it runs for half an hour
 mo-antenna: antenna-$(MO_LEVEL)
+
+# HAND-OFF VIEWS
+# The ECO top's views from its routed layout, by release 1.0's rules and
+# scripts; the partition's are the spared one's. The view check takes the
+# release 1.4 set with the same planted faults as 1.0's.
+$(MO_LEVEL)_dir := $(MO_DIR)
+$(MO_LEVEL)_config := $(call level_files,$(MO_LEVEL),config.tcl)
+$(eval $(call handoff_rules,$(MO_LEVEL)))
+MO_HANDOFF_VIEWS := $(call handoff_views,$(MO_LEVEL))
+MO_VIEWS_FAULT := $(MO_CHECKS)/views_fault
+MO_VIEWS_PLANTED := $(MO_VIEWS_FAULT)/$(MO_LEVEL)_typ.lib $(MO_VIEWS_FAULT)/$(MO_LEVEL).lef \
+  $(MO_VIEWS_FAULT)/$(MO_LEVEL)_shift.sdc
+MO_VIEWS_REPLACED := $($(MO_LEVEL)_handoff)/$(MO_LEVEL)_typ.lib $($(MO_LEVEL)_handoff)/$(MO_LEVEL).lef \
+  $($(MO_LEVEL)_handoff)/$(MO_LEVEL)_shift.sdc
+.PHONY: mo-views mo-check-views mo-check-views-fault
+mo-views: $(MO_HANDOFF_VIEWS)
+views: mo-views
+check-views: mo-check-views
+
+mo-check-views: mo-check-views-fault
+	@mkdir -p $(MO_CHECKS)
+	@$(call check_views,$(MO_HANDOFF_VIEWS),$(MO_CHECKS)/views.txt); status=$$?; \
+	  cat $(MO_CHECKS)/views.txt; \
+	  test $$status -eq 0 && echo "view check: $(words $(MO_HANDOFF_VIEWS)) views of the ECO level" || { echo "view check failed"; exit 1; }
+
+mo-check-views-fault: $(MO_HANDOFF_VIEWS)
+	@rm -rf $(MO_VIEWS_FAULT)
+	@mkdir -p $(MO_VIEWS_FAULT)
+	@: > $(MO_VIEWS_FAULT)/$(MO_LEVEL)_typ.lib
+	@{ cat $($(MO_LEVEL)_handoff)/$(MO_LEVEL)_shift.sdc; echo "source $(SIGNOFF_SDC)"; } > $(MO_VIEWS_FAULT)/$(MO_LEVEL)_shift.sdc
+	@if $(call check_views,$(MO_VIEWS_PLANTED) $(filter-out $(MO_VIEWS_REPLACED),$(MO_HANDOFF_VIEWS)),$(MO_VIEWS_FAULT)/check.txt); then \
+	  echo "view check passed a list with planted faults"; exit 1; \
+	fi
+	@grep -q '^FAIL empty .*/$(MO_LEVEL)_typ.lib$$' $(MO_VIEWS_FAULT)/check.txt
+	@grep -q '^FAIL missing .*/$(MO_LEVEL).lef$$' $(MO_VIEWS_FAULT)/check.txt
+	@grep -q '^FAIL sources .*/$(MO_LEVEL)_shift.sdc$$' $(MO_VIEWS_FAULT)/check.txt
+	@test $$(grep -c '^FAIL ' $(MO_VIEWS_FAULT)/check.txt) -eq 3
+	@echo "view check rejects the empty, the missing and the sourcing view of the ECO level"
