@@ -825,6 +825,87 @@ bit opens them.
      - 6.616 mm²
      - 6.603 mm²
 
+Release 1.4: spare cells and revision 2
+---------------------------------------
+
+Release 1.4 is the gated engine of release 1.3 built again with spare cells
+and with revision bits on tie cells of their own (levels ``acq_part_sp`` and
+``acq_top_sp``, runs 030 and 031), and a first change made in metal alone on
+that base (level ``acq_top_mo``, run 032), which adds STATUS bit 3 (IDLE) and
+sets the revision to 2. The chip takes the ECO level's top views
+(``build/acq_top_mo/handoff/``) with the spared partition's
+(``build/acq_part_sp/handoff/``); the spared top's views serve a chip that
+keeps revision 1.
+
+Spare cells. Each group holds two ``sg13g2_sdfrbp_1``, two each of
+``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_2``, one each of
+``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_buf_2`` and ``sg13g2_dlygate4sd3_1``, five
+``sg13g2_tielo`` that hold its inputs and one ``sg13g2_tiehi`` for a used
+flop's inactive reset: 20 cells and 301.2 um2. The groups are fixed and
+marked dont_touch, their flops stay off the chains, and their outputs are
+open. Their places are in ``doc/spares/`` (group, place, instance, cell).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Level
+     - Groups
+     - Grid
+     - Used by the ECO
+   * - ``acq_part_sp``, each copy
+     - 29
+     - 180 x 186 um
+     - none
+   * - ``acq_top_sp``
+     - 25
+     - 180 x 180 um
+     - 7, all of group 15
+
+Revision cells. IDCODE[31:28] and ID[3:0] each come from a pair of
+``sg13g2_tiehi`` and ``sg13g2_tielo`` fixed side by side beside the register
+that reads the bit (``u_tap.u_revisionN``, ``u_ring.u_regs.u_revisionN``).
+A later revision moves a bit's net to the other cell of its pair in Metal1,
+Via1 and Metal2. The spared top reads ID 16'hAC01 and IDCODE 32'h1ACA_0001,
+the ECO top ID 16'hAC02 and IDCODE 32'h2ACA_0001.
+
+IDLE for the chip's software. STATUS[3] reads 1 only while the engine's
+clocks are stopped by the idle gating and the report buffer is empty. It
+reads 0 from ``rst_n`` until 16 cycles after its release, from a dwell start
+until its report's last word has left, during a BIST and 16 cycles after it,
+and in scan mode. A host that stops ``clk`` to save the running top's clock
+power writes RUN = 0 and waits for IDLE, as the interface specification
+describes. Releases before the ECO read 0 in this bit.
+
+What changes for the chip:
+
+- The outlines are derived again with the spares counted: the partition's
+  die is 1,112.16 x 1,118.88 um (1.2444 mm2, 1.3's 1.2332 mm2) and the top's
+  2,515.20 x 2,646.00 um (6.6552 mm2, 1.3's 6.6033 mm2), both within the
+  goals of release 1.0. Every pin keeps its name, edge and order; the
+  partition's 153 pin shapes stand 6.24 um east and 3.78 um north of their
+  release 1.3 place, and the top's 178 move by 12.48 um along x, 3.78 um
+  along y, or both. The ECO top's pins and outline equal the spared top's.
+- The ECO changed eight masks and no other, fewest shapes first: Via4,
+  Metal4, Metal1, Via1, Via3, Metal3, Metal2 and Via2. Every base layer
+  (Activ, GatPoly, Cont, the implants and wells) and Metal5, TopVia1,
+  TopMetal1, TopVia2 and TopMetal2 are the spared top's.
+- Port timing arcs. The spared top against release 1.3's top
+  (``scripts/liberty_compare.py --list-differing``, slow corner) changes by
+  at most 1.31 ns on ``scan_out``, 0.90 ns on ``ring_in_valid`` and 0.82 ns
+  on ``rst_n``, and ``scan_in[30]`` now has setup and hold arcs to both
+  ``clk`` and ``ring_clk``, because chain 30 was stitched again on the new
+  placement. The ECO top against the spared top changes only
+  ``ring_in_data`` (0.33 ns, the path into the mended read-out register) and
+  ``ring_clk`` (29 ps); every other port moves by at most 3 ps. Every budget
+  of every mode is met, as the levels' sign-off slack checks show.
+- Power of the spared engine stays at release 1.3's (run 034).
+
+What does not change: release 1.3's modes, clocks, constraints and port
+budgets, the report format, the gating, the supply taps and core ring, the
+test access, scan and BIST procedures, and the reset and crossing scheme.
+
 What was run
 ------------
 

@@ -728,17 +728,13 @@ module acq_idle_tb;
     repeat (3) @(negedge tck);
     trst_n = 1'b1;
     tms = 1'b0;
-    fork
-      begin
-        repeat (8) @(negedge clk);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (6) @(negedge ring_clk);
-        ring_rst_n = 1'b1;
-      end
-      tap_idle(4);
-    join
+    // In sequence, not in a fork: the simulator's coverage build splits this task and loses the
+    // fork's join.
+    tap_idle(4);
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
     wait_clk(20);
   endtask
 
@@ -1102,10 +1098,8 @@ module acq_idle_tb;
     if (captured[0] !== 1'b0)
       fail("scan_idle: TEST_CTRL did not clear scan mode");
     wait_clk(20);
-    fork
-      reset_clk(8);
-      reset_ring(8);
-    join
+    reset_clk(8);
+    reset_ring(8);
     checks_on = 1'b1;
     ring_expect(REG_COMMIT, 16'h0000, "scan_idle: SETS after the ring reset");
     expect_status(0, 0, 0, 0, 0, 1, "scan_idle: after scan mode and the resets");
