@@ -1,5 +1,5 @@
 #!/bin/bash
-# Every landing: function checks at every level, the flow at full size with the ECO stage, the 133 MHz grade, the gated and the spared levels, early sign-off and the own checks of release 1.0, the grade, the gated and the spared levels.
+# Every landing: function checks at every level, the flow at full size with the ECO stages, the 133 MHz grade, the gated and the spared levels, early sign-off and the own checks of release 1.0, the grade, the gated and the spared levels.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -39,11 +39,14 @@ after() {
 }
 
 # FIRST STEPS
-# The patched sources are made once here, because the ECO level, the grade,
-# the gated and the spared levels read them from several lanes.
+# The patched sources are made once here, because the ECO levels, the grade,
+# the gated and the spared levels read them from several lanes. Each copy is
+# made by a make of its own, because a make hashes the copy that it starts
+# from when it reads the Makefile, and a later make would find another hash
+# and make the copy again while other lanes read it.
 step model /usr/bin/python3 -m pytest -q tests/test_model.py
 step lock signoff lock
-step eco-sources make eco-src lp-src sp-src
+step eco-sources bash -c "make eco-src && make lp-src && make sp-src && make mo-src"
 
 # FUNCTION AT EACH LEVEL
 release_function() {
@@ -72,6 +75,8 @@ sp_function() {
     --out build/ci/acq_top_sp.function
   step sp-part-function signoff run signoff/acq_part_sp.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
     --out build/ci/acq_part_sp.function
+  step mo-function signoff run signoff/acq_top_mo.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
+    --out build/ci/acq_top_mo.function
 }
 
 lp_function() {
@@ -94,7 +99,7 @@ release_flow() {
   step flow make final THREADS=$MAKE_THREADS
   step eco-stage make eco THREADS=$MAKE_THREADS
   step docs make docs
-  after grade-flow lp-flow sp-flow
+  after grade-flow lp-flow mo-stage
   step views make check-views THREADS=$MAKE_THREADS
   step floorplan make check-floorplan THREADS=$MAKE_THREADS
   step scan make check-scan THREADS=$MAKE_THREADS
@@ -144,6 +149,7 @@ sp_flow() {
   local only=routing,antenna,slack,constrained
   local sources="-o build/acq_top_eco/src/stamp -o build/acq_top_lp/src/stamp"
   step sp-flow make sp-gds THREADS=$MAKE_THREADS $sources
+  step mo-stage make mo THREADS=$MAKE_THREADS $sources -o build/acq_top_sp/src/stamp
   step sp-part-layout signoff run signoff/acq_part_sp.toml --only $only -j $LAYOUT_CORES \
     --out build/ci/acq_part_sp.layout
   step sp-top-layout signoff run signoff/acq_top_sp.toml --only $only -j $LAYOUT_CORES \
@@ -152,6 +158,7 @@ sp_flow() {
     --out build/ci/acq_part_sp.early
   step sp-top-early signoff run signoff/acq_top_sp.toml --early build/acq_top_sp/place.def -j $LAYOUT_CORES \
     --out build/ci/acq_top_sp.early
+  step mo-layout signoff run signoff/acq_top_mo.toml --only $only,frozen -j $LAYOUT_CORES --out build/ci/acq_top_mo.layout
   after views
   step sp-floorplan make sp-floorplan sp-spares THREADS=$MAKE_THREADS $sources
   step sp-scan make sp-scan sp-spare-scan-fault sp-scan-sim THREADS=$MAKE_THREADS $sources
@@ -191,10 +198,10 @@ release_layout &
 # A step whose lane ended without its status did not run, and fails.
 STEPS=(
   model lock part-function top-function eco-sources eco-function part-checkers grade-part-function grade-top-function
-  lp-part-function lp-top-function sp-part-function sp-top-function
-  flow eco-stage grade-flow lp-flow sp-flow docs views
+  lp-part-function lp-top-function sp-part-function sp-top-function mo-function
+  flow eco-stage grade-flow lp-flow sp-flow mo-stage docs views
   part-layout top-layout eco-layout grade-part-layout grade-top-layout lp-part-layout lp-top-layout
-  sp-part-layout sp-top-layout
+  sp-part-layout sp-top-layout mo-layout
   part-early top-early eco-early grade-part-early grade-top-early lp-part-early lp-top-early sp-part-early sp-top-early
   floorplan scan scan-sim grade-floorplan grade-scan lp-floorplan lp-scan sp-floorplan sp-scan
   xcheck bist-sim equivalence
