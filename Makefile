@@ -64,6 +64,17 @@ define stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
+# A stamp that also holds the hash of every file in the given folders, taken
+# when the recipe runs. A copy made earlier in the same make is then hashed
+# as it stands, as any later make will hash it.
+# $(1) folders
+define stamp_tree
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); find $(1) -type f ! -name stamp ! -name '*.pyc' | sort | xargs -r sha256sum; } \
+  | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
 FLOW_COMMON := flow/config.tcl tools/tools.mk
 # The layout tool's own settings for the stages from the clock tree on
 LAYOUT_HOOKS := tools/hooks

@@ -20,9 +20,8 @@ RTL_$(LP)_acq_top := $(LP_RTL)
 .PHONY: lp-src
 lp-src: $(LP_SRC)/stamp
 
-$(LP_DIR)/stamps/src: FORCE $(ECO_SRC)/stamp $(LP_PATCH) \
-    $(shell find $(ECO_SRC) -type f ! -name stamp ! -name '*.pyc' 2>/dev/null)
-	$(call stamp)
+$(LP_DIR)/stamps/src: FORCE $(ECO_SRC)/stamp $(LP_PATCH)
+	$(call stamp_tree,$(ECO_SRC))
 $(LP_SRC)/stamp: $(LP_DIR)/stamps/src
 	@rm -rf $(LP_SRC)
 	@mkdir -p $(LP_SRC) $(LP_DIR)/logs

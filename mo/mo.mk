@@ -10,9 +10,8 @@ MO_PATCHES := mo/rtl.patch $(wildcard mo/model.patch mo/bench.patch)
 .PHONY: mo-src
 mo-src: $(MO_SRC)/stamp
 
-$(MO_DIR)/stamps/src: FORCE $(SP_SRC)/stamp $(ECO_SRC)/stamp $(MO_PATCHES) \
-    $(shell find $(SP_SRC) $(ECO_SRC)/tb -type f ! -name stamp ! -name '*.pyc' 2>/dev/null)
-	$(call stamp)
+$(MO_DIR)/stamps/src: FORCE $(SP_SRC)/stamp $(ECO_SRC)/stamp $(MO_PATCHES)
+	$(call stamp_tree,$(SP_SRC) $(ECO_SRC)/tb)
 $(MO_SRC)/stamp: $(MO_DIR)/stamps/src
 	@rm -rf $(MO_SRC)
 	@mkdir -p $(MO_SRC) $(MO_DIR)/logs

@@ -18,9 +18,8 @@ RTL_$(SP)_acq_top := $(SP_RTL)
 .PHONY: sp-src
 sp-src: $(SP_SRC)/stamp
 
-$(SP_DIR)/stamps/src: FORCE $(LP_SRC)/stamp $(SP_PATCHES) \
-    $(shell find $(LP_SRC) -type f ! -name stamp ! -name '*.pyc' 2>/dev/null)
-	$(call stamp)
+$(SP_DIR)/stamps/src: FORCE $(LP_SRC)/stamp $(SP_PATCHES)
+	$(call stamp_tree,$(LP_SRC))
 $(SP_SRC)/stamp: $(SP_DIR)/stamps/src
 	@rm -rf $(SP_SRC)
 	@mkdir -p $(SP_SRC) $(SP_DIR)/logs
