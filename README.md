@@ -17,8 +17,92 @@ The pictures of the routed top (above) and partition (`doc/images/acq_part.png`)
 come from `make pictures` on the layouts of release 1.0, which release 1.1
 changes only in the area of the ECO picture below. `make grade-pictures`
 draws the grade's routed levels (`doc/images/acq_top_133.png`,
-`doc/images/acq_part_133.png`), and `make lp-pictures` the gated levels
-(`doc/images/acq_top_lp.png`, `doc/images/acq_part_lp.png`).
+`doc/images/acq_part_133.png`), `make lp-pictures` the gated levels
+(`doc/images/acq_top_lp.png`, `doc/images/acq_part_lp.png`), and
+`make sp-pictures` the spared levels of release 1.4
+(`doc/images/acq_top_sp.png`, `doc/images/acq_part_sp.png`).
+
+**Release 1.4** (in progress at the commit that holds this line): spare
+cells and revision cells in the gated engine's base layers, and a first
+metal-only ECO on them that adds STATUS.IDLE and sets the revision to 2.
+The base levels `acq_part_sp` and `acq_top_sp` are release 1.3's gated
+levels built again with spare groups and with the eight revision bits on
+tie cells of their own; the ECO level `acq_top_mo` is made on the routed
+base top in metal alone. The recording runs gave `SIGNOFF PASS
+acq_part-sp` and `SIGNOFF PASS acq_top-sp` (run 031); the ECO level's
+recording run and the release run of all ten levels are recorded in runs
+033 and 035 once made.
+
+![Routed top of release 1.4's base](doc/images/acq_top_sp.png)
+
+What release 1.4 adds:
+
+- The revision patch `sp/rtl.patch` on a copy of release 1.3's gated
+  sources (`make sp-src`): `acq_revision_bit`, a kept `sg13g2_tiehi` and
+  `sg13g2_tielo` pair for each of IDCODE[31:28] and ID[3:0], set by
+  `acq_pkg::REVISION` (specification, section "Release 1.4: spare cells and
+  revision 2").
+- Levels `acq_part_sp` and `acq_top_sp` (`sp/sp.mk`, `make sp`) with
+  release 1.3's constraints, gating and recovery, settings in
+  `flow/acq_part_sp` and `flow/acq_top_sp`, and configurations
+  `signoff/acq_part_sp.toml` and `signoff/acq_top_sp.toml`. The floorplan
+  stage (`flow/spares.tcl`) places spare groups of 20 cells (301.2 um2) on
+  a grid, fixed and dont_touch, and sizes the outline with them: 29 groups
+  in the partition (180 x 186 um) and 25 at the top (180 x 180 um), clear of
+  halos, channels, the keep-out and the pin strips; their places are in
+  `doc/spares/`. The place stage sets each revision pair down side by side
+  and fixes it. The scan stitch and our chain and clock checks leave the
+  unused spare flops out (design review I5). The top's recovery stops at
+  0.2 ns of setup slack on sign-off's maximum extraction.
+- The ECO sources `mo/rtl.patch`, `mo/model.patch`, `mo/bench.patch` (IDLE
+  at every STATUS read, revision 2) and `mo/tb/` (nine IDLE cases with a
+  bound checker, review I1), and the ECO stage (`mo/stage.mk`, `make mo`,
+  run 032): the patched top synthesized onto the spare groups' cell kinds,
+  the difference mapped onto seven spares of one group, the revision nets
+  moved, the touched nets routed again under Metal5, with no cell added,
+  removed, moved or resized (I2 to I4). A hierarchical GDS comparison
+  (`scripts/gds_compare.py`) names the eight masks that changed.
+- Checkers bound in the spared levels' configurations that catch three of
+  release 1.3's gating survivors (`sp/tb/`), power in a fourth window that
+  holds a block's read-out (run 034), own checks of the spared and ECO
+  levels (`make sp-checks`, `make mo-checks`), their views, CI lanes, design
+  review rows I1 to I5 and the integration note's section "Release 1.4".
+
+Release 1.4's targets on the base levels (runs 030, 031 and 034; release
+1.3's figure in brackets):
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Spare groups | on a grid, at most 200 um between neighbours, standard-cell area only | partition 29 (nearest neighbour at most 180.5 um), top 25 (181.4 um); none in a halo, channel, keep-out or pin strip | `make sp-spares`, 030 |
+| Revision cells | 8 pairs side by side, fixed, one net each | 8 of 8 | `make sp-spares`, 030 |
+| Outline (die area goals) | at most release 1.0's | partition 1.2444 mm2 (1.2332), top 6.6552 mm2 (6.6033) | sign-off goals, 031 |
+| Partition utilization | 62.0% at the floorplan, spares counted | 61.95% (61.72%) | `make sp-floorplan`, 030 |
+| Setup, every mode and corner | 8 ns, slack >= 0 | partition +0.214 ns (+0.187), top +0.383 ns (+0.103) | sign-off slack, 031 |
+| Hold, every mode and corner | slack >= 0 | partition +0.127 ns (+0.116), top +0.056 ns (+0.068) | sign-off slack, 031 |
+| Recovery at the top | stops at 0.2 ns of setup slack on sign-off's maximum extraction | +0.423 to +0.341 ns (1.3: +0.797 to +0.076) | recovery report, 030 |
+| Power in sign-off's window | at most release 1.1's (131.3 mW) | engine 100.7 mW (102.2), partition 22.98 mW (23.35) | sign-off power, 031 |
+| Energy of a whole block | at least 15% below release 1.1's (11,805 nJ) | 9,104 nJ (9,217), 22.9% below | `make power-sp`, 034 |
+| Idle power | at most 10% of release 1.1's (89.67 mW) | 3.23 mW (3.25), 3.6% | `make power-sp`, 034 |
+| Block with its read-out | none | 10,615 nJ (10,756; 1.1: 13,783) | `make power-sp`, 034 |
+| Insertion delay and skew, gated sinks included | 5.1 ns, 0.6 ns | at most 2.467 ns; skew `clk_top` 0.199, partitions 0.130, `ring_clk` 0.062, `tck` 0.057 ns (slow) | `make sp-clocks`, 030 |
+| Gated nets | at most 8 sinks, clock slew 150 ps | at most 8 sinks a net, worst slew 120.5 ps (typical) | `make sp-clocks`, sign-off clocks, 031 |
+| Crossing registers, 512x64 captures | 0.1 ns, 0.15 ns | 0.068 ns (0.072), 0.029 ns (slow) | `make sp-clocks`, 030 |
+| Hold buffers | under 2% of cell area | partition 1.40%, top 0.61%, engine 1.32% | `make sp-clocks`, 030 |
+| Static drop at 1.25 times the shift load | 2% | VDD 0.706%, VSS 0.998% | `make sp-ir-shift`, 030 |
+| Block interval | at most 10,000 cycles | 9,396 cycles | sign-off bench, 031 |
+| Scan, reset, BIST, equivalence, flat timing | pass | 32 chains, flush, four-state reset, BIST of 24 SRAMs from idle and equivalence pass; flat timing passes in four modes at both corners | `make sp-checks`, 030 |
+| Coverage and mutants | 90% lines and branches, 85% and 70% | partition 97.8% and 97.3%, top 97.2% and 94.6%; mutants with every bench: partition 96.7% and 100%, top 100% and 85.0% | sign-off, 031 |
+
+The ECO level's own targets (run 032; sign-off in run 033):
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Cells added, removed, moved or resized, fill included | none | none: the frozen base_layers item finds 0 changes | sign-off frozen, `make mo-report`, 032 |
+| Spare cells used | at most 20 | 7, all in group 15 | `make mo-report`, 032 |
+| Worst setup and hold of each mode | within 20 ps of the base top's | within 1 ps (flow), setup +0.3826 against +0.3827 ns and hold +0.0557 ns (sign-off slack) | `make mo-report`, sign-off goals |
+| Changed masks | metal and via only | Via4, Metal4, Metal1, Via1, Via3, Metal3, Metal2, Via2 | `scripts/gds_compare.py`, 032 |
+| Strict antenna deck | no marker | none | `make antenna-acq_top_mo`, 034 |
+| IDLE faults | the bench fails on each | 4 of 4 | sign-off faults |
 
 **Release 1.3** is commit `a99d8ee`: clock gating and power recovery of
 the 125 MHz engine. It is release 1.1's engine (1.0's partition RTL, the
@@ -335,7 +419,65 @@ SIGNOFF PASS acq_top-eco: 33 passed; not applicable: rebuilt
   the ECO's, the grade's and the gated GDS (run 027), the trace of the
   grade's 9,395 cycles (below), and the release run of all seven levels
   (run 029).
+- Closed for release 1.4 (at this commit): the lock of the spared levels'
+  limits, the revision patch and the specification and interface sections
+  "Release 1.4", the spared levels with spare groups and revision pairs
+  (run 030) and their recording runs (run 031), their own checks with the
+  spare check, views and CI lanes, the checkers that catch three of release
+  1.3's gating survivors, the IDLE patch, model, design bench patch, IDLE
+  bench and fault copies, the ECO stage (run 032), the ECO level's
+  configuration, own checks, views and CI lanes, power in four windows and
+  the strict antenna deck on the three new GDS (run 034), design review
+  rows I1 to I5 and the integration note's section "Release 1.4".
+- Open for release 1.4: the ECO level's recording run (run 033) and the
+  release run of all ten levels (run 035).
 - Open, and left as they are at the release:
+  - Release 1.4, register reach: the plan expects every register within
+    about 150 um of a spare group. Our spare check prints the figure without
+    judging it: in the partition 206 of 4,958 registers lie farther, up to
+    223 um (the pin registers in the north pin strip, where no group may
+    stand, and the corner below the 512x64), and at the top 66 of 3,050, up
+    to 191 um (the ring and TAP registers beside the south pin row).
+  - Release 1.4, mutants by the design's own bench: in the spared
+    partition's draw the bench proper catches 25 of 30 when the other benches
+    run first (83.3%, under the release bar of 85%) and 26 of 30 (86.7%) when
+    it runs alone, since one mutant is then set aside by rule; release
+    1.3's recording run read the same. The five that it misses (an inverted
+    address bit behind the first bank, a 512x64 write in test mode, a BIST
+    element step, a write flag without reset, a bank's inject arm stuck at
+    0) show at no port, because every access passes through the same fault,
+    the corrupted words are rewritten before they are read, or the partition
+    ORs five engines' fail bits. A stronger `bist` run (MBIST read every 110
+    cycles against bounds from the interface, a dwell after a test cut by
+    `trst_n`) was written and caught three hand-made faults that the locked
+    bench misses, but none of the five, and was not taken into the release,
+    whose locked bench passes unchanged.
+  - Release 1.4, survivors: the lost resets of a BIST engine's `run_seen`
+    and of `seg_diff_init` change nothing: each register's input holds the
+    reset value through every reset and the first edge after it takes the
+    branch that does not read the register. The checkers that catch
+    `inject_armed` stuck at 0, the enable of `u_ctl.cell_a` stuck at 1 and
+    `BUSY_HOLD` = 0 read registers inside the levels, so sign-off's mutant
+    runs, which flatten the level, see them only where the level stands as
+    written. The top's control draw keeps the lost resets of `seg_diff` and
+    `seg_diff_init` and the `cell_a` enable.
+  - Release 1.4, the ECO: the frozen check's figures `cells_added` and
+    `cells_removed` read 1 and 5 on the ECO level although its start and
+    final cell lists are equal instance by instance and its `base_layers`
+    item finds 0 changes; the configuration judges the target by that item.
+    The detailed router moved long new nets onto Metal5 despite Metal4
+    guides, and temporary Metal5 blockages keep them down. The stage's
+    fallbacks (a copied cone, a new reset or scan-enable leaf, jumper
+    antenna repair) were not exercised on this change.
+  - Release 1.4, the gated clock nets at the slow corner inside each
+    partition's tree reach 182.6 ps seen from the top (release 1.3: 158.8
+    ps); sign-off judges clock slew at the typical corner, where the worst
+    gated net has 120.5 ps.
+  - Release 1.4, IDLE inside the 16-cycle holds and in scan mode cannot be
+    read through the ring, because of the crossing delay and because the
+    ring is clocked from `clk_top` in scan mode; the IDLE bench's bound
+    checker covers those cases, and is optional in the flattened mutant
+    runs.
   - Four mutants of release 1.0's sign-off draws change nothing at any port,
     BIST result or macro pin (specification, section Mutants that no run
     catches). The partition's own configuration still lists eight
@@ -471,15 +613,25 @@ which is the project's sign-off and is configured in `signoff/`.
   three windows for release 1.1 and 1.3, from routed levels and their views.
   `make antenna` runs the stricter antenna deck on the ECO's, the grade's
   and the gated levels' GDS.
+- `make sp`, `make sp-checks`, `make sp-views`: release 1.4's spared levels
+  to GDS in `build/acq_part_sp/` and `build/acq_top_sp/` (sources from
+  `make sp-src`), their own checks with the spare check, and their views.
+  `make mo-src`, `make mo`, `make mo-checks`, `make mo-views`: the ECO's
+  patched sources, the metal-only ECO stage on the routed spared top to
+  `build/acq_top_mo/final.gds` with its own-target report
+  (`build/acq_top_mo/reports/mo_summary.txt`) and GDS comparison, its own
+  checks and views. `make power-sp` gives the spared engine's power in four
+  windows, and `make antenna-LEVEL` the strict antenna deck on one level.
 - `make bench`: the testbench runs in the simulator outside sign-off.
 - `make check-floorplan`, `make check-scan`, `make scan-sim`, `make xcheck`,
   `make bist-sim`, `make equivalence`, `make check-clocks`, `make flat-timing`,
   `make ir-shift`: the project's own checks, each run after a planted fault
   that it must reject.
-- `make signoff`: release 1.0's two levels, the ECO level, the grade's
-  two levels and the gated levels to GDS, the whole sign-off of each, the
-  own checks of each, the gated levels' power and the hand-off views
-  (outside CI, 88.8 minutes in run 029). `SIGNOFF_FLAGS=--release` applies the release bars, and
+- `make signoff`: the ten levels of releases 1.0 to 1.4 to GDS, the whole
+  sign-off of each (a top after its partition), the own checks of each, the
+  gated and spared levels' power and the hand-off views, outside CI; with
+  `make -j3 signoff` levels build and sign off side by side (88.8 minutes
+  for the seven levels of release 1.3 in run 029, one at a time). `SIGNOFF_FLAGS=--release` applies the release bars, and
   `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`.
 - `signoff run signoff/acq_part_checkers.toml --only mutants`: the
   partition's mutants with the checkers at the SRAM and partition pins.
@@ -487,20 +639,23 @@ which is the project's sign-off and is configured in `signoff/`.
 - `make docs`: every document parses, and the committed pin table equals a
   fresh one once the top is routed.
 - Test command (what CI runs): `bash scripts/ci.sh`. It runs the model tests,
-  `signoff run --only lock,design,bench,coverage,mutants` at all seven
+  `signoff run --only lock,design,bench,coverage,mutants` at all ten
   levels and the partition's mutants with the pin checkers, the flow at full
-  size to GDS for release 1.0, the ECO stage, the grade and the gated
-  levels, the documents, the hand-off views of all four releases, the
-  routing, antenna, slack and constraint checks of the seven routed levels,
-  `signoff run --early` on each placed level (the ECO level on its placement
-  before routing), release 1.0's own checks and the grade's and the gated
-  levels' floorplan and scan checks, and ends with a line
+  size to GDS for release 1.0, the ECO stage, the grade, the gated and the
+  spared levels and the metal-only ECO stage, the documents, the hand-off
+  views of all five releases, the routing, antenna, slack and constraint
+  checks of the routed levels (the metal-only ECO level with its frozen
+  check), `signoff run --early` on each placed level (the ECO level on its
+  placement before routing), release 1.0's own checks and the grade's, the
+  gated and the spared levels' floorplan and scan checks (the spared ones
+  with the spare check and its faults), and ends with a line
   `ci: N passed, N failed`. Independent steps run side by side in lanes
   (function runs at `-j 3`, make at 4 threads, one lane for every make of
-  releases 1.0 and 1.1, one for the grade and one for the gated levels), and
-  each step's log is kept in `build/ci/logs/`. The other own checks of the
-  ECO level, the grade and the gated levels, and the gated levels' power,
-  run in `make signoff`, not in CI. A clean clone of `585e68d` (release 1.2
+  releases 1.0 and 1.1, one for the grade, one for the gated levels and
+  one for the spared levels and the metal-only ECO), and each step's log is
+  kept in `build/ci/logs/`. The other own checks of the ECO levels, the
+  grade, the gated and the spared levels, and their power, run in
+  `make signoff`, not in CI. A clean clone of `585e68d` (release 1.2
   with its records) with an empty HOME passed all 35 steps of release 1.2's
   CI in 21 minutes 50 seconds; a clean clone of `d2c175b` (release 1.3 with
   its records) with an empty HOME passed all 44 steps in 25 minutes 45
@@ -524,8 +679,10 @@ is rebuilt from committed files by `make`.
 | `eco/` | release 1.1's patches, bench faults and the ECO level's make rules |
 | `grade/` | release 1.2's make rules: the grade's levels, own checks and views |
 | `lp/` | release 1.3's RTL patch, gating testbench and make rules: the gated levels, own checks and views |
+| `sp/` | release 1.4's revision patch, the spared levels' checker bench and make rules: levels, own checks and views |
+| `mo/` | release 1.4's ECO patches, IDLE bench, fault copies and make rules of the ECO stage, own checks and views |
 | `power/` | make rules of the power script (scripts in `scripts/power/`) |
 | `checks/` | make templates of a partition and its top's own checks and views, and the strict antenna deck |
 | `scripts/` | CI entry and the project's own checks |
-| `doc/` | specification, interface, constraints, design review, integration note and its pin table |
+| `doc/` | specification, interface, constraints, design review, integration note, its pin table and the spare maps |
 | `runs/` | table of runs and records of the runs that decided something |
