@@ -64,3 +64,5 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 030f,acq_top_sp,10059,route,0.000,0.598,0.000,0.090,0,0,286200,,partition clock buffers aimed 0.07 ns early (buf_8): crossing registers 0.068 / 0.028 ns; recovery to 0.2 ns (+0.423 to +0.341); sign-off all but record and levels PASS (+0.383 / +0.056)
 031,acq_part_sp acq_top_sp,,signoff,,,,,,,,,recording runs: SIGNOFF PASS at both levels (+0.214 / +0.127 and +0.383 / +0.056); partition mutants 83.3% by the design's own bench alone (release bar 85%)
 032,acq_top_mo,11051,route,0.000,0.643,0.000,0.091,0,0,286200,,metal-only ECO on the spared top: 7 spares of group 15, 2 registers added and 1 mended in its cone, 4 revision nets moved, 31 nets rerouted, masks Via4 Metal4 Metal1 Via1 Via3 Metal3 Metal2 Via2; no cell added removed moved or resized
+033,acq_top_mo,11047,signoff,,,,,,,,,recording run: SIGNOFF PASS acq_top-mo (+0.383 / +0.056; every mode within 1 ps of the spared top; faults 4 of 4); own checks pass
+034,acq_part_sp acq_top_sp acq_top_mo,,route,,,,,,,,,power of the spared engine in four windows (block 9104 nJ, idle 3.23 mW, read-out window 10615 nJ); strict antenna deck: no marker on the three GDS

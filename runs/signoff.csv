@@ -127,6 +127,23 @@ acq_top-lp,setup_slack_ns,0.103429
 acq_top-lp,synth_cells,10025
 acq_top-lp,timed_endpoints,33449
 acq_top-lp,wire_length_um,1.12109e+06
+acq_top-mo,bench_block_cycles,9396
+acq_top-mo,bench_lastseg_from_ns,296220
+acq_top-mo,bench_lastseg_to_ns,304260
+acq_top-mo,cell_area_um2,286200
+acq_top-mo,core_area_um2,6.13296e+06
+acq_top-mo,die_area_um2,6.65522e+06
+acq_top-mo,excepted_endpoints,11008
+acq_top-mo,exceptions,46
+acq_top-mo,hold_slack_ns,0.055651
+acq_top-mo,max_delays_ns,8
+acq_top-mo,multicycles,17
+acq_top-mo,period_ns,8
+acq_top-mo,power_mw,100.691
+acq_top-mo,setup_slack_ns,0.382644
+acq_top-mo,synth_cells,11047
+acq_top-mo,timed_endpoints,33465
+acq_top-mo,wire_length_um,1.14177e+06
 acq_top-sp,bench_block_cycles,9396
 acq_top-sp,bench_lastseg_from_ns,296220
 acq_top-sp,bench_lastseg_to_ns,304260

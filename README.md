@@ -29,9 +29,9 @@ The base levels `acq_part_sp` and `acq_top_sp` are release 1.3's gated
 levels built again with spare groups and with the eight revision bits on
 tie cells of their own; the ECO level `acq_top_mo` is made on the routed
 base top in metal alone. The recording runs gave `SIGNOFF PASS
-acq_part-sp` and `SIGNOFF PASS acq_top-sp` (run 031); the ECO level's
-recording run and the release run of all ten levels are recorded in runs
-033 and 035 once made.
+acq_part-sp`, `SIGNOFF PASS acq_top-sp` (run 031) and `SIGNOFF PASS
+acq_top-mo` (run 033); the release run of all ten levels is recorded in run
+035 once made.
 
 ![Routed top of release 1.4's base](doc/images/acq_top_sp.png)
 
@@ -99,10 +99,10 @@ The ECO level's own targets (run 032; sign-off in run 033):
 |---|---|---|---|
 | Cells added, removed, moved or resized, fill included | none | none: the frozen base_layers item finds 0 changes | sign-off frozen, `make mo-report`, 032 |
 | Spare cells used | at most 20 | 7, all in group 15 | `make mo-report`, 032 |
-| Worst setup and hold of each mode | within 20 ps of the base top's | within 1 ps (flow), setup +0.3826 against +0.3827 ns and hold +0.0557 ns (sign-off slack) | `make mo-report`, sign-off goals |
+| Worst setup and hold of each mode | within 20 ps of the base top's | within 1 ps (flow), setup +0.3826 against +0.3827 ns and hold +0.0557 ns (sign-off slack) | `make mo-report`, sign-off goals, 033 |
 | Changed masks | metal and via only | Via4, Metal4, Metal1, Via1, Via3, Metal3, Metal2, Via2 | `scripts/gds_compare.py`, 032 |
 | Strict antenna deck | no marker | none | `make antenna-acq_top_mo`, 034 |
-| IDLE faults | the bench fails on each | 4 of 4 | sign-off faults |
+| IDLE faults | the bench fails on each | 4 of 4 (runs `bist`, `bist`, `workload`, `stall`) | sign-off faults, 033 |
 
 **Release 1.3** is commit `a99d8ee`: clock gating and power recovery of
 the 125 MHz engine. It is release 1.1's engine (1.0's partition RTL, the
@@ -429,8 +429,9 @@ SIGNOFF PASS acq_top-eco: 33 passed; not applicable: rebuilt
   configuration, own checks, views and CI lanes, power in four windows and
   the strict antenna deck on the three new GDS (run 034), design review
   rows I1 to I5 and the integration note's section "Release 1.4".
-- Open for release 1.4: the ECO level's recording run (run 033) and the
-  release run of all ten levels (run 035).
+- Closed for release 1.4 as well: the ECO level's recording run, SIGNOFF
+  PASS with its faults and goals (run 033).
+- Open for release 1.4: the release run of all ten levels (run 035).
 - Open, and left as they are at the release:
   - Release 1.4, register reach: the plan expects every register within
     about 150 um of a spare group. Our spare check prints the figure without
