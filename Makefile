@@ -147,6 +147,12 @@ $$($(1)_dir)/place.odb: $$($(1)_dir)/stamps/place
 $$($(1)_dir)/place.def: $$($(1)_dir)/place.odb
 	@test -f $$@
 
+# Reports that later stages and other levels read, written on the way
+$$($(1)_dir)/reports/scan_chains.txt: $$($(1)_dir)/place.odb
+	@test -f $$@
+$$($(1)_dir)/reports/spare_map.csv: $$($(1)_dir)/floorplan.odb
+	@test -f $$@
+
 # PICTURE
 $$($(1)_dir)/place.png: $$($(1)_dir)/place.def flow/render.tcl
 	LEVEL=$$($(1)_role) BUILD_DIR=$$(@D) STAGE=place PARTITION_VIEWS=$$($(1)_views_dir) QT_QPA_PLATFORM=offscreen \
