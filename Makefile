@@ -144,7 +144,7 @@ $$($(1)_dir)/stamps/place: FORCE $$($(1)_dir)/pdn.odb flow/place.tcl flow/scan_s
 $$($(1)_dir)/place.odb: $$($(1)_dir)/stamps/place
 	$$(call layout,$(1),flow/place.tcl,$$(@D)/logs/place.log)
 	@cat $$(@D)/reports/place_utilization.txt $$(@D)/reports/place_timing.txt
-$$($(1)_dir)/place.def: $$($(1)_dir)/place.odb
+$$($(1)_dir)/place.def $$($(1)_dir)/place.v: $$($(1)_dir)/place.odb
 	@test -f $$@
 
 # Reports that later stages and other levels read, written on the way
