@@ -431,7 +431,13 @@ SIGNOFF PASS acq_top-eco: 33 passed; not applicable: rebuilt
   rows I1 to I5 and the integration note's section "Release 1.4".
 - Closed for release 1.4 as well: the ECO level's recording run, SIGNOFF
   PASS with its faults and goals (run 033).
-- Open for release 1.4: the release run of all ten levels (run 035).
+- Open for release 1.4: the release run of all ten levels (run 035), from
+  a clean clone of `5a63401` with `make -j2 signoff SIGNOFF_FLAGS=--release`,
+  was still running at this commit. Its first eight verdicts, under the
+  release bars with the lock compared: SIGNOFF PASS at `acq_part` (30
+  checks), `acq_top` (31), `acq_top-eco` (33), `acq_part-133` (30),
+  `acq_top-133` (31), `acq_part-lp` (30), `acq_top-lp` (31) and
+  `acq_part-sp` (30, mutants by the design's bench 86.7% and 90.0%).
 - Open, and left as they are at the release:
   - Release 1.4, register reach: the plan expects every register within
     about 150 um of a spare group. Our spare check prints the figure without
@@ -660,7 +666,10 @@ which is the project's sign-off and is configured in `signoff/`.
   with its records) with an empty HOME passed all 35 steps of release 1.2's
   CI in 21 minutes 50 seconds; a clean clone of `d2c175b` (release 1.3 with
   its records) with an empty HOME passed all 44 steps in 25 minutes 45
-  seconds.
+  seconds; a clean clone of `9a8aafe` (release 1.4's levels with their
+  records) with an empty HOME passed all 56 steps in 70 minutes, while a
+  release run of `make -j2 signoff` shared the machine, so its time alone
+  was not measured against the aim of 30 minutes.
 - `signoff` accepts `--record` or `--release`, not both in one run.
 
 `build/` is meant to be a link to a folder outside the checkout. Every result
