@@ -534,6 +534,7 @@ flat-timing-fault: $(TIMING_FAULT)/acq_part/final.spef
 IR_CORNER := slow
 IR_FAULT := $(TIMING_FAULT)/ir
 ir-shift: ir-shift-fault
+	@mkdir -p $(TIMING_DIR)/acq_part $(TIMING_DIR)/acq_top
 	@failed=0; \
 	$(call layout,acq_part,scripts/ir_shift.tcl,$(TIMING_DIR)/acq_part/ir_shift.log,CORNER=$(IR_CORNER) \
 	  REPORT_DIR=$(TIMING_DIR)/acq_part/ir) || failed=1; \

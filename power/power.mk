@@ -222,10 +222,12 @@ power: power-fault power-windows-fault $(POWER_OUT)/report.txt
 
 power-baseline: power
 
-power-lp:
+# The levels' hand-off views are written first, since the analysis reads
+# their parasitics.
+power-lp: lp-views
 	$(MAKE) power POWER_PARTITION=acq_part_lp POWER_TOP=acq_top_lp POWER_SOURCES=$(BUILD)/acq_top_lp/src \
 	  POWER_SIGNOFF_PARTITION=acq_part-lp POWER_SIGNOFF_TOP=acq_top-lp
 
-power-sp:
+power-sp: sp-views
 	$(MAKE) power POWER_PARTITION=acq_part_sp POWER_TOP=acq_top_sp POWER_SOURCES=$(BUILD)/acq_top_sp/src \
 	  POWER_SIGNOFF_PARTITION=acq_part-sp POWER_SIGNOFF_TOP=acq_top-sp
