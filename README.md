@@ -431,13 +431,18 @@ SIGNOFF PASS acq_top-eco: 33 passed; not applicable: rebuilt
   rows I1 to I5 and the integration note's section "Release 1.4".
 - Closed for release 1.4 as well: the ECO level's recording run, SIGNOFF
   PASS with its faults and goals (run 033).
-- Open for release 1.4: the release run of all ten levels (run 035), from
-  a clean clone of `5a63401` with `make -j2 signoff SIGNOFF_FLAGS=--release`,
-  was still running at this commit. Its first eight verdicts, under the
-  release bars with the lock compared: SIGNOFF PASS at `acq_part` (30
-  checks), `acq_top` (31), `acq_top-eco` (33), `acq_part-133` (30),
-  `acq_top-133` (31), `acq_part-lp` (30), `acq_top-lp` (31) and
-  `acq_part-sp` (30, mutants by the design's bench 86.7% and 90.0%).
+- Open for release 1.4: the release run (run 035), from a clean clone of
+  `5a63401` with `make -j2 signoff SIGNOFF_FLAGS=--release`, gave under the
+  release bars with the lock compared SIGNOFF PASS at all ten levels:
+  `acq_part` (30 checks), `acq_top` (31), `acq_top-eco` (33), `acq_part-133`
+  (30), `acq_top-133` (31), `acq_part-lp` (30), `acq_top-lp` (31),
+  `acq_part-sp` (30, mutants by the design's bench 86.7% and 90.0%),
+  `acq_top-sp` (31) and `acq_top-mo` (33, faults and goals included). Three
+  own checks then failed only because `make -j2` started them before what
+  they read (power-lp and power-sp before their levels' views, release
+  1.0's shift-drop check before its report folder); commit `ee3da5c`
+  orders them, and their rerun is recorded in run 035 once made. The other
+  own checks were still running at this commit.
 - Open, and left as they are at the release:
   - Release 1.4, register reach: the plan expects every register within
     about 150 um of a spare group. Our spare check prints the figure without
