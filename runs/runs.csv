@@ -66,3 +66,4 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 032,acq_top_mo,11051,route,0.000,0.643,0.000,0.091,0,0,286200,,metal-only ECO on the spared top: 7 spares of group 15, 2 registers added and 1 mended in its cone, 4 revision nets moved, 31 nets rerouted, masks Via4 Metal4 Metal1 Via1 Via3 Metal3 Metal2 Via2; no cell added removed moved or resized
 033,acq_top_mo,11047,signoff,,,,,,,,,recording run: SIGNOFF PASS acq_top-mo (+0.383 / +0.056; every mode within 1 ps of the spared top; faults 4 of 4); own checks pass
 034,acq_part_sp acq_top_sp acq_top_mo,,route,,,,,,,,,power of the spared engine in four windows (block 9104 nJ, idle 3.23 mW, read-out window 10615 nJ); strict antenna deck: no marker on the three GDS
+035,all ten levels,,signoff,,,,,,,,,release run of make -j2 signoff from a clean clone of 5a63401: SIGNOFF PASS at all ten levels with --release; three own checks started too early under -j2 and passed after the ordering fix ee3da5c; 88.9 minutes

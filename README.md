@@ -22,16 +22,29 @@ draws the grade's routed levels (`doc/images/acq_top_133.png`,
 `make sp-pictures` the spared levels of release 1.4
 (`doc/images/acq_top_sp.png`, `doc/images/acq_part_sp.png`).
 
-**Release 1.4** (in progress at the commit that holds this line): spare
-cells and revision cells in the gated engine's base layers, and a first
-metal-only ECO on them that adds STATUS.IDLE and sets the revision to 2.
-The base levels `acq_part_sp` and `acq_top_sp` are release 1.3's gated
+**Release 1.4** is commit `5a63401` (with the make ordering fix `ee3da5c`):
+spare cells and revision cells in the gated engine's base layers, and a
+first metal-only ECO on them that adds STATUS.IDLE and sets the revision to
+2. The base levels `acq_part_sp` and `acq_top_sp` are release 1.3's gated
 levels built again with spare groups and with the eight revision bits on
 tie cells of their own; the ECO level `acq_top_mo` is made on the routed
-base top in metal alone. The recording runs gave `SIGNOFF PASS
-acq_part-sp`, `SIGNOFF PASS acq_top-sp` (run 031) and `SIGNOFF PASS
-acq_top-mo` (run 033); the release run of all ten levels is recorded in run
-035 once made.
+base top in metal alone. From a clean checkout of it,
+`make -j2 signoff SIGNOFF_FLAGS=--release` built all ten levels and gave,
+under the release bars with the lock compared, SIGNOFF PASS at `acq_part`
+(30 checks), `acq_top` (31), `acq_top-eco` (33), `acq_part-133` (30),
+`acq_top-133` (31), `acq_part-lp` (30), `acq_top-lp` (31), `acq_part-sp`
+(30), `acq_top-sp` (31) and `acq_top-mo` (33), in 88.9 minutes (run 035).
+Three own checks that `-j2` started before their inputs passed after the
+ordering fix; every other own check and the views of all five releases
+passed in the run.
+
+Sign-off excerpt of the release run (run 035, `--release`):
+
+```
+SIGNOFF PASS acq_part-sp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS acq_top-sp: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS acq_top-mo: 33 passed; not applicable: rebuilt
+```
 
 ![Routed top of release 1.4's base](doc/images/acq_top_sp.png)
 
@@ -419,7 +432,7 @@ SIGNOFF PASS acq_top-eco: 33 passed; not applicable: rebuilt
   the ECO's, the grade's and the gated GDS (run 027), the trace of the
   grade's 9,395 cycles (below), and the release run of all seven levels
   (run 029).
-- Closed for release 1.4 (at this commit): the lock of the spared levels'
+- Closed for release 1.4: the lock of the spared levels'
   limits, the revision patch and the specification and interface sections
   "Release 1.4", the spared levels with spare groups and revision pairs
   (run 030) and their recording runs (run 031), their own checks with the
@@ -431,18 +444,9 @@ SIGNOFF PASS acq_top-eco: 33 passed; not applicable: rebuilt
   rows I1 to I5 and the integration note's section "Release 1.4".
 - Closed for release 1.4 as well: the ECO level's recording run, SIGNOFF
   PASS with its faults and goals (run 033).
-- Open for release 1.4: the release run (run 035), from a clean clone of
-  `5a63401` with `make -j2 signoff SIGNOFF_FLAGS=--release`, gave under the
-  release bars with the lock compared SIGNOFF PASS at all ten levels:
-  `acq_part` (30 checks), `acq_top` (31), `acq_top-eco` (33), `acq_part-133`
-  (30), `acq_top-133` (31), `acq_part-lp` (30), `acq_top-lp` (31),
-  `acq_part-sp` (30, mutants by the design's bench 86.7% and 90.0%),
-  `acq_top-sp` (31) and `acq_top-mo` (33, faults and goals included). Three
-  own checks then failed only because `make -j2` started them before what
-  they read (power-lp and power-sp before their levels' views, release
-  1.0's shift-drop check before its report folder); commit `ee3da5c`
-  orders them, and their rerun is recorded in run 035 once made. The other
-  own checks were still running at this commit.
+- Closed for release 1.4 as well: the release run of all ten levels (run
+  035), SIGNOFF PASS at each; the three own checks that it started too
+  early under `-j2` passed in the same clone after the ordering fix.
 - Open, and left as they are at the release:
   - Release 1.4, register reach: the plan expects every register within
     about 150 um of a spare group. Our spare check prints the figure without
