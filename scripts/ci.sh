@@ -59,8 +59,6 @@ release_function() {
 eco_function() {
   step eco-function signoff run signoff/acq_top_eco.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
     --out build/ci/acq_top_eco.function
-  step part-checkers signoff run signoff/acq_part_checkers.toml --only mutants -j $FUNCTION_CORES \
-    --out build/ci/acq_part.checkers
 }
 
 grade_function() {
@@ -75,8 +73,16 @@ sp_function() {
     --out build/ci/acq_top_sp.function
   step sp-part-function signoff run signoff/acq_part_sp.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
     --out build/ci/acq_part_sp.function
+}
+
+# The ECO level's function and the partition checkers' mutants share a lane,
+# so that no lane holds three runs: with the ECO level third in the spared
+# lane, that lane alone set CI's time (43 minutes of a clean clone's run).
+mo_function() {
   step mo-function signoff run signoff/acq_top_mo.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
     --out build/ci/acq_top_mo.function
+  step part-checkers signoff run signoff/acq_part_checkers.toml --only mutants -j $FUNCTION_CORES \
+    --out build/ci/acq_part.checkers
 }
 
 lp_function() {
@@ -187,6 +193,7 @@ eco_function &
 grade_function &
 lp_function &
 sp_function &
+mo_function &
 release_flow &
 grade_flow &
 lp_flow &
