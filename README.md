@@ -666,9 +666,10 @@ which is the project's sign-off and is configured in `signoff/`.
   gated and the spared levels' floorplan and scan checks (the spared ones
   with the spare check and its faults), and ends with a line
   `ci: N passed, N failed`. Independent steps run side by side in lanes
-  (function runs at `-j 3`, make at 4 threads, one lane for every make of
-  releases 1.0 and 1.1, one for the grade, one for the gated levels and
-  one for the spared levels and the metal-only ECO), and each step's log is
+  (function runs at `-j 3`, the metal-only ECO level's with the partition
+  checkers in a lane of their own, make at 4 threads, one lane for every
+  make of releases 1.0 and 1.1, one for the grade, one for the gated levels
+  and one for the spared levels and the metal-only ECO), and each step's log is
   kept in `build/ci/logs/`. The other own checks of the ECO levels, the
   grade, the gated and the spared levels, and their power, run in
   `make signoff`, not in CI. A clean clone of `585e68d` (release 1.2
@@ -677,8 +678,14 @@ which is the project's sign-off and is configured in `signoff/`.
   its records) with an empty HOME passed all 44 steps in 25 minutes 45
   seconds; a clean clone of `9a8aafe` (release 1.4's levels with their
   records) with an empty HOME passed all 56 steps in 70 minutes, while a
-  release run of `make -j2 signoff` shared the machine, so its time alone
-  was not measured against the aim of 30 minutes.
+  release run of `make -j2 signoff` shared the machine. Alone on the
+  machine, a clean clone of `d61ff9b` passed all 56 steps in 43 minutes 16
+  seconds, with the spared lane's three function runs (2,588 s) setting the
+  time; with the ECO level's function moved to a lane of its own
+  (`b9b7d67`), a clean clone of `b9b7d67` with an empty HOME passed all 56
+  steps in 34 minutes 37 seconds (433 CPU minutes on 15 cores; the longest
+  step, the spared top's function run, 1,582 s). The aim of 30 minutes is
+  not met; the limit of 60 is.
 - `signoff` accepts `--record` or `--release`, not both in one run.
 
 `build/` is meant to be a link to a folder outside the checkout. Every result
