@@ -49,47 +49,49 @@ step lock signoff lock
 step eco-sources bash -c "make eco-src && make lp-src && make sp-src && make mo-src"
 
 # FUNCTION AT EACH LEVEL
-release_function() {
-  step top-function signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
-    --out build/ci/acq_top.function
-  step part-function signoff run signoff/acq_part.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
-    --out build/ci/acq_part.function
+# Lock, design, bench and coverage at all ten levels, and mutants at releases
+# 1.0, 1.1 and 1.4 and with the partition's pin checkers. The grade's levels
+# read release 1.1's patched RTL, as the ECO level does, and the gated levels
+# the RTL to which the spared levels add their revision cells, so the mutants
+# of those four levels, drawn from the code that the ECO level's and the
+# spared levels' draws mutate, are left to make signoff. Each top level's run has a lane of its own, and
+# the partitions' runs share one: with all ten levels' mutants, CI took 433
+# CPU minutes and 34 minutes 37 seconds on 15 cores.
+FUNCTION=lock,design,bench,coverage
+MUTANTS=$FUNCTION,mutants
+function_run() {
+  local name=$1 config=$2 only=$3 out=$4
+  step "$name" signoff run "signoff/$config.toml" --only "$only" -j $FUNCTION_CORES --out "build/ci/$out"
+}
+
+top_function() {
+  function_run top-function acq_top $MUTANTS acq_top.function
 }
 
 eco_function() {
-  step eco-function signoff run signoff/acq_top_eco.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
-    --out build/ci/acq_top_eco.function
-}
-
-grade_function() {
-  step grade-top-function signoff run signoff/acq_top_133.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
-    --out build/ci/acq_top_133.function
-  step grade-part-function signoff run signoff/acq_part_133.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
-    --out build/ci/acq_part_133.function
+  function_run eco-function acq_top_eco $MUTANTS acq_top_eco.function
 }
 
 sp_function() {
-  step sp-top-function signoff run signoff/acq_top_sp.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
-    --out build/ci/acq_top_sp.function
-  step sp-part-function signoff run signoff/acq_part_sp.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
-    --out build/ci/acq_part_sp.function
+  function_run sp-top-function acq_top_sp $MUTANTS acq_top_sp.function
 }
 
-# The ECO level's function and the partition checkers' mutants share a lane,
-# so that no lane holds three runs: with the ECO level third in the spared
-# lane, that lane alone set CI's time (43 minutes of a clean clone's run).
 mo_function() {
-  step mo-function signoff run signoff/acq_top_mo.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
-    --out build/ci/acq_top_mo.function
+  function_run mo-function acq_top_mo $MUTANTS acq_top_mo.function
+}
+
+part_function() {
+  function_run part-function acq_part $MUTANTS acq_part.function
   step part-checkers signoff run signoff/acq_part_checkers.toml --only mutants -j $FUNCTION_CORES \
     --out build/ci/acq_part.checkers
+  function_run sp-part-function acq_part_sp $MUTANTS acq_part_sp.function
 }
 
-lp_function() {
-  step lp-top-function signoff run signoff/acq_top_lp.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
-    --out build/ci/acq_top_lp.function
-  step lp-part-function signoff run signoff/acq_part_lp.toml --only lock,design,bench,coverage,mutants -j $FUNCTION_CORES \
-    --out build/ci/acq_part_lp.function
+grade_lp_function() {
+  function_run grade-top-function acq_top_133 $FUNCTION acq_top_133.function
+  function_run grade-part-function acq_part_133 $FUNCTION acq_part_133.function
+  function_run lp-top-function acq_top_lp $FUNCTION acq_top_lp.function
+  function_run lp-part-function acq_part_lp $FUNCTION acq_part_lp.function
 }
 
 # FLOW AND OWN CHECKS
@@ -188,12 +190,12 @@ release_layout() {
     --out build/ci/acq_top_eco.early
 }
 
-release_function &
+top_function &
 eco_function &
-grade_function &
-lp_function &
 sp_function &
 mo_function &
+part_function &
+grade_lp_function &
 release_flow &
 grade_flow &
 lp_flow &

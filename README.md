@@ -655,8 +655,11 @@ which is the project's sign-off and is configured in `signoff/`.
 - `make docs`: every document parses, and the committed pin table equals a
   fresh one once the top is routed.
 - Test command (what CI runs): `bash scripts/ci.sh`. It runs the model tests,
-  `signoff run --only lock,design,bench,coverage,mutants` at all ten
-  levels and the partition's mutants with the pin checkers, the flow at full
+  `signoff run --only lock,design,bench,coverage` at all ten levels, with
+  `mutants` at the six levels of releases 1.0, 1.1 and 1.4 (the grade's and
+  the gated levels' draws mutate the code of the ECO level and of the spared
+  levels, and are left to `make signoff`), the partition's mutants with the
+  pin checkers, the flow at full
   size to GDS for release 1.0, the ECO stage, the grade, the gated and the
   spared levels and the metal-only ECO stage, the documents, the hand-off
   views of all five releases, the routing, antenna, slack and constraint
@@ -666,13 +669,14 @@ which is the project's sign-off and is configured in `signoff/`.
   gated and the spared levels' floorplan and scan checks (the spared ones
   with the spare check and its faults), and ends with a line
   `ci: N passed, N failed`. Independent steps run side by side in lanes
-  (function runs at `-j 3`, the metal-only ECO level's with the partition
-  checkers in a lane of their own, make at 4 threads, one lane for every
+  (function runs at `-j 3`, each top's in a lane of its own, the
+  partitions' in one and the grade's and gated levels' in one, make at 4
+  threads, one lane for every
   make of releases 1.0 and 1.1, one for the grade, one for the gated levels
   and one for the spared levels and the metal-only ECO), and each step's log is
   kept in `build/ci/logs/`. The other own checks of the ECO levels, the
-  grade, the gated and the spared levels, and their power, run in
-  `make signoff`, not in CI. A clean clone of `585e68d` (release 1.2
+  grade, the gated and the spared levels, their power and the mutants of
+  the grade's and the gated levels run in `make signoff`, not in CI. A clean clone of `585e68d` (release 1.2
   with its records) with an empty HOME passed all 35 steps of release 1.2's
   CI in 21 minutes 50 seconds; a clean clone of `d2c175b` (release 1.3 with
   its records) with an empty HOME passed all 44 steps in 25 minutes 45
