@@ -688,8 +688,12 @@ which is the project's sign-off and is configured in `signoff/`.
   time; with the ECO level's function moved to a lane of its own
   (`b9b7d67`), a clean clone of `b9b7d67` with an empty HOME passed all 56
   steps in 34 minutes 37 seconds (433 CPU minutes on 15 cores; the longest
-  step, the spared top's function run, 1,582 s). The aim of 30 minutes is
-  not met; the limit of 60 is.
+  step, the spared top's function run, 1,582 s). With the grade's and the
+  gated levels' mutants left to `make signoff` and the function lanes as
+  above (`4c7e820`), a clean clone of `4c7e820` with an empty HOME, alone
+  on the machine, passed all 56 steps in 25 minutes 20 seconds (318 CPU
+  minutes; the longest step, the spared top's function run, 1,342 s),
+  inside the aim of 30 minutes.
 - `signoff` accepts `--record` or `--release`, not both in one run.
 
 `build/` is meant to be a link to a folder outside the checkout. Every result
