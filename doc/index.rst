@@ -12,3 +12,5 @@ Kangtega-ACQ documents
 - `Integration <integration.html>`__ gives what the receiver chip needs to
   place, supply, clock and test the block: outline, pins, supply taps,
   resets, test access, drop, power, port margins and views.
+- `Releases <releases.html>`__ describes each release with its targets,
+  sign-off excerpts, figures and open items, newest first.
