@@ -1682,3 +1682,159 @@ ECO level's sign-off, and the bench must fail on each:
    * - ``idle_without_report``
      - the gate enable alone, ``~engine_enable``, which reads 1 while a report
        waits behind a low ``rpt_ready`` with RUN = 0
+
+Release 1.5: a derivative top in a row
+--------------------------------------
+
+A second tracker chip leaves the engine a slot of at most 4,850 by 1,500 um
+along its south side, with its process monitor at the slot's north-east
+corner. Release 1.5 adds the level ``acq_top_row``, a derivative top for that
+slot. Its function is release 1.4's ECO level (STATUS.IDLE, revision 2),
+synthesized from the ECO's patched sources as ordinary logic, with the spare
+groups and revision cells of release 1.4's base. The partition is
+``acq_part_sp`` as released: the flow reads its GDS, LEF, Liberty and netlist
+views and never builds it for this level. Modes, clocks, constraints, port
+names, edges and budgets are release 1.4's. For this level alone the slot
+replaces the near-square outline and release 1.0's die-area goals.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Core origin
+     - (50.40, 52.92) um, the first site column and row beyond 50 um
+   * - Core width
+     - 4 x 1,112.16 + 3 x 20 + 170 = 4,678.64 um, 4,679.04 um on the site grid
+   * - Core height
+     - the most rows that fit, 368 x 3.78 = 1,391.04 um
+   * - Die
+     - 4,779.84 x 1,496.88 um, 7,154,847 um2 (limit 7,275,000 um2)
+   * - Band
+     - 1,391.04 - 1,118.88 = 272.16 um (72 rows), core y 52.92 to 325.08 um
+   * - Partitions
+     - x = 50.40, 1,182.56, 2,314.72 and 3,446.88 um at y = 325.08 um,
+       ``u_part0`` MX, ``u_part1`` R180, ``u_part2`` MX, ``u_part3`` R180
+   * - Channels
+     - 20 um, plain; the middle channel is centred at x = 2,304.72 um
+   * - East strip
+     - x = 4,559.04 to 4,729.44 um, keep-out of 150 x 150 um at the die's
+       north-east corner
+
+The partition's 153 pins lie on its north edge when upright, at x = 868.8 to
+1,087.7 um. Turned MX or R180 they face the band, and the clusters lie at
+x = 919.2 to 1,425.9 um (cluster A, ``u_part0`` and ``u_part1``) and 3,183.5
+to 3,690.2 um (cluster B). With 87 um clear on each side for the wires that
+fan out of them, no SRAM may stand in x = 832 to 1,513 um or 3,096 to
+3,777 um.
+
+Band and sample buffer
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two 256x32 side by side (833.28 um) fit in none of the gaps between the
+cluster zones, so the four macros stand one by one against the band's south
+edge, turned MX so that their pins face north, at these x ranges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Macro
+     - x (um)
+     - Place
+   * - ``u_sram0``
+     - 50.40 to 467.04
+     - west end, beside the skid buffer and the stream's ports
+   * - ``u_sram1``
+     - 1,518.24 to 1,934.88
+     - between cluster A and the source
+   * - ``u_sram2``
+     - 2,674.56 to 3,091.20
+     - between the source and cluster B, the mirror of ``u_sram1`` about the
+       middle channel
+   * - ``u_sram3``
+     - 3,782.40 to 4,199.04
+     - east of cluster B
+
+The macro (118.78 um) and its halo (5 um) take 123.78 um of the band, and the
+partitions' halos its top 10 um. North of the inner macros 138.38 um remain.
+Each cluster sends 2 x 153 = 306 wires towards the middle channel, and they
+pass the inner macros on the horizontal layers below Metal5 or on Metal5,
+which may cross a macro. Metal3 gives 329 tracks at 0.42 um over the 138.38 um
+and Metal5 about 580 over the band, net of the SRAM straps, so the clusters'
+wires take about a third of the horizontal tracks there. At half the tracks
+of two layers they would need 306 / (2 x 0.5) x 0.42 = 128.5 um, so the band
+needs 123.78 + 128.5 + 10 = 262.3 um, within the 272.16 um that the slot
+leaves.
+
+The broadcast source, the sorter with its read-out registers, the root clock
+gates, the ring node, the TAP and the test control stand at the middle
+channel, halfway between the clusters. The middle gap between the inner
+macros (1,939.9 to 2,669.6 um) holds them, and the south ports enter it. The
+report buffer stands alone at the band's east end (x = 4,219 to 4,709 um)
+beside its ports, and the stream's skid buffer at the west end above
+``u_sram0``. Each macro's 32 capture registers stand in the rows north of it.
+These places guide global placement and bind nothing later, so that repair
+and the clock tree may put their cells where the wires need them.
+
+Power grid
+~~~~~~~~~~
+
+The taps sit on the short edges, so the current runs along the die on the
+TopMetal2 straps. We estimate the drop at the die's centre for a uniform load
+fed from both edges as R x I x L / (8 H), with R the straps' sheet resistance
+(0.0145 ohm per square for TopMetal2 times pitch over width), I the load, L
+the die's width and H its height (L / 8H = 0.399).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Load
+     - Current
+     - Release 1.4's straps (5 um every 60 um)
+     - Straps of 10 um every 40 um
+   * - Last segment, 100.69 mW (sign-off's window on ``acq_top_sp``)
+     - 83.9 mA
+     - 5.83 mV (0.49%)
+     - 1.94 mV (0.16%)
+   * - Shift, 93.07 mW (``make sp-ir-shift``)
+     - 77.6 mA
+     - 5.39 mV (0.45%)
+     - 1.80 mV (0.15%)
+
+The ring bars add about 0.70 mV (three taps an edge, each feeding about
+250 um of an 18 um bar on either side). Release 1.4's top measured 5.28 mV at
+sign-off where the same two terms come to 2.97 mV, and we take the rest
+(2.3 mV, the connections down to the partitions' grids and the band's rails)
+as unchanged. The derivative then expects about 4.9 mV (0.41%) at the
+last-segment load and 4.6 mV (0.38%) at the shift load, or 0.51% and 0.47% at
+1.25 times the load, against the top's share of 0.8% at the load. Release
+1.4's straps would leave 0.74% at the load before any other term, so the
+straps widen to 10 um at a 40 um pitch (25% of TopMetal2, its minimum
+density), and the core ring's bars join every strap at both ends.
+
+Clocks
+~~~~~~
+
+``clk`` enters at the west edge and runs on a trunk to the root gates at the
+middle channel. The four partition clock pins lie 1.03 mm (``u_part1``,
+``u_part2``) and 1.23 mm (``u_part0``, ``u_part3``) from there, and each
+partition's clock pin gets a buffer of its own that brings its pin registers
+to the mean of the top's crossing registers, as in release 1.4. ``ring_clk``
+and ``tck`` enter at the middle of the south edge beside their units.
+
+Spare groups
+~~~~~~~~~~~~
+
+The groups are release 1.4's. They stand on a grid of 120 um along the band
+in two rows 130 um apart (65 and 195 um above the band's south edge) and up
+the middle of the east strip, none in a halo, a channel, the keep-out or the
+20 um pin rows. A grid point next to a macro falls in its halo and stays
+empty, so the pitch is 120 um rather than 180 um: a register beside a
+macro's lower corner is then at most about 140 um from a group. Every
+register of the top must lie within 150 um of a group's centre.
