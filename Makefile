@@ -95,7 +95,7 @@ define level_rules
 $(1)_role := $(if $(filter acq_top%,$(1)),acq_top,acq_part)
 $(1)_grade := $(2)
 $(1)_dir := $(BUILD)/$(1)
-$(1)_partition_dir := $(BUILD)/acq_part$(if $(2),_$(2))
+$(1)_partition_dir := $(BUILD)/$(or $($(1)_partition),acq_part$(if $(2),_$(2)))
 $(1)_views_dir := $$($(1)_partition_dir)/views
 $(1)_rtl := $(if $(2),$$(RTL_$(2)_$$($(1)_role)),$$(RTL))
 $(1)_config := $$(call level_files,$(1),config.tcl)
@@ -703,6 +703,9 @@ include sp/sp.mk
 include sp/views.mk
 include sp/checks.mk
 include mo/mo.mk
+
+# RELEASE 1.5
+include row/row.mk
 
 # STRICT ANTENNA DECK
 include checks/antenna.mk

@@ -54,3 +54,10 @@ proc macro_plan {core_x core_y width height} {
   }
   return $plan
 }
+
+# A derivative top's outline and macro places replace these
+foreach settings [level_settings macros.tcl] {
+  if {$settings ne "flow/acq_top/macros.tcl"} {
+    source $settings
+  }
+}

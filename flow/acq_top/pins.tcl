@@ -1,3 +1,10 @@
+# A derivative top places its ports by its own file
+set pin_settings [lindex [level_settings pins.tcl] end]
+if {$pin_settings ne "flow/acq_top/pins.tcl"} {
+  source $pin_settings
+  return
+}
+
 # PINS BY INTERFACE
 lassign [master_size $partition] part_width part_height
 set core [$block getCoreArea]

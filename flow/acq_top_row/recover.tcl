@@ -1,0 +1,1 @@
+source flow/acq_top_sp/recover.tcl
