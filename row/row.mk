@@ -59,3 +59,11 @@ row-long-paths: $(ROW_DIR)/place.odb $(ROW_DIR)/grt.odb
 	  $(call layout,$(ROW_TOP),scripts/long_paths.tcl,$(ROW_DIR)/logs/long_paths_$$stage.log,STAGE=$$stage) || exit 1; \
 	  cat $(ROW_DIR)/reports/$${stage}_long_paths.txt $(ROW_DIR)/reports/$${stage}_unit_places.txt; \
 	done
+
+# POWER
+# The four windows of release 1.4's spared engine, with the derivative top
+# and its hand-off parasitics in place of the spared top's.
+.PHONY: power-row
+power-row: row-views
+	$(MAKE) power POWER_PARTITION=$(ROW_PART) POWER_TOP=$(ROW_TOP) POWER_SOURCES=$(MO_SRC) \
+	  POWER_SIGNOFF_PARTITION=acq_part-sp POWER_SIGNOFF_TOP=acq_top-row

@@ -67,6 +67,7 @@ foreach index {0 1 2 3} {
 long_path "read-out registers to the sorter" [registers u_peak.in_*] [registers u_peak.entry_* u_peak.move_*]
 long_path "source to the broadcast registers" [registers u_bcast.*] [registers u_bcast.part_*]
 long_path "sorted entries to the report buffer" [registers u_peak.entry_*] [registers u_peak.report_*]
+long_path "report entries to the port registers" [registers u_peak.report_*] [registers u_peak.rpt_*]
 long_path "report buffer to rpt ports" [registers u_peak.*] [get_ports rpt_*]
 close $handle
 
@@ -75,8 +76,8 @@ close $handle
 set handle [open $build/reports/${stage}_unit_places.txt w]
 foreach {label pattern} {
   "skid buffer" u_smp_in.* "sample buffer captures" u_smp_buf.capture* "source" u_bcast.data_* 
-  "broadcast registers" u_bcast.part_* "root and engine gates" u_gate_* "sequencer" u_seq.*
-  "read-out registers" u_peak.in_* "sorter" u_peak.entry_* "report buffer" u_peak.report_*
+  "broadcast registers" u_bcast.part_* "engine gate" u_gate_* "sequencer" u_seq.*
+  "read-out registers" u_peak.in_* "sorter" u_peak.entry_* "report entries" u_peak.report_* "report port registers" u_peak.rpt_*
   "ring node" u_ring.* "TAP" u_tap.* "test control" u_test.* "BIST" u_bist.* "code" u_code.*} {
   set xs {}
   set ys {}

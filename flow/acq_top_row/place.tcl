@@ -68,7 +68,8 @@ unit_region report [list [expr {$core_east - $report_width}] [expr {$core_y + $p
 unit_region skid [list [expr {$core_x + $pin_rows}] [expr {$core_y + $pin_rows}] \
   [expr {$core_x + $skid_width}] $band_top] {{u_smp_in\.}}
 
-# Each SRAM's 32 capture registers stand in the rows north of it.
+# Each SRAM's 32 capture registers, its BIST controller and its wrapper's
+# cells stand in the rows north of it.
 foreach name [macros_of [lindex $srams 0]] {
   regexp {u_sram([0-9]+)} $name -> index
   set box [[$block findInst $name] getBBox]
@@ -78,7 +79,8 @@ foreach name [macros_of [lindex $srams 0]] {
   }
   set bits [join $bits |]
   unit_region capture$index [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + $sram_halo}] \
-    [expr {double([$box xMax]) / $dbu}] $band_top] [list "u_smp_buf\\.capture\\\\?\\\[($bits)\\\\?\\\]"]
+    [expr {double([$box xMax]) / $dbu}] $band_top] [list "u_smp_buf\\.capture\\\\?\\\[($bits)\\\\?\\\]" \
+    "u_bist\\.sram\\\\?\\\[$index\\\\?\\\]\\." "u_smp_buf\\.u_sram$index\\.(?!u_macro)"]
 }
 
 # REGIONS AND FIXED CELLS AFTER GLOBAL PLACEMENT
