@@ -1772,14 +1772,22 @@ needs 123.78 + 128.5 + 10 = 262.3 um, within the 272.16 um that the slot
 leaves.
 
 The broadcast source, the sorter with its read-out registers, the root clock
-gates, the ring node, the TAP and the test control stand at the middle
-channel, halfway between the clusters. The middle gap between the inner
-macros (1,939.9 to 2,669.6 um) holds them, and the south ports enter it. The
-report buffer stands alone at the band's east end (x = 4,219 to 4,709 um)
-beside its ports, and the stream's skid buffer at the west end above
-``u_sram0``. Each macro's 32 capture registers stand in the rows north of it.
-These places guide global placement and bind nothing later, so that repair
-and the clock tree may put their cells where the wires need them.
+gates and the report buffer's entries stand at the middle channel, halfway
+between the clusters, and the ring node, the TAP and the test control just
+west of it, beside the south ports. The report port's registers stand alone
+at the band's east end beside their ports, one word's register transfer from
+the entries, and the stream's skid buffer at the west end above ``u_sram0``.
+Each macro's capture registers, BIST controller and wrapper cells stand in
+the rows north of it. These places guide global placement and bind nothing
+later, so that repair and the clock tree may put their cells where the wires
+need them.
+
+The plan put the whole report buffer at the east end. Its entries are 337
+bits, and their transfer from the sorter crosses the east inner macro on top
+of cluster B's 306 wires: the first global route of this level counted 1,419
+nets across the macro against 906 tracks and overflowed. With the entries at
+the middle, 32 data bits and their valid and framing bits cross instead, and
+the count there fell to 550.
 
 Power grid
 ~~~~~~~~~~

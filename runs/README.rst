@@ -105,6 +105,10 @@ Records
 - ``029-release-1.3.rst``: the release run of ``make signoff`` over all
   seven levels from a clean checkout.
 
+- ``036-row-floorplan.rst``: the derivative top in a row; the report
+  buffer's entries at the east end overflowed the global route over the east
+  inner SRAM, and they stand with the sorter at the middle channel.
+
 ``signoff.csv`` is written by the sign-off command (``signoff run CONFIG
 --record``) and holds the main figures of the last recorded run of each
 level, which later runs are compared with.

@@ -67,3 +67,6 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 033,acq_top_mo,11047,signoff,,,,,,,,,recording run: SIGNOFF PASS acq_top-mo (+0.383 / +0.056; every mode within 1 ps of the spared top; faults 4 of 4); own checks pass
 034,acq_part_sp acq_top_sp acq_top_mo,,route,,,,,,,,,power of the spared engine in four windows (block 9104 nJ, idle 3.23 mW, read-out window 10615 nJ); strict antenna deck: no marker on the three GDS
 035,all ten levels,,signoff,,,,,,,,,release run of make -j2 signoff from a clean clone of 5a63401: SIGNOFF PASS at all ten levels with --release; three own checks started too early under -j2 and passed after the ordering fix ee3da5c; 88.9 minutes
+036a,acq_top_row,10102,place,0.000,1.228,0.000,-0.104,0.0995,-,296431,24.76,first placement of the derivative top without unit regions: every long path met by 1.3 ns or more; sorter and report buffer east of the middle at x = 3716 um
+036b,acq_top_row,10102,grt,,,,,,-,,,regions with the report buffer at the east end: 1419 nets across the east inner SRAM against 906 tracks; global route overflowed (up to 398%)
+036c,acq_top_row,10102,route,0.000,0.455,0.000,0.096,0,0,310105,,report entries and sorter at the middle (550 nets across the east inner SRAM); two delay cells a partition scan input; recovery +0.705 -> +0.262 ns; sign-off slack +0.179 / +0.014 ns and electrical pass
