@@ -39,3 +39,13 @@ gated_equivalence = EQ_RTL="$(shell jq -r '.files[]' designs/$(1).json)" EQ_LIBS
   EQ_CLOCKS="$(shell jq -r '.clocks[].port' designs/$(1).json)" EQ_BOXES="$(4)" \
   EQ_HOLD_SCAN_ENABLE=$(5) EQ_BUDGET_S=$(EQUIVALENCE_BUDGET_S) EQ_HINTS=$(BUILD)/$(1)/hints \
   tclsh tools/eqcheck_job.tcl $($(1)_role) $(2) $(3) $(6)
+
+# A level synthesized from another level's sources, against that level's
+# design description and with the hints of its own synthesis.
+# $(1) level, $(2) level whose design description holds the sources,
+# $(3) netlist, $(4) working folder, $(5) black boxes, $(6) 1 to hold the
+# scan flops' enable pins low, $(7) unit of a planted fault
+derived_equivalence = EQ_RTL="$(shell jq -r '.files[]' designs/$(2).json)" EQ_LIBS="$(SYNTH_LIBS)" \
+  EQ_CLOCKS="$(shell jq -r '.clocks[].port' designs/$(2).json)" EQ_BOXES="$(5)" \
+  EQ_HOLD_SCAN_ENABLE=$(6) EQ_BUDGET_S=$(EQUIVALENCE_BUDGET_S) EQ_HINTS=$(BUILD)/$(1)/hints \
+  tclsh tools/eqcheck_job.tcl $($(1)_role) $(3) $(4) $(7)
