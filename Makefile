@@ -292,14 +292,17 @@ check-floorplan-fault: $(BUILD)/acq_top/place.def
 	@echo "floorplan check rejects the planted faults (partition orientation, keep-out)"
 
 # DOCUMENTS
-# The pin table of the integration note is written from the routed top. Once
-# that layout exists, the committed table must equal a fresh one.
-PIN_DEF := $(BUILD)/acq_top/final.def
-PIN_TABLE := doc/pins.rst
+# The pin tables of the integration note are written from the routed tops,
+# release 1.0's and the derivative's. Once a layout exists, its committed
+# table must equal a fresh one.
+PIN_TABLES := doc/pins.rst:$(BUILD)/acq_top/final.def doc/pins_row.rst:$(BUILD)/acq_top_row/final.def
 .PHONY: pin-table
 pin-table:
-	@test -f $(PIN_DEF) || { echo "no $(PIN_DEF): route the top first (make final)"; exit 1; }
-	python3 scripts/pin_table.py $(PIN_DEF) $(PIN_TABLE)
+	@for pair in $(PIN_TABLES); do \
+	  table=$${pair%%:*}; layout=$${pair#*:}; \
+	  test -f $$layout || { echo "no $$layout: route that top first"; exit 1; }; \
+	  python3 scripts/pin_table.py $$layout $$table || exit 1; echo "wrote $$table"; \
+	done
 
 docs:
 	@mkdir -p $(BUILD)/doc
@@ -307,16 +310,19 @@ docs:
 	  python3 -m docutils --report=2 --halt=2 --exit-status=2 $$file $(BUILD)/doc/$$(basename $$file .rst).html || exit 1; \
 	done
 	@echo "documents parse"
-	@if [ -f $(PIN_DEF) ]; then \
-	  python3 scripts/pin_table.py $(PIN_DEF) $(BUILD)/doc/pins.fresh.rst || exit 1; \
-	  if ! diff -u $(PIN_TABLE) $(BUILD)/doc/pins.fresh.rst > $(BUILD)/doc/pins.diff; then \
-	    head -n 40 $(BUILD)/doc/pins.diff; \
-	    echo "$(PIN_TABLE) differs from a fresh table of $(PIN_DEF): run make pin-table"; exit 1; \
+	@for pair in $(PIN_TABLES); do \
+	  table=$${pair%%:*}; layout=$${pair#*:}; fresh=$(BUILD)/doc/$$(basename $$table .rst).fresh.rst; \
+	  if [ -f $$layout ]; then \
+	    python3 scripts/pin_table.py $$layout $$fresh || exit 1; \
+	    if ! diff -u $$table $$fresh > $$fresh.diff; then \
+	      head -n 40 $$fresh.diff; \
+	      echo "$$table differs from a fresh table of $$layout: run make pin-table"; exit 1; \
+	    fi; \
+	    echo "pin table matches $$layout"; \
+	  else \
+	    echo "pin table not compared: no $$layout"; \
 	  fi; \
-	  echo "pin table matches $(PIN_DEF)"; \
-	else \
-	  echo "pin table not compared: no $(PIN_DEF)"; \
-	fi
+	done
 
 # PICTURES
 # The small pictures that the README shows, made from the placed DEFs.
@@ -563,7 +569,7 @@ ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq
 	@echo "drop check rejects the partition with one pin shape a rail and the top without its east taps"
 
 # SIGN-OFF
-# Outside CI: every level of releases 1.0 to 1.4 from the committed files to
+# Outside CI: every level of releases 1.0 to 1.5 from the committed files to
 # GDS, the whole sign-off of each (a top after its partition, whose result it
 # reads), and the project's own checks of the routed levels, the power of
 # the gated and spared engines and the hand-off views. Levels build and sign
@@ -573,10 +579,10 @@ ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq
 # run, which compares them with the record.
 OWN_CHECKS := check-floorplan check-scan scan-sim xcheck bist-sim equivalence check-clocks flat-timing ir-shift \
   check-views eco-checks eco-check-views grade-checks lp-checks power-lp sp-checks sp-check-views power-sp \
-  mo-checks
+  mo-checks row-reuse row-check-views row-checks power-row
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := acq_part acq_top acq_top_eco acq_part_133 acq_top_133 acq_part_lp acq_top_lp acq_part_sp acq_top_sp \
-  acq_top_mo
+  acq_top_mo acq_top_row
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(MAKE) -k $(OWN_CHECKS)

@@ -34,6 +34,9 @@ $(foreach stage,floorplan scan pdn place cts grt route finish,\
 # Release 1.4's base top: it stops at 0.2 ns of setup slack.
 $(eval $(call lp_recovery_rules,$(ROW_TOP)))
 
+# VIEWS, SIGN-OFF, REUSE AND OWN CHECKS
+include row/views.mk row/signoff.mk row/reuse.mk row/checks.mk
+
 .PHONY: row row-synth row-floorplan row-place row-route row-gds row-picture
 row: row-gds
 row-synth: $(ROW_DIR)/synth.v
