@@ -11,6 +11,14 @@ set ::env(DONT_USE) {}
 source flow/config.tcl
 set level_name [expr {$grade eq "" ? $level : "${level}_$grade"}]
 
+# The derivative top fits a slot along a chip's south side, with its
+# partitions in one row, and the slot takes the place of the near-square
+# outline. Its routed DEF takes the placed checks too, for the wires in the
+# keep-out.
+set row [expr {$level eq "acq_top" && $grade eq "row"}]
+set slot_width 4850.0
+set slot_height 1500.0
+
 # DESIGN
 # The floorplan figure comes from the database after the scan swap, which
 # holds the synthesized cells with their scan flops and nothing else.
@@ -103,7 +111,7 @@ if {$stage ne "floorplan"} {
   puts "INFO     floorplan-$level_name-utilization-$stage $figure (no target at the top)"
 }
 
-if {$stage ne "place"} {
+if {$stage eq "floorplan" || ($stage eq "final" && !$row)} {
   set failed 0
   foreach item $results {
     lassign $item name verdict figure
@@ -202,7 +210,11 @@ if {$level eq "acq_part"} {
 
 # PARTITION PLACES, CHANNELS AND KEEP-OUT
 if {$level eq "acq_top"} {
-  set wanted [dict create u_part0 R0 u_part1 MY u_part2 MX u_part3 R180]
+  if {$row} {
+    set wanted [dict create u_part0 MX u_part1 R180 u_part2 MX u_part3 R180]
+  } else {
+    set wanted [dict create u_part0 R0 u_part1 MY u_part2 MX u_part3 R180]
+  }
   set bad {}
   set part_boxes [dict create]
   foreach name [dict keys $wanted] {
@@ -224,7 +236,115 @@ if {$level eq "acq_top"} {
       lappend gaps [expr {[lindex [dict get $part_boxes $east] 0] - [lindex [dict get $part_boxes $west] 2]}]
     }
     set widest [tcl::mathfunc::max {*}$gaps]
-    result channels [expr {$widest <= 40.0 && [tcl::mathfunc::min {*}$gaps] >= 0.0}] [format "channels %s um, limit 40" $gaps]
+    if {!$row} {
+      result channels [expr {$widest <= 40.0 && [tcl::mathfunc::min {*}$gaps] >= 0.0}] [format "channels %s um, limit 40" $gaps]
+    }
+  }
+
+  if {$row && [dict size $part_boxes] == 4} {
+    # ONE ROW ALONG THE NORTH EDGE
+    # West to east in name order, level with each other, against the core's
+    # north edge, and with every partition pin on the edge that faces the band.
+    set bad {}
+    set places {}
+    set previous ""
+    foreach name {u_part0 u_part1 u_part2 u_part3} {
+      lassign [dict get $part_boxes $name] x1 y1 x2 y2
+      lappend places [format "%s x %.1f-%.1f" $name $x1 $x2]
+      if {abs($y2 - $core_y2) > 0.01} {
+        lappend bad [format "%s top at %.2f, core top %.2f" $name $y2 $core_y2]
+      }
+      if {$previous ne "" && $x1 < [lindex [dict get $part_boxes $previous] 2]} {
+        lappend bad "$name not east of $previous"
+      }
+      set inst [$block findInst $name]
+      set away 0
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getBBox] eq "NULL"} {
+          continue
+        }
+        if {[[$iterm getBBox] yMin] / $dbu > $y1 + 1.0} {
+          incr away
+        }
+      }
+      if {$away > 0} {
+        lappend bad "$name has $away pins off its south edge"
+      }
+      set previous $name
+    }
+    result partition_places [expr {[llength $bad] == 0}] \
+      [format "%s, y %.2f-%.2f%s" [join $places ", "] [lindex [dict get $part_boxes u_part0] 1] \
+        [lindex [dict get $part_boxes u_part0] 3] [expr {[llength $bad] ? "; wrong: [join $bad {; }]" : ""}]]
+
+    # PLAIN CHANNELS
+    # Nothing placed between neighbouring partitions, over their height.
+    set gaps {}
+    set crowded {}
+    foreach {west east} {u_part0 u_part1 u_part1 u_part2 u_part2 u_part3} {
+      lassign [dict get $part_boxes $west] wx1 wy1 wx2 wy2
+      lassign [dict get $part_boxes $east] ex1 ey1 ex2 ey2
+      lappend gaps [expr {$ex1 - $wx2}]
+      set channel [list $wx2 [expr {max($wy1, $ey1)}] $ex1 [expr {min($wy2, $ey2)}]]
+      set count 0
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [overlaps [box_um [$inst getBBox]] $channel]} {
+          incr count
+        }
+      }
+      if {$count > 0} {
+        lappend crowded "$count cells between $west and $east"
+      }
+    }
+    result channels [expr {[tcl::mathfunc::max {*}$gaps] <= 40.0 && [tcl::mathfunc::min {*}$gaps] >= 0.0 &&
+      [llength $crowded] == 0}] \
+      [format "channels %s um, limit 40; %s" [lmap gap $gaps {format %.2f $gap}] \
+        [expr {[llength $crowded] ? [join $crowded {, }] : "no cells in them"}]]
+
+    # SRAMS CLEAR OF THE PIN CLUSTERS
+    # A cluster spans the pins of the two partitions whose pins meet across a
+    # channel, as placed. Only Metal5 crosses an SRAM, and the cluster's wires
+    # need the layers below it, so no 256x32 may overlap a cluster in x.
+    set clusters {}
+    foreach {label pair} {A {u_part0 u_part1} B {u_part2 u_part3}} {
+      set low {}
+      set high {}
+      foreach name $pair {
+        foreach iterm [[$block findInst $name] getITerms] {
+          if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getBBox] eq "NULL"} {
+            continue
+          }
+          lappend low [expr {[[$iterm getBBox] xMin] / $dbu}]
+          lappend high [expr {[[$iterm getBBox] xMax] / $dbu}]
+        }
+      }
+      if {[llength $low] > 0} {
+        lappend clusters $label [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]
+      }
+    }
+    set under {}
+    set nearest ""
+    set buffers 0
+    foreach inst $macros {
+      if {![string match RM_IHPSG13_1P_256x32* [[$inst getMaster] getName]]} {
+        continue
+      }
+      incr buffers
+      lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+      foreach {label low high} $clusters {
+        if {$x1 < $high && $low < $x2} {
+          lappend under "[$inst getName] under cluster $label"
+        } else {
+          set gap [expr {max($low - $x2, $x1 - $high)}]
+          if {$nearest eq "" || $gap < $nearest} {
+            set nearest $gap
+          }
+        }
+      }
+    }
+    set spans [lmap {label low high} $clusters {format "%s x %.1f-%.1f" $label $low $high}]
+    result sram_clusters [expr {[llength $clusters] == 6 && $buffers == 4 && [llength $under] == 0}] \
+      [format "%d 256x32 SRAMs, clusters %s; %s" $buffers [join $spans ", "] \
+        [expr {[llength $under] ? [join $under {, }] : [format "nearest SRAM %.1f um clear" $nearest]}]]
   }
 
   lassign $die dx1 dy1 dx2 dy2
@@ -270,7 +390,12 @@ if {$level eq "acq_top"} {
   set width [expr {$dx2 - $dx1}]
   set height [expr {$dy2 - $dy1}]
   set aspect [expr {$width / $height}]
-  result outline [expr {$aspect >= 0.9 && $aspect <= 1.1}] [format "%.0f x %.0f um, aspect %.3f" $width $height $aspect]
+  if {$row} {
+    result outline [expr {$width <= $slot_width && $height <= $slot_height}] \
+      [format "%.2f x %.2f um, %.0f um2, slot %.0f x %.0f um" $width $height [expr {$width * $height}] $slot_width $slot_height]
+  } else {
+    result outline [expr {$aspect >= 0.9 && $aspect <= 1.1}] [format "%.0f x %.0f um, aspect %.3f" $width $height $aspect]
+  }
 }
 
 # VERDICT

@@ -44,6 +44,20 @@ def parse_def(path):
     return die, components, nets
 
 
+def core_of(path):
+    """The box that the DEF's rows cover, in microns."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = [tuple(int(v) for v in row) for row in
+            re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+ ;", text, re.M)]
+    if not rows:
+        return None
+    heights = sorted({y for _, y, _, _ in rows})
+    height = min((b - a for a, b in zip(heights, heights[1:])), default=0)
+    return (min(x for x, _, _, _ in rows) / units, heights[0] / units,
+            max(x + count * step for x, _, count, step in rows) / units, (heights[-1] + height) / units)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -54,6 +68,11 @@ def main():
     parser.add_argument("--max-pitch", type=float, default=200.0)
     parser.add_argument("--halo", type=float, default=5.0)
     parser.add_argument("--block-halo", type=float, default=10.0)
+    parser.add_argument("--reach-limit", type=float, help="judge every register's distance to its nearest group")
+    parser.add_argument("--keepout", type=float, help="side of the keep-out at the die's north-east corner")
+    parser.add_argument("--edge-clearance", type=float, help="width of the pin rows along the core's edges")
+    parser.add_argument("--single-grid", action="store_true", help="every group reaches every other by steps "
+                        "of at most the pitch limit")
     arguments = parser.parse_args()
 
     sizes = {}
@@ -152,6 +171,38 @@ def main():
                 inside.append(f"{group} in the halo of {name}")
     result("halos", not inside, f"{len(inside)} groups in a macro's halo {inside[:2]}")
 
+    # ONE GRID
+    # Nearest neighbours within the pitch can still leave islands of groups,
+    # so the groups must also join into one grid by steps within the pitch.
+    if arguments.single_grid:
+        unreached = set(centres)
+        islands = 0
+        while unreached:
+            islands += 1
+            front = [unreached.pop()]
+            while front:
+                x, y = centres[front.pop()]
+                near = [g for g in unreached if math.hypot(centres[g][0] - x, centres[g][1] - y) <= arguments.max_pitch]
+                unreached.difference_update(near)
+                front.extend(near)
+        result("grid", islands == 1, f"{len(centres)} groups in {islands} grid{'s' if islands != 1 else ''} "
+               f"by steps of at most {arguments.max_pitch:.0f} um")
+
+    # KEEP-OUT AND PIN ROWS
+    if arguments.keepout is not None:
+        corner = (die[2] - arguments.keepout, die[3] - arguments.keepout)
+        inside = [g for g, (x1, y1, x2, y2) in boxes.items() if x2 > corner[0] and y2 > corner[1]]
+        result("keepout", not inside, f"{len(inside)} groups in the {arguments.keepout:.0f} um keep-out {inside[:3]}")
+    if arguments.edge_clearance is not None:
+        core = core_of(arguments.def_file)
+        edge = arguments.edge_clearance
+        near = [] if core is None else \
+            [g for g, (x1, y1, x2, y2) in boxes.items()
+             if x1 < core[0] + edge or y1 < core[1] + edge or x2 > core[2] - edge or y2 > core[3] - edge]
+        result("pin_rows", core is not None and not near,
+               f"{len(near)} groups within {edge:.0f} um of the core's edges {near[:3]}" if core
+               else "no rows in the DEF")
+
     # REACH
     registers = [(x, y) for name, (master, status, x, y) in components.items()
                  if FLOP_MASTERS.match(master) and not name.startswith(arguments.prefix) and x is not None]
@@ -159,12 +210,17 @@ def main():
     for x, y in registers:
         farthest = max(farthest, min((math.hypot(x - cx, y - cy) for cx, cy in centres.values()), default=math.inf))
     # The plan expects every register within about 150 um of a group. The
-    # figure is printed, not judged: the pin strips, where no group may
-    # stand, hold registers farther out.
+    # figure is printed, not judged, unless a limit is given: the pin strips
+    # of the released levels, where no group may stand, hold registers
+    # farther out.
+    limit = arguments.reach_limit if arguments.reach_limit is not None else 150.0
     beyond = sum(1 for x, y in registers
-                 if min(math.hypot(x - cx, y - cy) for cx, cy in centres.values()) > 150.0) if centres else 0
-    print(f"INFO     spares-{arguments.level}-reach {len(registers)} registers, {beyond} over 150 um from a group, "
-          f"the farthest {farthest:.1f} um")
+                 if min(math.hypot(x - cx, y - cy) for cx, cy in centres.values()) > limit) if centres else 0
+    figure = f"{len(registers)} registers, {beyond} over {limit:.0f} um from a group, the farthest {farthest:.1f} um"
+    if arguments.reach_limit is None:
+        print(f"INFO     spares-{arguments.level}-reach {figure}")
+    else:
+        result("reach", len(registers) > 0 and bool(centres) and beyond == 0, figure)
 
     # REVISION CELLS
     if arguments.revision_pairs:
