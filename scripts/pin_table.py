@@ -106,15 +106,17 @@ def full_blockages(text, scale):
 
 
 def edge_of(box, die):
+    # Coordinates are sums of DEF units over the scale, so they are compared
+    # to a thousandth of a database unit.
     x1, y1, x2, y2 = box
     touching = []
-    if x1 <= die[0]:
+    if x1 <= die[0] + 1e-6:
         touching.append("west")
-    if x2 >= die[2]:
+    if x2 >= die[2] - 1e-6:
         touching.append("east")
-    if y1 <= die[1]:
+    if y1 <= die[1] + 1e-6:
         touching.append("south")
-    if y2 >= die[3]:
+    if y2 >= die[3] - 1e-6:
         touching.append("north")
     if len(touching) != 1:
         return None
