@@ -49,7 +49,7 @@ step lock signoff lock
 step eco-sources bash -c "make eco-src && make lp-src && make sp-src && make mo-src"
 
 # FUNCTION AT EACH LEVEL
-# Lock, design, bench and coverage at all ten levels, and mutants at releases
+# Lock, design, bench and coverage at all eleven levels, and mutants at releases
 # 1.0, 1.1 and 1.4 and with the partition's pin checkers. The grade's levels
 # read release 1.1's patched RTL, as the ECO level does, and the gated levels
 # the RTL to which the spared levels add their revision cells, so the mutants
@@ -92,6 +92,7 @@ grade_lp_function() {
   function_run grade-part-function acq_part_133 $FUNCTION acq_part_133.function
   function_run lp-top-function acq_top_lp $FUNCTION acq_top_lp.function
   function_run lp-part-function acq_part_lp $FUNCTION acq_part_lp.function
+  function_run row-function acq_top_row $FUNCTION acq_top_row.function
 }
 
 # FLOW AND OWN CHECKS
@@ -107,7 +108,7 @@ release_flow() {
   step flow make final THREADS=$MAKE_THREADS
   step eco-stage make eco THREADS=$MAKE_THREADS
   step docs make docs
-  after grade-flow lp-flow mo-stage
+  after grade-flow lp-flow mo-stage row-flow
   step views make check-views THREADS=$MAKE_THREADS
   step floorplan make check-floorplan THREADS=$MAKE_THREADS
   step scan make check-scan THREADS=$MAKE_THREADS
@@ -167,9 +168,17 @@ sp_flow() {
   step sp-top-early signoff run signoff/acq_top_sp.toml --early build/acq_top_sp/place.def -j $LAYOUT_CORES \
     --out build/ci/acq_top_sp.early
   step mo-layout signoff run signoff/acq_top_mo.toml --only $only,frozen -j $LAYOUT_CORES --out build/ci/acq_top_mo.layout
+  step row-flow make row-gds THREADS=$MAKE_THREADS $sources -o build/acq_top_sp/src/stamp -o build/acq_top_mo/src/stamp
+  step row-layout signoff run signoff/acq_top_row.toml --only $only -j $LAYOUT_CORES --out build/ci/acq_top_row.layout
+  step row-early signoff run signoff/acq_top_row.toml --early build/acq_top_row/place.def -j $LAYOUT_CORES \
+    --out build/ci/acq_top_row.early
   after views
   step sp-floorplan make sp-floorplan sp-spares THREADS=$MAKE_THREADS $sources
   step sp-scan make sp-scan sp-spare-scan-fault sp-scan-sim THREADS=$MAKE_THREADS $sources
+  step row-floorplan make row-reuse row-check-floorplan row-spares THREADS=$MAKE_THREADS $sources \
+    -o build/acq_top_sp/src/stamp -o build/acq_top_mo/src/stamp
+  step row-scan make row-scan row-scan-sim THREADS=$MAKE_THREADS $sources -o build/acq_top_sp/src/stamp \
+    -o build/acq_top_mo/src/stamp
 }
 
 # ROUTED AND PLACED LEVELS
@@ -207,12 +216,13 @@ release_layout &
 # A step whose lane ended without its status did not run, and fails.
 STEPS=(
   model lock part-function top-function eco-sources eco-function part-checkers grade-part-function grade-top-function
-  lp-part-function lp-top-function sp-part-function sp-top-function mo-function
-  flow eco-stage grade-flow lp-flow sp-flow mo-stage docs views
+  lp-part-function lp-top-function sp-part-function sp-top-function mo-function row-function
+  flow eco-stage grade-flow lp-flow sp-flow mo-stage row-flow docs views
   part-layout top-layout eco-layout grade-part-layout grade-top-layout lp-part-layout lp-top-layout
-  sp-part-layout sp-top-layout mo-layout
+  sp-part-layout sp-top-layout mo-layout row-layout
   part-early top-early eco-early grade-part-early grade-top-early lp-part-early lp-top-early sp-part-early sp-top-early
-  floorplan scan scan-sim grade-floorplan grade-scan lp-floorplan lp-scan sp-floorplan sp-scan
+  row-early
+  floorplan scan scan-sim grade-floorplan grade-scan lp-floorplan lp-scan sp-floorplan sp-scan row-floorplan row-scan
   xcheck bist-sim equivalence
   clocks flat-timing ir-shift
 )
