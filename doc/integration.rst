@@ -906,6 +906,81 @@ What does not change: release 1.3's modes, clocks, constraints and port
 budgets, the report format, the gating, the supply taps and core ring, the
 test access, scan and BIST procedures, and the reset and crossing scheme.
 
+Release 1.5: the derivative top in a row
+----------------------------------------
+
+Release 1.5 is a derivative top for the second tracker chip's slot along its
+south side, at most 4,850 um wide and 1,500 um tall, with the chip's process
+monitor at the slot's north-east corner (level ``acq_top_row``, runs 036 and
+037). The function is release 1.4's ECO level, synthesized from its patched
+sources as ordinary logic, with spare groups and revision cells, so the
+derivative can itself take metal revisions. The partition is release 1.4's
+spared partition as released: the chip takes its views from
+``build/acq_part_sp/handoff/`` and the top's from
+``build/acq_top_row/handoff/`` (``make row-views``).
+
+Outline and slot. The die is 4,779.84 x 1,496.88 um (7,154,847 um2), which
+leaves 70.16 um of the slot's width and 3.12 um of its height. The keep-out
+for the process monitor is 150 x 150 um at (4,629.84, 1,346.88) um, empty of
+cells and of every layer. The partitions stand in one row along the north
+edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 20 25
+
+   * - Instance
+     - Lower left (um)
+     - Orientation
+     - Pins face
+   * - ``u_part0``
+     - 50.40, 325.08
+     - MX
+     - south, at its east end
+   * - ``u_part1``
+     - 1,182.56, 325.08
+     - R180
+     - south, at its west end
+   * - ``u_part2``
+     - 2,314.72, 325.08
+     - MX
+     - south, at its east end
+   * - ``u_part3``
+     - 3,446.88, 325.08
+     - R180
+     - south, at its west end
+
+Pins and taps. Every port keeps its name, edge and budget (``doc/pins_row.rst``
+gives each pin's place). ``clk``, ``rst_n`` and the sample stream enter the
+west edge at y = 228.1 to 273.4 um, above the west SRAM; the report leaves
+the east edge at y = 167.6 to 209.2 um; the ring, TAP and scan ports enter
+the south edge at x = 2,229.1 to 2,376.0 um, by the middle channel. Each
+rail has three TopMetal2 taps of 10 um on each short edge, VDD at y = 252.92,
+732.92 and 1,252.92 um and VSS at 232.92, 752.92 and 1,232.92 um. The
+TopMetal2 straps are 10 um wide every 40 um, across the die from west to
+east, and the core ring joins each at both ends.
+
+What changes for the chip:
+
+- Every physical view: GDS, LEF, netlist with supplies, parasitics and
+  Liberty timing models. The top's pins, taps, keep-out and outline are new,
+  and its scan chains are stitched again for the new placement (32 chains
+  of 708 to 745 flops), so the chain order and the test patterns are new.
+- Port timing arcs against the ECO level's top (``scripts/liberty_compare.py
+  --list-differing``, slow corner) move by up to 1.57 ns on ``scan_out``,
+  1.35 ns on ``ring_out_data``, 1.05 ns on ``rpt_ready`` and 1.02 ns on
+  ``scan_in``; the minimum period of ``tck`` falls from 8.45 to 5.06 ns.
+  Every budget of every mode is met, as the level's sign-off slack check
+  shows.
+- The drop and the clock power follow the longer die, as run 037 gives them.
+
+What does not change: the function (STATUS.IDLE, revision 2, ID 16'hAC02,
+IDCODE 32'h2ACA_0001), the registers and their map, the port names, edges
+and budgets, the modes, clocks and constraints, the report format, the
+gating, the test access, the scan and BIST procedures, the reset and
+crossing scheme, and the partition itself, whose views equal release 1.4's
+(``make row-reuse``).
+
 What was run
 ------------
 
