@@ -144,6 +144,23 @@ acq_top-mo,setup_slack_ns,0.382644
 acq_top-mo,synth_cells,11047
 acq_top-mo,timed_endpoints,33465
 acq_top-mo,wire_length_um,1.14177e+06
+acq_top-row,bench_block_cycles,9396
+acq_top-row,bench_lastseg_from_ns,296220
+acq_top-row,bench_lastseg_to_ns,304260
+acq_top-row,cell_area_um2,311850
+acq_top-row,core_area_um2,6.50873e+06
+acq_top-row,die_area_um2,7.15485e+06
+acq_top-row,excepted_endpoints,11760
+acq_top-row,exceptions,46
+acq_top-row,hold_slack_ns,0.054112
+acq_top-row,max_delays_ns,8
+acq_top-row,multicycles,17
+acq_top-row,period_ns,8
+acq_top-row,power_mw,102.385
+acq_top-row,setup_slack_ns,0.477018
+acq_top-row,synth_cells,10098
+acq_top-row,timed_endpoints,33465
+acq_top-row,wire_length_um,2.22615e+06
 acq_top-sp,bench_block_cycles,9396
 acq_top-sp,bench_lastseg_from_ns,296220
 acq_top-sp,bench_lastseg_to_ns,304260
