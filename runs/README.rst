@@ -109,6 +109,10 @@ Records
   buffer's entries at the east end overflowed the global route over the east
   inner SRAM, and they stand with the sorter at the middle channel.
 
+- ``037-row-signoff.rst``: the derivative top's clock branches without a
+  pin buffer, its grid against release 1.4's straps, its own checks and its
+  recording run.
+
 ``signoff.csv`` is written by the sign-off command (``signoff run CONFIG
 --record``) and holds the main figures of the last recorded run of each
 level, which later runs are compared with.
