@@ -1,8 +1,7 @@
 module acq_idle_tb;
 
   import acq_pkg::SCAN_CHAINS;
-
-  localparam logic [31:0] IDCODE = 32'h1ACA_0001;
+  import acq_pkg::IDCODE;
 
   // CLOCKS
   localparam real CLK_PERIOD = 8.0;
