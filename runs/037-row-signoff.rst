@@ -71,6 +71,54 @@ VDD at 1.25 times the shift load with the wider straps. The scratch layout
 with release 1.4's straps was placed and routed from the same settings and
 judged by sign-off's ``ir`` check alone; its other figures are not used.
 
+Power
+-----
+
+``make power-row`` runs release 1.4's power script on the derivative top's
+routed netlist and hand-off parasitics with the spared partition's, in the
+four windows of ``make power-sp`` (commit ``1518e44``, after the idle bench
+was made to expect the level's own IDCODE; it had expected revision 1 and
+failed on the derivative's revision 2). The calibration against sign-off's
+window is -0.25% for the engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.4's spared engine (run 034)
+     - Derivative
+     - Target
+   * - Engine in sign-off's window
+     - 100.867 mW
+     - 102.565 mW
+     - at most 131.3 mW
+   * - Block energy
+     - 9,104.0 nJ
+     - 9,200.2 nJ (-22.1%)
+     - at least 15% below 11,805 nJ
+   * - Idle
+     - 3.226 mW
+     - 3.671 mW
+     - at most 8.97 mW
+   * - Block with its report's read-out
+     - 10,615.2 nJ
+     - 10,739.9 nJ
+     -
+   * - Top's clock tree in sign-off's window
+     - 2.724 mW
+     - 3.563 mW (+31%)
+     -
+   * - Top's clock tree in idle
+     - 1.234 mW
+     - 1.670 mW
+     -
+
+The top's clock trees take 0.84 mW more in the window. By unit the increase
+falls mostly on ``u_peak`` (0.966 against 0.668 mW), ``u_seq`` (0.443 against
+0.274) and ``u_ring`` (0.547 against 0.428); we did not split it further into
+trunk and leaves.
+
 Own checks
 ----------
 
