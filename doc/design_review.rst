@@ -20,7 +20,12 @@ from the check of the release 1.4 plan (spare cells and a metal-only ECO),
 which found no fault in the ECO's gate count, the group area, the outlines
 against their goals, the source of IDLE, the revision cells through
 synthesis and the stitch, unused spares in scan and the four-state check,
-the frozen check with spares, the base's margins and power, or the masks.
+the frozen check with spares, the base's margins and power, or the masks,
+and J1 to J4 from the check of the release 1.5 plan (the derivative top in a
+row), which found no fault in the die's width against the slot, the drop of
+the last-segment load with taps on the short edges, or the longer trunk's
+insertion delay, and did not work the shift-load drop, for which the plan
+gave no current.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +393,53 @@ the frozen check with spares, the base's margins and power, or the masks.
      - the spared levels' stitch and chain check, which finds a spare flop
        renamed outside the prefix on no chain (``make sp-spare-scan-fault``,
        run 030)
+
+   * - J1
+     - Release 1.5 plan. The derivative breaks the engine's outline targets:
+       a die of about 4,779 by 1,500 um has an aspect of 3.2 and 7.17 mm2,
+       7.7% over release 1.0's goal, and no layout of four partitions of
+       1.11 mm can be near square in a 1,500 um slot.
+     - high
+     - For this level alone the slot replaces the near-square outline and
+       release 1.0's die-area goals; its locked limits hold the die to
+       7,275,000 um2 and our floorplan check to 4,850 by 1,500 um.
+     - sign-off's die-area goal of ``acq_top-row`` and the floorplan check,
+       which fails on a planted 4,900 um die (``make row-check-floorplan``,
+       run 037)
+   * - J2
+     - Release 1.5 plan. The band cannot hold the sample buffer's SRAMs in
+       pairs: two 256x32 side by side are 833.28 um, and no gap free of the
+       pin clusters is that wide except the east one.
+     - high
+     - The row is split (one macro at the west end, one each side of the
+       source, one east of cluster B), each at an x range that the
+       specification fixes, the inner two against the band's south edge.
+     - the floorplan check (no SRAM under a cluster, halos clear), the
+       global route at the inner macros and the placement's path report
+       (run 036)
+   * - J3
+     - Release 1.5 plan. Two paths are longer than the plan's 2.4 mm: with
+       the sorter at the east end the read-out from ``u_part0`` runs 3.0 to
+       3.9 mm, and the stream's write to a macro east of cluster B about
+       4.1 mm, each in one cycle.
+     - medium
+     - The sorter stands with the read-out multiplexer at the source; the
+       long paths are listed with their lengths and the first placement
+       reports each. The report buffer's entries stand there too, and only
+       its port registers at the east end, since the entries' transfer
+       overflowed the global route over the east inner SRAM (run 036).
+     - the placed and routed timing of ``acq_top-row`` at the slow corner
+       and the long-path report (``make row-long-paths``, run 036)
+   * - J4
+     - Release 1.5 plan. The die's centre and the clusters' midpoint differ
+       by 85 um, and the partitions of a cluster are not equally far from
+       the source, so branches matched per cluster leave the crossing
+       registers unbalanced.
+     - medium
+     - The source stands at the middle channel, and the broadcast wires and
+       clock branches are budgeted and balanced for each partition.
+     - our clock check's crossing balance at every corner and flat timing
+       across the hierarchy (``make row-clocks row-flat-timing``, run 037)
 
 The bench runs named above pass at RTL in the sign-off command's bench check
 (all eleven runs, commit 4bb1d67 onwards), and the assertions in the SRAM
