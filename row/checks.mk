@@ -80,6 +80,12 @@ row_spares = $(SPARE_CHECK) $(1) --level $(ROW_TOP) $(foreach lef,$(SP_SPARE_LEF
 row-spares: row-spares-fault row-revision-fault $(addprefix $(ROW_LAYOUT)/,place.def final.def)
 	@mkdir -p $(ROW_CHECKS)
 	@failed=0; \
+	if cmp -s doc/spares/$(ROW_TOP).csv $(ROW_LAYOUT)/reports/spare_map.csv; then \
+	  echo "PASS     spares-$(ROW_TOP)-map doc/spares/$(ROW_TOP).csv equals the floorplan's map"; \
+	else \
+	  echo "FAIL     spares-$(ROW_TOP)-map doc/spares/$(ROW_TOP).csv differs from the floorplan's map: make row-spare-map"; \
+	  failed=1; \
+	fi; \
 	for stage in place final; do \
 	  report=$(ROW_CHECKS)/spares_$$stage.txt; \
 	  $(call row_spares,$(ROW_LAYOUT)/$$stage.def,$$report) || failed=1; \
@@ -101,7 +107,16 @@ row-spares-fault: $(ROW_LAYOUT)/final.def scripts/spare_fault.py
 	  echo "spare check passed a row top whose grid is cut in two"; exit 1; \
 	fi
 	@grep -q '^FAIL .*spares-$(ROW_TOP)-grid ' $(ROW_SPARE_FAULT)/split.txt
-	@echo "spare check rejects the row top with a far register, groups in the keep-out, a pin row and a channel, and a cut grid"
+	@awk -F, -v OFS=, 'NR == 2 {$$2 = $$2 + 0.48} {print}' doc/spares/$(ROW_TOP).csv > $(ROW_SPARE_FAULT)/map.csv
+	@if cmp -s $(ROW_SPARE_FAULT)/map.csv $(ROW_LAYOUT)/reports/spare_map.csv; then \
+	  echo "map comparison passed a row map with a cell one site off"; exit 1; \
+	fi
+	@echo "spare check rejects the row top with a far register, groups in the keep-out, a pin row and a channel, a cut grid, and the map one site off"
+
+# SPARE MAP
+.PHONY: row-spare-map
+row-spare-map: $(ROW_LAYOUT)/floorplan.odb
+	cp $(ROW_LAYOUT)/reports/spare_map.csv doc/spares/$(ROW_TOP).csv
 
 row-revision-fault: $(ROW_LAYOUT)/final.def scripts/spare_fault.py
 	@mkdir -p $(ROW_CHECKS)/revision_fault
