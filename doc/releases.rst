@@ -17,6 +17,10 @@ models, so figures that rest on their timing or power are estimates.
      - Commit
      - Levels
      - Release run
+   * - 1.5, derivative top in a row
+     - ``35410ed``
+     - eleven
+     - 038, 104.4 minutes at ``-j2``
    * - 1.4, spare and revision cells, metal-only ECO
      - ``5a63401`` (with ``ee3da5c``)
      - ten
@@ -37,6 +41,157 @@ models, so figures that rest on their timing or power are estimates.
      - ``1863366``
      - two
      - 015, 16.6 minutes
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``35410ed``. It adds a derivative top,
+``acq_top_row`` (sign-off name ``acq_top-row``), for a second tracker chip
+whose slot along its south side is at most 4,850 um wide and 1,500 um tall,
+with the chip's process monitor at the slot's north-east corner. The
+function is release 1.4's ECO level (STATUS.IDLE, revision 2), synthesized
+from its patched sources as ordinary logic with spare groups and revision
+cells, so the derivative is itself a base for metal revisions. The
+partition is release 1.4's spared partition as released, read through its
+views and never built for this level. For this level alone the slot replaces
+the near-square outline and release 1.0's die-area goals.
+
+.. figure:: images/acq_top_row.png
+   :width: 600
+   :alt: Routed derivative top of release 1.5
+
+   Routed derivative top of release 1.5 (``make row-picture``).
+
+Release run
+~~~~~~~~~~~
+
+From a clean checkout of ``35410ed``, ``make -j2 signoff
+SIGNOFF_FLAGS=--release`` built all eleven levels and gave SIGNOFF PASS at
+each, under the release bars with the lock compared, and every own check,
+power run and view check passed, in 104.4 minutes (run 038):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Checks passed
+   * - ``acq_part``, ``acq_part-133``, ``acq_part-lp``, ``acq_part-sp``
+     - 30 each
+   * - ``acq_top``, ``acq_top-133``, ``acq_top-lp``, ``acq_top-sp``
+     - 31 each
+   * - ``acq_top-row``
+     - 32
+   * - ``acq_top-eco``, ``acq_top-mo``
+     - 33 each
+
+The derivative's recording run (run 037) gave setup +0.477 ns, hold
++0.054 ns, power 102.385 mW and a die of 7,154,847 um2, and the release run
+matched it. Later commits add the design review's rows J1 to J4, run 038's
+record and the comparison of the derivative's committed spare map.
+
+What it adds
+~~~~~~~~~~~~
+
+- The level ``acq_top_row`` (``make row``, ``row/row.mk``, settings in
+  ``flow/acq_top_row``): four partitions in one row along the north edge,
+  MX, R180, MX, R180 from the west, so that the pin clusters meet in pairs
+  at the first and third channels; a band of 272.16 um along the south edge;
+  the east strip with the keep-out; the four 256x32 one by one against the
+  band's south edge at the x ranges that the specification derives
+  (section "Release 1.5"). Die 4,779.84 x 1,496.88 um, 7,154,847 um2.
+- Regions that guide global placement alone: the sorter, its read-out and
+  report entries and the broadcast source at the middle channel, the ring
+  node, TAP and test control just west of it, each SRAM's captures and BIST
+  controller north of it, the report port's registers at the east end, the
+  skid buffer at the west end (run 036).
+- TopMetal2 straps of 10 um every 40 um from west to east, fed by three taps
+  a rail on each short edge (release 1.4's 5 um every 60 um fail the shift
+  drop here, run 037).
+- Partition clock branches without a buffer at the pin where that balances
+  better (run 037), and a second delay cell on each partition scan input.
+- Own checks (``make row-checks``), the partition reuse check against
+  release 1.4's digests (``make row-reuse``), views (``make row-views``),
+  power (``make power-row``), the pin table ``doc/pins_row.rst`` and the
+  integration note's section "Release 1.5".
+
+Targets
+~~~~~~~
+
+The targets of release 1.4's base top other than its outline, on the
+derivative (runs 036 and 037, layout of ``e3ede3b``, figures on
+``1518e44``). The README gives them in one table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Limit
+     - Derivative
+   * - Outline
+     - 4,850 x 1,500 um, 7,275,000 um2
+     - 4,779.84 x 1,496.88 um, 7,154,847 um2
+   * - Setup, slow corner
+     - slack >= 0 in every mode
+     - +0.477 ns (func, bist), +1.968 ns (shift, capture)
+   * - Hold, fast corner
+     - slack >= 0 in every mode
+     - +0.054 ns
+   * - Flat timing, four modes, both corners
+     - slack >= 0
+     - setup +0.237 ns, hold +0.093 ns
+   * - Crossing registers
+     - 0.1 ns of their mean
+     - 0.068 ns slow, 0.055 ns fast
+   * - Insertion, skew
+     - 5.1 ns, 0.6 ns
+     - 2.588 ns, 0.179 ns
+   * - Gated nets
+     - 8 sinks, 150 ps at typical
+     - 8 sinks, 131.4 ps
+   * - Hold buffers
+     - under 2%
+     - top 1.16%, engine 1.38%
+   * - Drop at 1.25 times the load, shares added
+     - 2%
+     - last segment 0.64%; shift VDD 0.587%, VSS 0.841%
+   * - Scan chains
+     - 1,000 flops, 10%
+     - 32 chains of 708 to 745 flops
+   * - Power in sign-off's window
+     - 131.3 mW
+     - 102.6 mW
+   * - Block energy
+     - 10,034 nJ (15% below 11,805)
+     - 9,200 nJ
+   * - Idle power
+     - 8.97 mW
+     - 3.67 mW
+   * - Block interval
+     - 10,000 cycles
+     - 9,396 cycles
+   * - Spare reach
+     - 150 um
+     - 89.5 um at most
+
+Open
+~~~~
+
+- The plan put the whole report buffer at the band's east end (design
+  review J3). Its 337 bits of entries stand with the sorter at the middle
+  channel instead, and only the report port's registers at the east end,
+  because the entries' transfer overflowed the global route over the east
+  inner SRAM (run 036). The plan's band derivation counted the clusters'
+  wires past the inner SRAMs and not that transfer.
+- At the slow corner, where sign-off does not judge clock slew, the top's
+  own gated leaves reach 156.2 ps and the partitions' trees 182.6 ps.
+- The grid with release 1.4's straps was judged by the drop checks alone, on
+  a scratch layout.
+- The top's clock trees take 0.84 mW more than release 1.4's spared top in
+  sign-off's window, not split into trunk and leaves.
+- CI runs lock, design, bench and coverage of the derivative; its mutants,
+  drawn from the ECO level's sources, run in ``make signoff``.
+- The top's chains are stitched again, so the chip's scan patterns are new.
 
 Release 1.4
 -----------
@@ -1114,29 +1269,30 @@ The test command ``bash scripts/ci.sh`` runs on every landing. It contains
 these steps:
 
 - the model tests
-- ``signoff run --only lock,design,bench,coverage`` at all ten levels, with
-  ``mutants`` at the six levels of releases 1.0, 1.1 and 1.4. The grade's
-  and the gated levels' draws mutate the code of the ECO level and of the
-  spared levels, and are left to ``make signoff``.
+- ``signoff run --only lock,design,bench,coverage`` at all eleven levels,
+  with ``mutants`` at the six levels of releases 1.0, 1.1 and 1.4. The
+  grade's, the gated levels' and the derivative's draws mutate the code of
+  the ECO levels and of the spared levels, and are left to ``make signoff``.
 - the partition's mutants with the pin checkers
 - the flow at full size to GDS for release 1.0, the ECO stage, the grade,
-  the gated and the spared levels and the metal-only ECO stage
-- the documents and the hand-off views of all five releases
+  the gated and the spared levels, the metal-only ECO stage and the
+  derivative top
+- the documents and the hand-off views of all six releases
 - the routing, antenna, slack and constraint checks of the routed levels
   (the metal-only ECO level with its frozen check)
 - ``signoff run --early`` on each placed level (the ECO level on its
   placement before routing)
-- release 1.0's own checks, and the grade's, the gated and the spared
-  levels' floorplan and scan checks (the spared ones with the spare check
-  and its faults)
+- release 1.0's own checks, the grade's, the gated and the spared levels'
+  floorplan and scan checks (the spared ones with the spare check and its
+  faults), and the derivative's floorplan, spare, reuse and scan checks
 
 It ends with a line ``ci: N passed, N failed``. Independent steps run side
 by side in lanes, and each step's log is kept in ``build/ci/logs/``.
 Function runs go at ``-j 3``, each top's in a lane of its own and the
 partitions' in one (the grade's and gated levels' together). Make runs at 4
 threads, with one lane for every make of releases 1.0 and 1.1, one for the
-grade, one for the gated levels and one for the spared levels and the
-metal-only ECO. The other own checks of the ECO levels, the grade, the gated
+grade, one for the gated levels and one for the spared levels, the
+metal-only ECO and the derivative top. The other own checks of the ECO levels, the grade, the gated
 and the spared levels, their power and the mutants of the grade's and the
 gated levels run in ``make signoff``, not in CI.
 
@@ -1177,3 +1333,9 @@ Every timing below is of a clean clone with an empty HOME.
      - alone, the grade's and the gated levels' mutants left to
        ``make signoff``, 318 CPU minutes, longest step the spared top's
        function run (1,342 s), inside the aim of 30 minutes
+   * - ``faf12c0`` (the derivative top with its recording run)
+     - 62 of 62
+     - 58 min 6 s
+     - while runs of ``make -j2 signoff`` and the power script shared the
+       machine throughout, 404 CPU minutes, longest step the spared top's
+       function run (2,362 s)

@@ -113,6 +113,9 @@ Records
   pin buffer, its grid against release 1.4's straps, its own checks and its
   recording run.
 
+- ``038-release-1.5.rst``: the release run of all eleven levels from a
+  clean checkout.
+
 ``signoff.csv`` is written by the sign-off command (``signoff run CONFIG
 --record``) and holds the main figures of the last recorded run of each
 level, which later runs are compared with.

@@ -71,3 +71,4 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 036b,acq_top_row,10102,grt,,,,,,-,,,regions with the report buffer at the east end: 1419 nets across the east inner SRAM against 906 tracks; global route overflowed (up to 398%)
 036c,acq_top_row,10102,route,0.000,0.455,0.000,0.096,0,0,310105,,report entries and sorter at the middle (550 nets across the east inner SRAM); two delay cells a partition scan input; recovery +0.705 -> +0.262 ns; sign-off slack +0.179 / +0.014 ns and electrical pass
 037,acq_top_row,10098,signoff,0.000,0.477,0.000,0.054,0,0,311850,26.05,recording run: SIGNOFF PASS acq_top-row (31 passed); partition clock buffers taken out (crossing balance 0.121 -> 0.068 ns slow); straps 10 um every 40 um (shift drop 1.181% -> 0.463% of the top at 1.25 times the load); own checks pass
+038,all eleven levels,,signoff,,,,,,,,,release run of make -j2 signoff from a clean clone of 35410ed: SIGNOFF PASS at all eleven levels with --release; every own check and power-row passed; 104.4 minutes
