@@ -1339,3 +1339,8 @@ Every timing below is of a clean clone with an empty HOME.
      - while runs of ``make -j2 signoff`` and the power script shared the
        machine throughout, 404 CPU minutes, longest step the spared top's
        function run (2,362 s)
+   * - ``f5ce2b4`` (release 1.5 with its records)
+     - 62 of 62
+     - 33 min 30 s
+     - alone, over the aim of 30 minutes, longest step the spared top's
+       function run (1,224 s)

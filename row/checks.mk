@@ -237,7 +237,7 @@ row-bist-fault: $(ROW_NETLISTS) $(MO_SRC)/stamp
 # release 1.0's planted gate fault.
 ROW_EQUIVALENCE := $(ROW_CHECKS)/equivalence
 row_equivalence = $(if $(value derived_equivalence),$(call derived_equivalence,$(ROW_TOP),$(MO_LEVEL),$(1),$(2),acq_part,1,$(3)),\
-  $(error the equivalence helper derived_equivalence is not defined))
+  $(error the equivalence function derived_equivalence is not defined))
 
 row-equivalence: row-equivalence-fault
 	@$(call row_equivalence,$(ROW_LAYOUT)/final.v,$(ROW_EQUIVALENCE)/acq_top)

@@ -169,9 +169,9 @@ size to GDS for every release, the documents, the hand-off views, the routed
 levels' checks, `signoff run --early` on each placed level and the floorplan,
 spare, reuse and scan checks. Independent steps run side by side in lanes,
 each step's log is kept in `build/ci/logs/`, and the run ends with a line
-`ci: N passed, N failed`. A clean clone of `faf12c0` with an empty HOME
-passed all 62 steps in 58 minutes while release runs shared the machine
-(`4c7e820` alone: 56 steps in 25 minutes 20 seconds). The steps in full and the earlier timings
+`ci: N passed, N failed`. A clean clone of `f5ce2b4` with an empty HOME,
+alone on the machine, passed all 62 steps in 33 minutes 30 seconds, over
+the aim of 30 minutes; the spared top's function run (1,224 s) set the time. The steps in full and the earlier timings
 are in `doc/releases.rst`, section "Continuous integration".
 
 The tools' versions, the tool that runs each step, and their own scripts and
