@@ -1,6 +1,6 @@
-diff -ru a/rtl/acq_cfg_cdc.sv b/rtl/acq_cfg_cdc.sv
---- a/rtl/acq_cfg_cdc.sv	2026-12-24 02:17:05.552935021 +0000
-+++ b/rtl/acq_cfg_cdc.sv	2026-12-24 02:17:05.555516693 +0000
+diff -ruN a/rtl/acq_cfg_cdc.sv b/rtl/acq_cfg_cdc.sv
+--- a/rtl/acq_cfg_cdc.sv	2026-12-25 23:02:12.516925137 +0000
++++ b/rtl/acq_cfg_cdc.sv	2026-12-25 23:02:12.521119566 +0000
 @@ -22,6 +22,7 @@
    output logic [5:0]    cfg_prn,
    output logic [10:0]   cfg_phase,
@@ -18,18 +18,18 @@ diff -ru a/rtl/acq_cfg_cdc.sv b/rtl/acq_cfg_cdc.sv
    // STATUS, ENGINE SIDE
    acq_sync u_status_req_sync (
      .clk(clk),
-diff -ru a/rtl/acq_peak.sv b/rtl/acq_peak.sv
---- a/rtl/acq_peak.sv	2026-12-24 02:17:05.553323378 +0000
-+++ b/rtl/acq_peak.sv	2026-12-24 02:17:05.555908807 +0000
-@@ -10,6 +10,7 @@
-   input  logic [3:0][8:0]  pk_cell,
+diff -ruN a/rtl/acq_peak.sv b/rtl/acq_peak.sv
+--- a/rtl/acq_peak.sv	2026-12-25 23:02:12.517477303 +0000
++++ b/rtl/acq_peak.sv	2026-12-25 23:02:12.520049358 +0000
+@@ -11,6 +11,7 @@
    output logic             pk_word,
    output logic             report_free,
+   output logic             sorter_busy, // a read-out word or the sorted entries still in flight
 +  input  logic [3:0]       read_set,   // set of the read-out in the sorter
  
    // REPORT PORT
    output logic             rpt_valid,
-@@ -130,6 +131,7 @@
+@@ -133,6 +134,7 @@
    logic [2:0]       rank;
    logic             report_sent;
    logic [15:0]      dwells;
@@ -37,7 +37,7 @@ diff -ru a/rtl/acq_peak.sv b/rtl/acq_peak.sv
  
    always_ff @(posedge clk) begin
      if (sorted) begin
-@@ -138,6 +140,16 @@
+@@ -141,6 +143,16 @@
      end
    end
  
@@ -54,7 +54,7 @@ diff -ru a/rtl/acq_peak.sv b/rtl/acq_peak.sv
    assign rank = word_index[3:1];
  
    // DWELLS counts one cycle after the last word, which keeps rpt_ready off its carry chain.
-@@ -169,7 +181,7 @@
+@@ -172,7 +184,7 @@
            report_sent <= 1'b1;
          end else begin
            word_index <= word_index + 5'd1;
@@ -63,9 +63,9 @@ diff -ru a/rtl/acq_peak.sv b/rtl/acq_peak.sv
          end
        end
      end
-diff -ru a/rtl/acq_ring.sv b/rtl/acq_ring.sv
---- a/rtl/acq_ring.sv	2026-12-24 02:17:05.553521188 +0000
-+++ b/rtl/acq_ring.sv	2026-12-24 02:17:05.556085849 +0000
+diff -ruN a/rtl/acq_ring.sv b/rtl/acq_ring.sv
+--- a/rtl/acq_ring.sv	2026-12-25 23:02:12.517691816 +0000
++++ b/rtl/acq_ring.sv	2026-12-25 23:02:12.520536352 +0000
 @@ -15,6 +15,7 @@
    output logic [5:0]    cfg_prn,
    output logic [10:0]   cfg_phase,
@@ -82,9 +82,9 @@ diff -ru a/rtl/acq_ring.sv b/rtl/acq_ring.sv
      .st_running(st_running),
      .st_report_full(st_report_full),
      .st_aligned(st_aligned),
-diff -ru a/rtl/acq_seq.sv b/rtl/acq_seq.sv
---- a/rtl/acq_seq.sv	2026-12-24 02:17:05.553582853 +0000
-+++ b/rtl/acq_seq.sv	2026-12-24 02:17:05.556147043 +0000
+diff -ruN a/rtl/acq_seq.sv b/rtl/acq_seq.sv
+--- a/rtl/acq_seq.sv	2026-12-25 23:02:12.517760054 +0000
++++ b/rtl/acq_seq.sv	2026-12-25 23:02:12.520708975 +0000
 @@ -11,6 +11,7 @@
    input  logic        cfg_fresh,
    input  logic        cfg_run,
@@ -98,10 +98,10 @@ diff -ru a/rtl/acq_seq.sv b/rtl/acq_seq.sv
    input  logic        pk_word,
    input  logic        report_free,
 +  output logic [3:0]  read_set,    // set of the pending read-out
+   input  logic        sorter_busy,
  
    output logic        st_running
- );
-@@ -294,6 +296,17 @@
+@@ -295,6 +297,17 @@
      end
    end
  
@@ -118,10 +118,10 @@ diff -ru a/rtl/acq_seq.sv b/rtl/acq_seq.sv
 +
    // OUTPUTS
    // Every output is a register loaded from the next state, so all of them change together.
-   logic load_next;
-diff -ru a/rtl/acq_top.sv b/rtl/acq_top.sv
---- a/rtl/acq_top.sv	2026-12-24 02:17:05.553852108 +0000
-+++ b/rtl/acq_top.sv	2026-12-24 02:17:05.556449009 +0000
+   // RUNNING also covers the sorter until the report buffer holds the report, so that the
+diff -ruN a/rtl/acq_top.sv b/rtl/acq_top.sv
+--- a/rtl/acq_top.sv	2026-12-25 23:02:12.518088680 +0000
++++ b/rtl/acq_top.sv	2026-12-25 23:02:12.520796520 +0000
 @@ -79,6 +79,7 @@
    logic [5:0]   cfg_prn;
    logic [10:0]  cfg_phase;
@@ -143,10 +143,10 @@ diff -ru a/rtl/acq_top.sv b/rtl/acq_top.sv
    logic       pk_word;
    logic       report_free;
 +  logic [3:0] read_set;
+   logic       sorter_busy;
  
    acq_seq u_seq (
-     .clk(clk_top),
-@@ -194,6 +197,7 @@
+@@ -195,6 +198,7 @@
      .cfg_fresh(cfg_fresh),
      .cfg_run(cfg_run),
      .cfg_dwell(cfg_dwell),
@@ -154,18 +154,18 @@ diff -ru a/rtl/acq_top.sv b/rtl/acq_top.sv
      .dwell_start(dwell_start),
      .block_ready(block_ready),
      .rd_en(rd_en),
-@@ -217,6 +221,7 @@
+@@ -218,6 +222,7 @@
      .pk_busy(pk_busy),
      .pk_word(pk_word),
      .report_free(report_free),
 +    .read_set(read_set),
+     .sorter_busy(sorter_busy),
      .st_running(st_running)
    );
- 
-@@ -445,6 +450,7 @@
-     .pk_cell(pk_cell),
+@@ -448,6 +453,7 @@
      .pk_word(pk_word),
      .report_free(report_free),
+     .sorter_busy(sorter_busy),
 +    .read_set(read_set),
      .rpt_valid(rpt_valid),
      .rpt_ready(rpt_ready),

@@ -10,6 +10,7 @@ module acq_peak (
   input  logic [3:0][8:0]  pk_cell,
   output logic             pk_word,
   output logic             report_free,
+  output logic             sorter_busy, // a read-out word or the sorted entries still in flight
 
   // REPORT PORT
   output logic             rpt_valid,
@@ -121,6 +122,8 @@ module acq_peak (
       end
     end
   end
+
+  assign sorter_busy = (in_valid != 4'd0) || (move_valid != 8'd0) || (move_last != 8'd0) || sorted;
 
   // REPORT BUFFER
   logic             report_full;

@@ -40,6 +40,7 @@ module acq_seq
   input  logic [3:0]  pk_busy,
   input  logic        pk_word,
   input  logic        report_free,
+  input  logic        sorter_busy,
 
   output logic        st_running
 );
@@ -296,6 +297,8 @@ module acq_seq
 
   // OUTPUTS
   // Every output is a register loaded from the next state, so all of them change together.
+  // RUNNING also covers the sorter until the report buffer holds the report, so that the
+  // engine never reads idle while a report is still to come.
   logic load_next;
   logic sweep_next;
   logic start_next;
@@ -356,7 +359,7 @@ module acq_seq
       end
 
       pk_start <= (read_state_next == R_START) ? (4'd1 << read_part_next) : 4'd0;
-      st_running <= running_next || read_pending_next;
+      st_running <= running_next || read_pending_next || sorter_busy;
     end
   end
 

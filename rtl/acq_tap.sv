@@ -54,6 +54,7 @@ module acq_tap
   logic        done_tck;
   logic        fail_tck;
   logic        shift_out;
+  logic        run_update;     // run loads one cycle after an MBIST Update-DR
 
   // RESET
   // The controller is never part of a scan chain, so its reset synchronizer is not bypassed.
@@ -161,13 +162,21 @@ module acq_tap
 
   // UPDATE REGISTERS
   // The instruction, TEST_CTRL and the MBIST bits load on the falling edge of tck, as the standard asks.
+  // Run loads one tck cycle after inject, so that inject has settled in the clk domain
+  // before the engines see run and take inject. The shift register still holds the
+  // written value then, because Update-DR is followed by Select-DR-Scan or Run-Test/Idle.
   always_ff @(negedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       ir <= INSTR_IDCODE;
       scan_mode <= 1'b0;
       bist_run <= 1'b0;
       bist_inject <= 1'b0;
+      run_update <= 1'b0;
     end else begin
+      run_update <= 1'b0;
+      if (run_update) begin
+        bist_run <= dr_shift[0];
+      end
       case (state)
         TEST_LOGIC_RESET: begin
           ir <= INSTR_IDCODE;
@@ -181,8 +190,8 @@ module acq_tap
             scan_mode <= dr_shift[0];
           end
           if (select_mbist) begin
-            bist_run <= dr_shift[0];
             bist_inject <= dr_shift[1];
+            run_update <= 1'b1;
           end
         end
         default: begin

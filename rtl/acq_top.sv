@@ -185,6 +185,7 @@ module acq_top
   logic [3:0] pk_busy;
   logic       pk_word;
   logic       report_free;
+  logic       sorter_busy;
 
   acq_seq u_seq (
     .clk(clk_top),
@@ -217,6 +218,7 @@ module acq_top
     .pk_busy(pk_busy),
     .pk_word(pk_word),
     .report_free(report_free),
+    .sorter_busy(sorter_busy),
     .st_running(st_running)
   );
 
@@ -445,6 +447,7 @@ module acq_top
     .pk_cell(pk_cell),
     .pk_word(pk_word),
     .report_free(report_free),
+    .sorter_busy(sorter_busy),
     .rpt_valid(rpt_valid),
     .rpt_ready(rpt_ready),
     .rpt_data(rpt_data),
