@@ -408,8 +408,9 @@ the engine maps the values as follows.
 
 The status fields have these meanings.
 
-- RUNNING is 1 from a dwell start until the read-out of the last dwell that
-  was started is complete. With RUN = 1 it stays 1.
+- RUNNING is 1 from a dwell start until the report of the last dwell that
+  was started is in the report buffer. It falls in the cycle after
+  REPORT_FULL rises. With RUN = 1 it stays 1.
 - REPORT_FULL is 1 while the report buffer holds a report whose last word has
   not been sent.
 - ALIGNED is 1 while the sample buffer is aligned to ``smp_first``.
@@ -455,9 +456,12 @@ way, with the ring side asking, over and over. A read returns the last
 complete copy, and a change in the ``clk`` domain is seen by reads within 20
 ``ring_clk`` cycles.
 
-The TAP reaches the ``clk`` domain only through quasi-static mode bits (scan
-mode, BIST run and inject), each through a two-flop synchronizer, and BIST
-done and fail return to ``tck`` the same way.
+The TAP reaches the ``clk`` domain only through mode bits (scan mode, BIST
+run and inject), each through a two-flop synchronizer, and BIST done and fail
+return to ``tck`` the same way. Scan mode changes only with the engine idle.
+Run and inject change together at the start of a test, so the TAP loads run
+one ``tck`` cycle after inject. Inject has then settled in the ``clk`` domain
+before the engines first see run and take it.
 
 
 Test access port
@@ -499,8 +503,9 @@ and IDCODE registers.
      - 1 bit, captures 0
 
 - Capture-DR of TEST_CTRL loads its current value, and Update-DR writes it.
-- Capture-DR of MBIST loads run, inject, done and fail. Update-DR writes run
-  and inject, and bits 2 and 3 are ignored.
+- Capture-DR of MBIST loads run, inject, done and fail. Update-DR writes
+  inject, and run at the next falling edge of ``tck``. Bits 2 and 3 are
+  ignored.
 
 The engine departs from IEEE 1149.1 in two ways. It has no boundary-scan
 register, so EXTEST and SAMPLE/PRELOAD are not provided and their codes select

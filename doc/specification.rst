@@ -75,6 +75,8 @@ differential sums in turn (2,048 cycles) while the next dwell's first block
 runs. That block does not touch the 512x64, so the two can overlap. The peak
 sorter ``u_peak`` keeps the eight largest cells, and when the read-out ends
 its entries move to a report buffer and leave on the report stream.
+``u_seq`` keeps STATUS.RUNNING set while ``u_peak`` flags a cell in flight
+(``sorter_busy``), so RUNNING falls only after REPORT_FULL has risen.
 
 A read-out waits until the report buffer is free. ``u_seq`` also holds the
 last segment of a dwell's second block, the first to write the 512x64, until
@@ -486,7 +488,8 @@ control units are fixed here so that the top can be written in parallel.
      - TAP output
    * - ``scan_mode``, ``bist_run``, ``bist_inject``
      - out
-     - mode bits
+     - mode bits, ``bist_run`` loaded one falling ``tck`` edge after
+       ``bist_inject``
    * - ``bist_done``, ``bist_fail``
      - in
      - BIST result from the ``clk`` domain, synchronized inside
@@ -593,8 +596,10 @@ dwell never starts with part of a new search. A RUN write that lands during
 an open request sets a dirty bit, and the snapshot is sent again. The
 ``clk`` side asks for a full copy after its reset and at each dwell start.
 Status returns the same way, with the ring side asking. The TAP reaches
-``clk`` only through quasi-static mode bits and synchronized BIST start and
-result bits. The interface specification gives the rules that these
+``clk`` only through synchronized mode bits, and BIST results return the same
+way. The BIST run bit loads one ``tck`` cycle after inject, so that the
+engines, which take inject when they first see run, never see the two out of
+order. The interface specification gives the rules that these
 crossings keep.
 
 Each domain has a reset of its own (``rst_n``, ``ring_rst_n``, ``trst_n``),
@@ -642,7 +647,9 @@ domains shift on the same edge. The shift rate is 25 MHz.
 frame, then another empty frame. When it rises again, one empty frame comes
 before shifting resumes. The internal scan enable changes only in the empty
 frames. The capture mode times it across that frame as a multicycle
-path, with its reason in the constraints and an assertion in ``u_test``. The
+path, with its reason in the constraints and an assertion in ``u_test``.
+Each reset clears the internal scan enable at once, so the assertion rests
+while ``rst_n_top`` is low and for the four cycles that it looks back. The
 constraints of the shift and capture modes create the five domain clocks as
 generated clocks on the root gates' outputs. At the partition level ``clk``
 is 8 ns in ``func`` and ``bist`` and 40 ns in ``shift`` and ``capture``.
