@@ -139,10 +139,10 @@ Clocks, modes and resets
      - 8 ns
      - the engine, the partitions and the memory BIST
    * - ``ring_clk``
-     - 20 ns
+     - 20 ns, or slower up to 30 ns
      - register ring node and register file
    * - ``tck``
-     - 100 ns
+     - 100 ns, or slower
      - test access port
 
 The three clocks are mutually asynchronous, and the chip needs no phase or
@@ -225,6 +225,9 @@ first.
      - BYPASS
      - 1 bit
 
+Test-Logic-Reset, whether reached by ``trst_n`` or by ``tms``, selects
+IDCODE and clears TEST_CTRL and the MBIST run and inject bits.
+
 Two departures matter to the chip's test controller. There is no
 boundary-scan register, so EXTEST and SAMPLE/PRELOAD select BYPASS. The TAP
 also drives ``tdo`` low outside Shift-IR and Shift-DR instead of leaving it
@@ -236,7 +239,9 @@ Memory BIST
 BIST tests all 24 SRAMs at once with March C- on ``clk``.
 
 1. Stop the engine (RUN = 0) and wait until it is idle (RUNNING and
-   REPORT_FULL both 0), with scan mode off and ``clk`` running.
+   REPORT_FULL both 0), with scan mode off and ``clk`` running. The sample
+   stream may run during BIST. Its words are lost with the buffer's
+   contents, and the result is not affected.
 2. Load IR = MBIST and write run = 1 by Update-DR. Writing inject = 1 with it
    makes each BIST engine report a fail, which checks the result path.
 3. Poll the MBIST register by Capture-DR until done (bit 2) is 1, then read
@@ -326,8 +331,9 @@ every frame.
   in cycle 0, and a second empty frame. Further frames are empty while it
   stays low.
 - ``scan_en`` must stay low for at least three frames.
-- When it is first seen high again, one empty frame follows and shifting
-  starts in the next frame.
+- The first empty frame and the capture frame ignore ``scan_en``. From the
+  second empty frame on, the frame that first sees ``scan_en`` high stays
+  empty, and shifting starts in the next frame.
 
 Scan mode ends by TEST_CTRL = 0 or by ``trst_n``. All functional state, the
 ring registers included, is then undefined, so the tester applies ``rst_n``

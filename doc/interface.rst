@@ -88,7 +88,7 @@ Top ports
      - 1
      -
      - south
-     - 20 ns period
+     - 20 ns period, or slower up to 30 ns
    * - ``ring_rst_n``
      - in
      - 1
@@ -124,7 +124,7 @@ Top ports
      - 1
      -
      - south
-     - 100 ns period
+     - 100 ns period, or slower
    * - ``trst_n``
      - in
      - 1
@@ -201,8 +201,8 @@ Alignment
 ``smp_first`` marks word 0 of a block.
 
 - After ``rst_n`` the buffer discards words until a word with ``smp_first``,
-  which becomes word 0. STATUS.ALIGNED is 0 while it discards and 1 once it
-  has taken that word.
+  which becomes word 0. STATUS.ALIGNED is 0 whenever the buffer discards,
+  and 1 once it has taken a word 0.
 - While aligned, a word with ``smp_first`` at a position other than 0
   restarts the half being filled from that word, which becomes word 0. The
   partial block is dropped.
@@ -221,9 +221,11 @@ Buffer and back-pressure
 The buffer has two halves of 512 words. One fills from the stream while the
 engine reads the other.
 
-- ``smp_ready`` is low during ``rst_n`` and while both halves hold a complete
-  block that the engine has not finished loading. It is high at all other
-  times, including while the buffer discards.
+- ``smp_ready`` is low during ``rst_n``, while both halves hold a complete
+  block that the engine has not finished loading, and for one cycle after a
+  word with ``smp_first`` transfers at position 511 while the other half
+  holds a complete block. It is high at all other times, including while the
+  buffer discards.
 - A half is released once the last segment's tap load of its block has read
   it.
 - The engine consumes blocks only while a dwell runs. When RUN is 0 and both
@@ -412,11 +414,13 @@ The status fields have these meanings.
   was started is in the report buffer. It falls in the cycle after
   REPORT_FULL rises. With RUN = 1 it stays 1.
 - REPORT_FULL is 1 while the report buffer holds a report whose last word has
-  not been sent.
+  not been sent. It rises in the cycle in which word 0 of the report becomes
+  valid.
 - ALIGNED is 1 while the sample buffer is aligned to ``smp_first``.
 - ALIGN_ERRORS counts misalignments of the stream, saturating at 255.
-- SET is the SETS value of the committed set that the last dwell start took.
-  It reads 0 after ``rst_n`` until a dwell starts. A host that changes a
+- SET is the SETS value of the committed set that the last start fetch took,
+  also one that found RUN = 0 and started no dwell. It reads 0 after
+  ``rst_n`` until the first start fetch. A host that changes a
   search writes the settings, then COMMIT, and knows that a dwell runs the
   new search once SET equals the SETS of its commit.
 - DWELLS counts reports whose last word has been sent, wrapping at 2^16.
@@ -476,7 +480,8 @@ and IDCODE registers.
 - ``tdo`` is 0 outside Shift-IR and Shift-DR.
 - The instruction register has 4 bits, and Capture-IR loads 4'b0101.
 - Registers shift LSB first, so the first bit on ``tdo`` is bit 0.
-- Test-Logic-Reset selects IDCODE.
+- Test-Logic-Reset, whether reached by ``trst_n`` or by ``tms``, selects
+  IDCODE and clears TEST_CTRL and the MBIST run and inject bits.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +530,8 @@ Memory BIST
   rising run or before it.
 - BIST runs in the ``bist`` mode, with the root gates open and scan mode off.
   It needs an idle engine, and is followed by ``rst_n`` (see "Requests that
-  meet").
+  meet"). The sample stream may run during BIST. Its words are lost with the
+  buffer's contents, and the result is not affected.
 
 Scan
 ~~~~
@@ -549,11 +555,11 @@ functional ports have no meaning in scan mode.
 - ``scan_en`` is sampled in cycle 0 of each frame. When it is first seen low
   after shifting, the engine runs an empty frame (no domain is clocked), a
   capture frame in which all five domains rise in cycle 0, and a second empty
-  frame. Further frames are empty while ``scan_en`` stays low. When it is
-  first seen high again, one empty frame follows, and shifting starts in the
-  next.
-- ``scan_en`` must stay low for at least three frames, and a change during
-  the capture sequence is only seen after it.
+  frame. Further frames are empty while ``scan_en`` stays low.
+- The first empty frame and the capture frame ignore ``scan_en``. From the
+  second empty frame on, the frame that first sees ``scan_en`` high stays
+  empty, and shifting starts in the next frame.
+- ``scan_en`` must stay low for at least three frames.
 - Each chain holds at most 1,000 flops. The lengths are fixed after the first
   synthesis and recorded with it.
 
@@ -616,7 +622,8 @@ rule has one edge at which either outcome is allowed.
 - After ``ring_rst_n``, words at edges 1 and 2 of ``ring_clk`` are dropped,
   and words from edge 4 on are handled. The node then takes a header only
   after a cycle with ``ring_in_valid`` low, so the rest of a frame cut by the
-  reset is dropped and not read as a header.
+  reset is dropped and not read as a header. That cycle may also fall while
+  ``ring_rst_n`` is low or at edges 1 to 3.
 - After ``trst_n``, the controller stays in Test-Logic-Reset at edges 1 and 2
   of ``tck`` and follows ``tms`` from edge 4.
 
@@ -830,7 +837,8 @@ Requests that meet
    * - A ring write during an open configuration request
      - The snapshot does not change under the request. A CTRL write sets the
        dirty bit, and the copy is sent again with it. A COMMIT waits until the
-       request has ended, and setting writes meanwhile are dropped.
+       request has ended, and setting writes are dropped while the COMMIT
+       waits, and at no other time.
    * - A COMMIT close to a dwell start
      - A commit whose data word arrives before the dwell starts is used by
        that dwell, and one that arrives 20 ``ring_clk`` cycles or more after
@@ -965,8 +973,9 @@ BIST still needs ``clk``.
 
 1. Write RUN = 0. A running dwell completes and reports.
 2. Read STATUS until IDLE is 1. Only reads whose frame starts at least 40
-   ``ring_clk`` cycles after the RUN write count, since the write takes up to
-   20 cycles to reach the engine and the status up to 20 to return.
+   ``ring_clk`` cycles after the last CTRL write count, and no CTRL write
+   comes between them and the stop. The write takes up to 20 cycles to
+   reach the engine and the status up to 20 to return.
 3. Stop ``clk``.
 
 While ``clk`` is stopped the ring keeps working. Writes are stored, and reads

@@ -582,10 +582,10 @@ Clocks, resets and modes
      - 8 ns
      - engine, partitions and BIST
    * - ``ring_clk``
-     - 20 ns
+     - 20 ns, or slower up to 30 ns
      - register ring node and register file
    * - ``tck``
-     - 100 ns
+     - 100 ns, or slower
      - test access port
 
 The three clocks are mutually asynchronous. The ring cannot be stalled, so
@@ -644,8 +644,10 @@ domains shift on the same edge. The shift rate is 25 MHz.
 
 ``u_test`` samples the ``scan_en`` port once per frame. When it falls,
 ``u_test`` runs one empty frame with all five gates closed, then the capture
-frame, then another empty frame. When it rises again, one empty frame comes
-before shifting resumes. The internal scan enable changes only in the empty
+frame, then another empty frame. The first empty frame and the capture frame
+ignore ``scan_en``. From the second empty frame on, the frame that first sees
+``scan_en`` high stays empty, and shifting starts in the next frame. The
+internal scan enable changes only in the empty
 frames. The capture mode times it across that frame as a multicycle
 path, with its reason in the constraints and an assertion in ``u_test``.
 Each reset clears the internal scan enable at once, so the assertion rests
