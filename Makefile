@@ -577,7 +577,7 @@ ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq
 # own check runs before any failure ends the run. SIGNOFF_FLAGS takes
 # --record for the run that records the figures, or --release for a release
 # run, which compares them with the record.
-OWN_CHECKS := check-floorplan check-scan scan-sim xcheck bist-sim equivalence check-clocks flat-timing ir-shift \
+OWN_CHECKS := check-floorplan check-scan scan-sim xcheck bist-sim bist-skew equivalence check-clocks flat-timing ir-shift \
   check-views eco-checks eco-check-views grade-checks lp-checks power-lp sp-checks sp-check-views power-sp \
   mo-checks row-reuse row-check-views row-checks power-row
 SIGNOFF_FLAGS ?=
@@ -715,3 +715,6 @@ include row/row.mk
 
 # STRICT ANTENNA DECK
 include checks/antenna.mk
+
+# BIST CONTROL SKEW
+include checks/bist_skew.mk

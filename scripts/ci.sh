@@ -115,6 +115,8 @@ release_flow() {
   step scan-sim make scan-sim THREADS=$MAKE_THREADS
   step xcheck make xcheck THREADS=$MAKE_THREADS
   step bist-sim make bist-sim THREADS=$MAKE_THREADS
+  step bist-skew make bist-skew THREADS=$MAKE_THREADS -o build/acq_top_eco/src/stamp -o build/acq_top_lp/src/stamp \
+    -o build/acq_top_sp/src/stamp -o build/acq_top_mo/src/stamp
   step equivalence make equivalence THREADS=$MAKE_THREADS
   step clocks make check-clocks THREADS=$MAKE_THREADS
   step flat-timing make flat-timing THREADS=$MAKE_THREADS
