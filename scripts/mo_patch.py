@@ -1081,7 +1081,10 @@ for name in copied_registers:
 
 # CLOCK, RESET AND SCAN ENABLE
 # A clock is known by its source: the port or cell at the root and every clock
-# gate on the way with the function of its enable. Where the base has no net
+# gate on the way with the function of its enable. The enable is compared by
+# its values alone, because synthesis may keep an input in one netlist's cone
+# that the function does not depend on (the top's root gate reads frame[1] in
+# one and not in the other). Where the base has no net
 # of a patched register's clock, its last gate is taken off and its enable
 # goes into a spare multiplexer in front of D.
 def clock_key(netlist, value, net, depth=0):
@@ -1097,7 +1100,7 @@ def clock_key(netlist, value, net, depth=0):
     if master.startswith("sg13g2_inv_"):
         return ("inverted", clock_key(netlist, value, pins["A"], depth + 1))
     if master.startswith("sg13g2_slgcp"):
-        return ("gate", clock_key(netlist, value, pins["CLK"], depth + 1), value(pins["GATE"]))
+        return ("gate", clock_key(netlist, value, pins["CLK"], depth + 1), value(pins["GATE"])[0])
     return ("cell", name, pin)
 
 
