@@ -569,8 +569,9 @@ ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq
 	@echo "drop check rejects the partition with one pin shape a rail and the top without its east taps"
 
 # SIGN-OFF
-# Outside CI: every level of releases 1.0 to 1.5 from the committed files to
-# GDS, the whole sign-off of each (a top after its partition, whose result it
+# Outside CI: every laid-out level of releases 1.0 to 1.5 from the committed
+# files to GDS (the ECO stages of releases 1.1 and 1.4 are not built), the
+# whole sign-off of each (a top after its partition, whose result it
 # reads), and the project's own checks of the routed levels, the power of
 # the gated and spared engines and the hand-off views. Levels build and sign
 # off side by side under make -j. A failing level stops its top, and every
@@ -578,25 +579,22 @@ ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq
 # --record for the run that records the figures, or --release for a release
 # run, which compares them with the record.
 OWN_CHECKS := check-floorplan check-scan scan-sim xcheck bist-sim bist-skew equivalence check-clocks flat-timing ir-shift \
-  check-views eco-checks eco-check-views grade-checks lp-checks power-lp sp-checks sp-check-views power-sp \
-  mo-checks row-reuse row-check-views row-checks power-row
+  check-views grade-checks lp-checks power-lp sp-checks sp-check-views power-sp \
+  row-reuse row-check-views row-checks power-row
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := acq_part acq_top acq_top_eco acq_part_133 acq_top_133 acq_part_lp acq_top_lp acq_part_sp acq_top_sp \
-  acq_top_mo acq_top_row
+SIGNOFF_LEVELS := acq_part acq_top acq_part_133 acq_top_133 acq_part_lp acq_top_lp acq_part_sp acq_top_sp acq_top_row
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(MAKE) -k $(OWN_CHECKS)
 
 signoff-acq_part: final
 signoff-acq_top: final signoff-acq_part
-signoff-acq_top_eco: eco-src eco signoff-acq_part
 signoff-acq_part_133: grade-gds
 signoff-acq_top_133: grade-gds signoff-acq_part_133
 signoff-acq_part_lp: lp-gds
 signoff-acq_top_lp: lp-gds signoff-acq_part_lp
 signoff-acq_part_sp: sp-gds
 signoff-acq_top_sp: sp-gds signoff-acq_part_sp
-signoff-acq_top_mo: mo-src mo signoff-acq_part_sp
 $(addprefix signoff-,$(SIGNOFF_LEVELS)):
 	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS)
 
@@ -650,7 +648,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 .PHONY: views check-views check-views-fault
-views: $(HANDOFF_VIEWS) eco-views
+views: $(HANDOFF_VIEWS)
 
 # VIEW CHECK
 # Every hand-off view is there and not empty, and no constraints file sources

@@ -1,13 +1,13 @@
 # STRICT ANTENNA DECK
-# A stricter run-time copy of the kit's antenna deck on the GDS of the ECO
-# tops, of both levels of the grade, the gated and the spared release, and of
-# the derivative top, for the nets across the partition's edge that sign-off
+# A stricter run-time copy of the kit's antenna deck on the GDS of both
+# levels of the grade, the gated and the spared release, and of the
+# derivative top, for the nets across the partition's edge that sign-off
 # does not judge. A run takes one thread and can take over half an hour. The
 # GDS files are tested for and never rebuilt from here, so a run judges the
 # layouts as they are.
 ANTENNA_DIR ?= $(BUILD)/antenna
 ANTENNA_THREADS ?= 1
-ANTENNA_LEVELS := $(ECO_LEVEL) $(GRADE_PART) $(GRADE_TOP) $(LP_PART) $(LP_TOP) $(SP_PART) $(SP_TOP) $(MO_LEVEL) $(ROW_TOP)
+ANTENNA_LEVELS := $(GRADE_PART) $(GRADE_TOP) $(LP_PART) $(LP_TOP) $(SP_PART) $(SP_TOP) $(ROW_TOP)
 ANTENNA_RUNS := $(addprefix antenna-,$(ANTENNA_LEVELS))
 antenna_cell = $(if $(filter $(GRADE_PART) $(LP_PART) $(SP_PART),$(1)),acq_part,acq_top)
 antenna = python3 scripts/antenna_strict.py --gds $(1) --top $(2) --out $(3) --threads $(ANTENNA_THREADS)

@@ -25,4 +25,7 @@ $(MO_SRC)/stamp: $(MO_DIR)/stamps/src
 	@echo "patched sources in $(MO_SRC)"
 
 # STAGE AND CHECKS OF THE ECO LEVEL
-include $(wildcard tools/mo.mk mo/stage.mk mo/checks.mk)
+# The metal-only stage on the spared top and its own checks (mo/stage.mk,
+# mo/checks.mk and their tool include) are not part of the build: the
+# derivative top lays out these sources directly, and the spared top is laid
+# out again from the mended sources. They last ran at commit 755f2b1.

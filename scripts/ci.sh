@@ -49,14 +49,13 @@ step lock signoff lock
 step eco-sources bash -c "make eco-src && make lp-src && make sp-src && make mo-src"
 
 # FUNCTION AT EACH LEVEL
-# Lock, design, bench and coverage at all eleven levels, and mutants at releases
-# 1.0, 1.1 and 1.4 and with the partition's pin checkers. The grade's levels
-# read release 1.1's patched RTL, as the ECO level does, and the gated levels
-# the RTL to which the spared levels add their revision cells, so the mutants
-# of those four levels, drawn from the code that the ECO level's and the
-# spared levels' draws mutate, are left to make signoff. Each top level's run has a lane of its own, and
-# the partitions' runs share one: with all ten levels' mutants, CI took 433
-# CPU minutes and 34 minutes 37 seconds on 15 cores.
+# Lock, design, bench and coverage at all nine levels, and mutants at release
+# 1.0's levels, the grade's top (release 1.1's function), the spared levels,
+# the derivative top (release 1.4's ECO function) and with the partition's
+# pin checkers. The gated levels read the RTL to which the spared levels add
+# their revision cells, and the grade's partition release 1.0's partition
+# RTL, so their mutants are left to make signoff. Each top level's run has a
+# lane of its own, and the partitions' runs share one.
 FUNCTION=lock,design,bench,coverage
 MUTANTS=$FUNCTION,mutants
 function_run() {
@@ -68,16 +67,16 @@ top_function() {
   function_run top-function acq_top $MUTANTS acq_top.function
 }
 
-eco_function() {
-  function_run eco-function acq_top_eco $MUTANTS acq_top_eco.function
+grade_function() {
+  function_run grade-top-function acq_top_133 $MUTANTS acq_top_133.function
 }
 
 sp_function() {
   function_run sp-top-function acq_top_sp $MUTANTS acq_top_sp.function
 }
 
-mo_function() {
-  function_run mo-function acq_top_mo $MUTANTS acq_top_mo.function
+row_function() {
+  function_run row-function acq_top_row $MUTANTS acq_top_row.function
 }
 
 part_function() {
@@ -88,16 +87,14 @@ part_function() {
 }
 
 grade_lp_function() {
-  function_run grade-top-function acq_top_133 $FUNCTION acq_top_133.function
   function_run grade-part-function acq_part_133 $FUNCTION acq_part_133.function
   function_run lp-top-function acq_top_lp $FUNCTION acq_top_lp.function
   function_run lp-part-function acq_part_lp $FUNCTION acq_part_lp.function
-  function_run row-function acq_top_row $FUNCTION acq_top_row.function
 }
 
 # FLOW AND OWN CHECKS
 # Two makes that judge the same stamps at once can overwrite each other's,
-# so every make of release 1.0 and the ECO level runs in one lane, every
+# so every make of release 1.0 runs in one lane, every
 # make of the grade in another, every make of the gated levels in a third
 # and every make of the spared levels in a fourth.
 # The views span all levels, so each lane's makes wait for the others' flows
@@ -106,9 +103,8 @@ grade_lp_function() {
 # spared lane with the gated sources.
 release_flow() {
   step flow make final THREADS=$MAKE_THREADS
-  step eco-stage make eco THREADS=$MAKE_THREADS
   step docs make docs
-  after grade-flow lp-flow mo-stage row-flow
+  after grade-flow lp-flow row-flow
   step views make check-views THREADS=$MAKE_THREADS
   step floorplan make check-floorplan THREADS=$MAKE_THREADS
   step scan make check-scan THREADS=$MAKE_THREADS
@@ -160,7 +156,6 @@ sp_flow() {
   local only=routing,antenna,slack,constrained
   local sources="-o build/acq_top_eco/src/stamp -o build/acq_top_lp/src/stamp"
   step sp-flow make sp-gds THREADS=$MAKE_THREADS $sources
-  step mo-stage make mo THREADS=$MAKE_THREADS $sources -o build/acq_top_sp/src/stamp
   step sp-part-layout signoff run signoff/acq_part_sp.toml --only $only -j $LAYOUT_CORES \
     --out build/ci/acq_part_sp.layout
   step sp-top-layout signoff run signoff/acq_top_sp.toml --only $only -j $LAYOUT_CORES \
@@ -169,7 +164,6 @@ sp_flow() {
     --out build/ci/acq_part_sp.early
   step sp-top-early signoff run signoff/acq_top_sp.toml --early build/acq_top_sp/place.def -j $LAYOUT_CORES \
     --out build/ci/acq_top_sp.early
-  step mo-layout signoff run signoff/acq_top_mo.toml --only $only,frozen -j $LAYOUT_CORES --out build/ci/acq_top_mo.layout
   step row-flow make row-gds THREADS=$MAKE_THREADS $sources -o build/acq_top_sp/src/stamp -o build/acq_top_mo/src/stamp
   step row-layout signoff run signoff/acq_top_row.toml --only $only -j $LAYOUT_CORES --out build/ci/acq_top_row.layout
   step row-early signoff run signoff/acq_top_row.toml --early build/acq_top_row/place.def -j $LAYOUT_CORES \
@@ -195,16 +189,12 @@ release_layout() {
     --out build/ci/acq_part.early
   step top-early signoff run signoff/acq_top.toml --early build/acq_top/place.def -j $LAYOUT_CORES \
     --out build/ci/acq_top.early
-  after eco-stage
-  step eco-layout signoff run signoff/acq_top_eco.toml --only $only -j $LAYOUT_CORES --out build/ci/acq_top_eco.layout
-  step eco-early signoff run signoff/acq_top_eco.toml --early build/acq_top_eco/eco_place.def -j $LAYOUT_CORES \
-    --out build/ci/acq_top_eco.early
 }
 
 top_function &
-eco_function &
+grade_function &
 sp_function &
-mo_function &
+row_function &
 part_function &
 grade_lp_function &
 release_flow &
@@ -217,15 +207,15 @@ release_layout &
 # In a fixed order, each as soon as it and the steps before it have ended.
 # A step whose lane ended without its status did not run, and fails.
 STEPS=(
-  model lock part-function top-function eco-sources eco-function part-checkers grade-part-function grade-top-function
-  lp-part-function lp-top-function sp-part-function sp-top-function mo-function row-function
-  flow eco-stage grade-flow lp-flow sp-flow mo-stage row-flow docs views
-  part-layout top-layout eco-layout grade-part-layout grade-top-layout lp-part-layout lp-top-layout
-  sp-part-layout sp-top-layout mo-layout row-layout
-  part-early top-early eco-early grade-part-early grade-top-early lp-part-early lp-top-early sp-part-early sp-top-early
+  model lock part-function top-function eco-sources part-checkers grade-part-function grade-top-function
+  lp-part-function lp-top-function sp-part-function sp-top-function row-function
+  flow grade-flow lp-flow sp-flow row-flow docs views
+  part-layout top-layout grade-part-layout grade-top-layout lp-part-layout lp-top-layout
+  sp-part-layout sp-top-layout row-layout
+  part-early top-early grade-part-early grade-top-early lp-part-early lp-top-early sp-part-early sp-top-early
   row-early
   floorplan scan scan-sim grade-floorplan grade-scan lp-floorplan lp-scan sp-floorplan sp-scan row-floorplan row-scan
-  xcheck bist-sim equivalence
+  xcheck bist-sim bist-skew equivalence
   clocks flat-timing ir-shift
 )
 passed=0
