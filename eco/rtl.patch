@@ -1,6 +1,6 @@
 diff -ruN a/rtl/acq_cfg_cdc.sv b/rtl/acq_cfg_cdc.sv
---- a/rtl/acq_cfg_cdc.sv	2026-12-25 23:02:12.516925137 +0000
-+++ b/rtl/acq_cfg_cdc.sv	2026-12-25 23:02:12.521119566 +0000
+--- a/rtl/acq_cfg_cdc.sv	2026-12-25 23:38:48.020808376 +0000
++++ b/rtl/acq_cfg_cdc.sv	2026-12-25 23:38:48.024680970 +0000
 @@ -22,6 +22,7 @@
    output logic [5:0]    cfg_prn,
    output logic [10:0]   cfg_phase,
@@ -19,8 +19,8 @@ diff -ruN a/rtl/acq_cfg_cdc.sv b/rtl/acq_cfg_cdc.sv
    acq_sync u_status_req_sync (
      .clk(clk),
 diff -ruN a/rtl/acq_peak.sv b/rtl/acq_peak.sv
---- a/rtl/acq_peak.sv	2026-12-25 23:02:12.517477303 +0000
-+++ b/rtl/acq_peak.sv	2026-12-25 23:02:12.520049358 +0000
+--- a/rtl/acq_peak.sv	2026-12-25 23:38:48.021225438 +0000
++++ b/rtl/acq_peak.sv	2026-12-25 23:38:48.023706472 +0000
 @@ -11,6 +11,7 @@
    output logic             pk_word,
    output logic             report_free,
@@ -64,8 +64,8 @@ diff -ruN a/rtl/acq_peak.sv b/rtl/acq_peak.sv
        end
      end
 diff -ruN a/rtl/acq_ring.sv b/rtl/acq_ring.sv
---- a/rtl/acq_ring.sv	2026-12-25 23:02:12.517691816 +0000
-+++ b/rtl/acq_ring.sv	2026-12-25 23:02:12.520536352 +0000
+--- a/rtl/acq_ring.sv	2026-12-25 23:38:48.021396729 +0000
++++ b/rtl/acq_ring.sv	2026-12-25 23:38:48.024118505 +0000
 @@ -15,6 +15,7 @@
    output logic [5:0]    cfg_prn,
    output logic [10:0]   cfg_phase,
@@ -83,8 +83,8 @@ diff -ruN a/rtl/acq_ring.sv b/rtl/acq_ring.sv
      .st_report_full(st_report_full),
      .st_aligned(st_aligned),
 diff -ruN a/rtl/acq_seq.sv b/rtl/acq_seq.sv
---- a/rtl/acq_seq.sv	2026-12-25 23:02:12.517760054 +0000
-+++ b/rtl/acq_seq.sv	2026-12-25 23:02:12.520708975 +0000
+--- a/rtl/acq_seq.sv	2026-12-25 23:38:48.021461561 +0000
++++ b/rtl/acq_seq.sv	2026-12-25 23:38:48.024284477 +0000
 @@ -11,6 +11,7 @@
    input  logic        cfg_fresh,
    input  logic        cfg_run,
@@ -120,8 +120,8 @@ diff -ruN a/rtl/acq_seq.sv b/rtl/acq_seq.sv
    // Every output is a register loaded from the next state, so all of them change together.
    // RUNNING also covers the sorter until the report buffer holds the report, so that the
 diff -ruN a/rtl/acq_top.sv b/rtl/acq_top.sv
---- a/rtl/acq_top.sv	2026-12-25 23:02:12.518088680 +0000
-+++ b/rtl/acq_top.sv	2026-12-25 23:02:12.520796520 +0000
+--- a/rtl/acq_top.sv	2026-12-25 23:38:48.021763137 +0000
++++ b/rtl/acq_top.sv	2026-12-25 23:38:48.024354027 +0000
 @@ -79,6 +79,7 @@
    logic [5:0]   cfg_prn;
    logic [10:0]  cfg_phase;

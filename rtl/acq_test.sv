@@ -161,26 +161,26 @@ module acq_test (
 
   // CHECKS
   // The checks hold from a reset on, since from a random start the frame registers
-  // hold arbitrary values until reset has acted. Each reset clears scan_en_int and the
-  // frame at once, so the checks also rest while rst_n_top is low and for the four
-  // cycles after it, over which the first check looks back.
+  // hold arbitrary values until reset has acted. rst_n_top clears scan_en_int and the
+  // frame at once, so the checks also rest while it is low and until it has been
+  // high at the four edges over which the first check looks back.
   logic       reset_seen = 1'b0;
-  logic [4:0] reset_free = '0;    // rst_n_top high at each of the last five edges
+  logic [3:0] reset_free = '0;    // rst_n_top high at the last four edges, after a reset
 
   always_ff @(posedge clk) begin
     reset_seen <= reset_seen | !rst_n_top;
-    reset_free <= {reset_free[3:0], reset_seen & rst_n_top};
+    reset_free <= {reset_free[2:0], reset_seen & rst_n_top};
   end
 
   // The internal scan enable may move only in the middle cycle of a frame whose five edges clock no domain. It is checked two cycles after the move, when the whole frame is past.
   property scan_enable_moves_in_empty_frame;
-    @(posedge clk) disable iff (!scan_mode || !rst_n_top || !reset_free[4])
+    @(posedge clk) disable iff (!scan_mode || !rst_n_top || !(&reset_free))
       ($past(scan_en_int) != $past(scan_en_int, 2)) |-> ($past(cycle, 2) == 3'd2) && (gate_enable == '0) && ($past(gate_enable) == '0) && ($past(gate_enable, 2) == '0) && ($past(gate_enable, 3) == '0) && ($past(gate_enable, 4) == '0);
   endproperty
 
   assert property (scan_enable_moves_in_empty_frame) else $error("acq_test: scan_en_int changed in a frame that clocks a domain");
 
   // A shift frame clocks exactly one domain on each edge.
-  assert property (@(posedge clk) disable iff (!scan_mode || !rst_n_top || !reset_free[4]) (frame == FRAME_SHIFT) |-> $onehot(gate_enable)) else $error("acq_test: shift edge clocks other than one domain");
+  assert property (@(posedge clk) disable iff (!scan_mode || !rst_n_top || !(&reset_free)) (frame == FRAME_SHIFT) |-> $onehot(gate_enable)) else $error("acq_test: shift edge clocks other than one domain");
 
 endmodule
