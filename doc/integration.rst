@@ -228,10 +228,12 @@ first.
 Test-Logic-Reset, whether reached by ``trst_n`` or by ``tms``, selects
 IDCODE and clears TEST_CTRL and the MBIST run and inject bits.
 
-Two departures matter to the chip's test controller. There is no
+Three departures matter to the chip's test controller. There is no
 boundary-scan register, so EXTEST and SAMPLE/PRELOAD select BYPASS. The TAP
-also drives ``tdo`` low outside Shift-IR and Shift-DR instead of leaving it
-at high impedance, so the chip must not wire it onto a shared ``tdo`` line.
+drives ``tdo`` low outside Shift-IR and Shift-DR instead of leaving it at
+high impedance, so the chip must not wire it onto a shared ``tdo`` line. The
+MBIST run bit loads one ``tck`` cycle after Update-DR, so ``tck`` must run
+for one more cycle after the write.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -294,7 +296,7 @@ and agree with the 708 to 741 flops of run 014.
      - 7
      - 708 or 709
 
-The TAP's 54 flops and the 13 flops of the stagger sequencer stay off the
+The TAP's 55 flops and the 13 flops of the stagger sequencer stay off the
 chains, because they hold scan mode while the chains shift. A load or unload
 of the longest chain takes 741 frames of 40 ns (29.6 µs).
 

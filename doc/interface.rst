@@ -462,7 +462,7 @@ complete copy, and a change in the ``clk`` domain is seen by reads within 20
 
 The TAP reaches the ``clk`` domain only through mode bits (scan mode, BIST
 run and inject), each through a two-flop synchronizer, and BIST done and fail
-return to ``tck`` the same way. Scan mode changes only with the engine idle.
+return to ``tck`` the same way.
 Run and inject change together at the start of a test, so the TAP loads run
 one ``tck`` cycle after inject. Inject has then settled in the ``clk`` domain
 before the engines first see run and take it.
@@ -509,13 +509,16 @@ and IDCODE registers.
 
 - Capture-DR of TEST_CTRL loads its current value, and Update-DR writes it.
 - Capture-DR of MBIST loads run, inject, done and fail. Update-DR writes
-  inject, and run at the next falling edge of ``tck``. Bits 2 and 3 are
+  inject, and run at the next falling edge of ``tck``, so ``tck`` must run
+  for one more cycle before the test starts or stops. Bits 2 and 3 are
   ignored.
 
-The engine departs from IEEE 1149.1 in two ways. It has no boundary-scan
+The engine departs from IEEE 1149.1 in three ways. It has no boundary-scan
 register, so EXTEST and SAMPLE/PRELOAD are not provided and their codes select
-BYPASS. It also drives ``tdo`` low instead of leaving it at high impedance
-outside the shift states, since the port is internal to the chip.
+BYPASS. It drives ``tdo`` low instead of leaving it at high impedance
+outside the shift states, since the port is internal to the chip. The MBIST
+run bit loads in the state after Update-DR (Select-DR-Scan or
+Run-Test/Idle), one ``tck`` cycle after inject.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -885,7 +888,10 @@ Requests that meet
    * - ``trst_n`` during BIST
      - Run clears, so the test stops and its result clears.
    * - Inject changed while run stays 1
-     - Not defined. Inject is written with the rising run or before it.
+     - Not defined. Inject is written with the rising run or before it. A
+       write that clears run and changes inject changes inject one ``tck``
+       cycle before run falls, which the engines ignore, because they take
+       inject only when run rises.
    * - Scan mode entered while the engine runs
      - Scan mode reclocks all domains, clocks the ring domain from
        ``clk_top`` and disables the SRAMs, so all functional state, the ring

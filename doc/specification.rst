@@ -650,8 +650,9 @@ ignore ``scan_en``. From the second empty frame on, the frame that first sees
 internal scan enable changes only in the empty
 frames. The capture mode times it across that frame as a multicycle
 path, with its reason in the constraints and an assertion in ``u_test``.
-Each reset clears the internal scan enable at once, so the assertion rests
-while ``rst_n_top`` is low and for the four cycles that it looks back. The
+``rst_n`` clears the internal scan enable at once, so the assertion rests
+while ``rst_n_top`` is low and until it has been high at the four edges over
+which the assertion looks back. The
 constraints of the shift and capture modes create the five domain clocks as
 generated clocks on the root gates' outputs. At the partition level ``clk``
 is 8 ns in ``func`` and ``bist`` and 40 ns in ``shift`` and ``capture``.

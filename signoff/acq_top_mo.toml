@@ -194,7 +194,7 @@ reason = "Each snapshot is held from its load until the request falls, and the o
 scheme = "synchroniser"
 from = ["u_tap.scan_mode", "u_tap.bist_run", "u_tap.bist_inject", "u_bist.bist_done", "u_bist.bist_fail"]
 gated_by = ["u_test.scan_en_int"]
-reason = "Scan mode changes only with the engine idle. BIST run and inject change together at the start of a test, so the TAP loads run one tck cycle (100 ns) after inject, and inject has settled in the clk domain, 8 ns after its launch at the latest, before run can be seen there. The engines take inject only when they first see run. Each bit reaches the clk domain through a two-flop synchronizer, and the BIST result returns to tck the same way. The stages are scan flops, whose select is the internal scan enable, static in every frame that clocks them."
+reason = "Scan mode is a single bit. BIST run and inject change together at the start of a test, so the TAP loads run one tck cycle (100 ns) after inject, and inject has settled in the clk domain, 8 ns after its launch at the latest, before run can be seen there. The engines take inject only when they first see run. Each bit reaches the clk domain through a two-flop synchronizer, and the BIST result returns to tck the same way. The stages are scan flops, whose select is the internal scan enable, static in every frame that clocks them."
 
 # CHECKERS AT MACRO AND PARTITION PINS
 # The bench proper sees only the ports. This run of it also binds checkers to
