@@ -62,37 +62,37 @@ acq_part-sp,wire_length_um,1.40126e+06
 acq_top,bench_block_cycles,9396
 acq_top,bench_lastseg_from_ns,296220
 acq_top,bench_lastseg_to_ns,304260
-acq_top,cell_area_um2,294820
+acq_top,cell_area_um2,290781
 acq_top,core_area_um2,6.09526e+06
 acq_top,die_area_um2,6.61594e+06
-acq_top,excepted_endpoints,10720
+acq_top,excepted_endpoints,10696
 acq_top,exceptions,46
-acq_top,hold_slack_ns,0.068984
+acq_top,hold_slack_ns,0.080921
 acq_top,max_delays_ns,8
 acq_top,multicycles,17
 acq_top,period_ns,8
-acq_top,power_mw,131.192
-acq_top,setup_slack_ns,0.359869
-acq_top,synth_cells,11993
-acq_top,timed_endpoints,33013
-acq_top,wire_length_um,1.12663e+06
+acq_top,power_mw,130.602
+acq_top,setup_slack_ns,0.84434
+acq_top,synth_cells,11939
+acq_top,timed_endpoints,33017
+acq_top,wire_length_um,1.14821e+06
 acq_top-133,bench_block_cycles,9395
 acq_top-133,bench_lastseg_from_ns,277827
 acq_top-133,bench_lastseg_to_ns,285363
-acq_top-133,cell_area_um2,292280
+acq_top-133,cell_area_um2,292752
 acq_top-133,core_area_um2,6.12321e+06
 acq_top-133,die_area_um2,6.64506e+06
-acq_top-133,excepted_endpoints,10752
+acq_top-133,excepted_endpoints,10776
 acq_top-133,exceptions,46
-acq_top-133,hold_slack_ns,0.12218
+acq_top-133,hold_slack_ns,0.057002
 acq_top-133,max_delays_ns,15.5
 acq_top-133,multicycles,17
 acq_top-133,period_ns,7.5
-acq_top-133,power_mw,139.909
-acq_top-133,setup_slack_ns,0.348948
-acq_top-133,synth_cells,12018
-acq_top-133,timed_endpoints,33113
-acq_top-133,wire_length_um,1.14979e+06
+acq_top-133,power_mw,139.84
+acq_top-133,setup_slack_ns,0.555597
+acq_top-133,synth_cells,11973
+acq_top-133,timed_endpoints,33121
+acq_top-133,wire_length_um,1.18722e+06
 acq_top-eco,bench_block_cycles,9396
 acq_top-eco,bench_lastseg_from_ns,296220
 acq_top-eco,bench_lastseg_to_ns,304260
@@ -113,20 +113,20 @@ acq_top-eco,wire_length_um,1.13594e+06
 acq_top-lp,bench_block_cycles,9396
 acq_top-lp,bench_lastseg_from_ns,296220
 acq_top-lp,bench_lastseg_to_ns,304260
-acq_top-lp,cell_area_um2,278570
+acq_top-lp,cell_area_um2,279966
 acq_top-lp,core_area_um2,6.0831e+06
 acq_top-lp,die_area_um2,6.60328e+06
-acq_top-lp,excepted_endpoints,10956
+acq_top-lp,excepted_endpoints,11052
 acq_top-lp,exceptions,46
-acq_top-lp,hold_slack_ns,0.068182
+acq_top-lp,hold_slack_ns,0.012603
 acq_top-lp,max_delays_ns,8
 acq_top-lp,multicycles,17
 acq_top-lp,period_ns,8
-acq_top-lp,power_mw,102.235
-acq_top-lp,setup_slack_ns,0.103429
-acq_top-lp,synth_cells,10025
-acq_top-lp,timed_endpoints,33449
-acq_top-lp,wire_length_um,1.12109e+06
+acq_top-lp,power_mw,102.094
+acq_top-lp,setup_slack_ns,0.409386
+acq_top-lp,synth_cells,10482
+acq_top-lp,timed_endpoints,33453
+acq_top-lp,wire_length_um,1.09983e+06
 acq_top-mo,bench_block_cycles,9396
 acq_top-mo,bench_lastseg_from_ns,296220
 acq_top-mo,bench_lastseg_to_ns,304260
@@ -147,34 +147,34 @@ acq_top-mo,wire_length_um,1.14177e+06
 acq_top-row,bench_block_cycles,9396
 acq_top-row,bench_lastseg_from_ns,296220
 acq_top-row,bench_lastseg_to_ns,304260
-acq_top-row,cell_area_um2,311850
+acq_top-row,cell_area_um2,310429
 acq_top-row,core_area_um2,6.50873e+06
 acq_top-row,die_area_um2,7.15485e+06
-acq_top-row,excepted_endpoints,11760
+acq_top-row,excepted_endpoints,11880
 acq_top-row,exceptions,46
-acq_top-row,hold_slack_ns,0.054112
+acq_top-row,hold_slack_ns,0.022903
 acq_top-row,max_delays_ns,8
 acq_top-row,multicycles,17
 acq_top-row,period_ns,8
-acq_top-row,power_mw,102.385
-acq_top-row,setup_slack_ns,0.477018
-acq_top-row,synth_cells,10098
-acq_top-row,timed_endpoints,33465
-acq_top-row,wire_length_um,2.22615e+06
+acq_top-row,power_mw,102.15
+acq_top-row,setup_slack_ns,0.332135
+acq_top-row,synth_cells,10060
+acq_top-row,timed_endpoints,33473
+acq_top-row,wire_length_um,2.21657e+06
 acq_top-sp,bench_block_cycles,9396
 acq_top-sp,bench_lastseg_from_ns,296220
 acq_top-sp,bench_lastseg_to_ns,304260
-acq_top-sp,cell_area_um2,286200
+acq_top-sp,cell_area_um2,287103
 acq_top-sp,core_area_um2,6.13296e+06
 acq_top-sp,die_area_um2,6.65522e+06
-acq_top-sp,excepted_endpoints,10996
+acq_top-sp,excepted_endpoints,11004
 acq_top-sp,exceptions,46
-acq_top-sp,hold_slack_ns,0.055651
+acq_top-sp,hold_slack_ns,0.075281
 acq_top-sp,max_delays_ns,8
 acq_top-sp,multicycles,17
 acq_top-sp,period_ns,8
-acq_top-sp,power_mw,100.687
-acq_top-sp,setup_slack_ns,0.382743
-acq_top-sp,synth_cells,10059
-acq_top-sp,timed_endpoints,33445
-acq_top-sp,wire_length_um,1.1409e+06
+acq_top-sp,power_mw,100.597
+acq_top-sp,setup_slack_ns,0.413945
+acq_top-sp,synth_cells,10453
+acq_top-sp,timed_endpoints,33453
+acq_top-sp,wire_length_um,1.12029e+06
