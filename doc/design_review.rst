@@ -25,7 +25,11 @@ and J1 to J4 from the check of the release 1.5 plan (the derivative top in a
 row), which found no fault in the die's width against the slot, the drop of
 the last-segment load with taps on the short edges, or the longer trunk's
 insertion delay, and did not work the shift-load drop, for which the plan
-gave no current.
+gave no current. K1 to K3 are faults seen at the ports of every
+release after release 1.5, and K4 comes from the check of their mends,
+which found no fault in RUNNING against back-to-back dwells, a held report,
+``rst_n`` alone or the gated clocks, or in the order of run and inject in
+any TAP sequence that it worked.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +444,43 @@ gave no current.
        clock branches are budgeted and balanced for each partition.
      - our clock check's crossing balance at every corner and flat timing
        across the hierarchy (``make row-clocks row-flat-timing``, run 037)
+   * - K1
+     - STATUS read idle (RUNNING and REPORT_FULL both 0) for 8 to 9 ``clk``
+       cycles before each dwell's report entered the report buffer, because
+       RUNNING fell when partition 3's read-out drained while the last cells
+       still passed the sorter. A host that waits for idle could start BIST
+       or scan under a report still to come.
+     - high
+     - RUNNING is also held by ``sorter_busy`` and falls in the cycle after
+       REPORT_FULL rises, in every release (``e68c7f6``).
+     - the ``rst_ring`` run reads STATUS back to back through four dwell ends
+       whose status copies cover every phase (fails on ``755f2b1``); run 039
+   * - K2
+     - MBIST run and inject written by one Update-DR crossed to ``clk`` as two
+       independent bits. With the inject wire 0.3 ns slower and the write
+       0.1 ns before a ``clk`` edge, an inject test read fail = 0 and a plain
+       test after it fail = 1 on healthy SRAMs.
+     - medium
+     - The TAP loads run one ``tck`` cycle after inject (``e68c7f6``), and
+       the crossing's reason says so in every top configuration.
+     - ``make bist-skew``, 80 landings over a ``clk`` period with either wire
+       late, on the sources and the ECO copy (fails on ``755f2b1``)
+   * - K3
+     - The scan-enable assertion in ``u_test`` fired two cycles after
+       ``rst_n`` fell in the documented scan entry with ``scan_en`` high,
+       because it was qualified only by the first reset ever.
+     - low
+     - The scan-enable properties rest while ``rst_n_top`` is low and until
+       it has been high at the four edges of their look-back (``303bff3``).
+     - the ``tap`` run enters scan as the integration note describes (fails
+       on ``755f2b1``)
+   * - K4
+     - The first qualifier of K3 was a delay line, so after the scan entry
+       the check was off at the one edge that judges the first move of the
+       internal scan enable, and the entry went unchecked.
+     - low
+     - The qualifier requires all four samples high (``303bff3``).
+     - the ``tap`` run's scan entry, now judged at that edge
 
 The bench runs named above pass at RTL in the sign-off command's bench check
 (all eleven runs, commit 4bb1d67 onwards), and the assertions in the SRAM

@@ -312,9 +312,10 @@ The tester enters shift as follows.
    synchronizers are bypassed, so the release reaches the stagger sequencer
    directly. The first rising edge of ``clk`` after the release is cycle 0
    of the first frame, and each later frame is five ``clk`` cycles.
-4. Shift. In each frame ``clk_top`` rises in cycle 0 and ``clk_part`` q in
-   cycle q + 1, and each chain takes one bit from its ``scan_in`` at its
-   domain's edge.
+4. Shift from the second frame on. The first frame after the release is
+   empty, as is any frame that first sees ``scan_en`` high. In each shift
+   frame ``clk_top`` rises in cycle 0 and ``clk_part`` q in cycle q + 1, and
+   each chain takes one bit from its ``scan_in`` at its domain's edge.
 
 The release therefore fixes the phase of every domain clock at the
 boundary, and the tester derives each domain's edge from its count of

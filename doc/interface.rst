@@ -548,7 +548,8 @@ functional ports have no meaning in scan mode.
 
 - A frame is five ``clk`` cycles. The frame counter is cleared by ``rst_n``,
   and the first rising edge of ``clk`` after ``rst_n`` is released is cycle 0
-  of a frame. In scan mode the release is not synchronized.
+  of a frame. That frame is empty, and shifting starts in the next one if it
+  sees ``scan_en`` high. In scan mode the release is not synchronized.
 - In a shift frame ``clk_top`` rises in cycle 0 and ``clk_part`` q in cycle
   q + 1. At its domain's edge each chain samples its ``scan_in`` and shifts
   one bit, and its ``scan_out`` changes after that edge.
