@@ -568,6 +568,26 @@ ir-shift-fault: $(ROUTED) $(PARTITION_VIEWS)/acq_part.lef $(PARTITION_VIEWS)/acq
 	@grep -q '^FAIL .*ir-shift-VDD ' $(IR_FAULT)/acq_top.log
 	@echo "drop check rejects the partition with one pin shape a rail and the top without its east taps"
 
+# BENCH WITH THE CHECKS OF THE MENDS
+# The bench stays as it is locked. A copy with the checks of the three mends
+# (tb/mends.patch: STATUS read through four dwell ends in rst_ring, the
+# documented scan entry in tap) runs as an extra bench of release 1.0's
+# levels. The patched copies of the later releases take the same checks
+# with eco/bench_mends.patch.
+BENCH_SRC := $(BUILD)/bench
+
+.PHONY: bench-src
+bench-src: $(BENCH_SRC)/stamp
+
+$(BENCH_SRC)/stamps/src: FORCE tb/mends.patch $(shell git ls-files tb 2>/dev/null || find tb -type f)
+	$(call stamp)
+$(BENCH_SRC)/stamp: $(BENCH_SRC)/stamps/src
+	@rm -rf $(BENCH_SRC)/tb
+	@cp -r tb $(BENCH_SRC)/
+	@patch -s -p1 -d $(BENCH_SRC) < tb/mends.patch
+	@touch $@
+	@echo "bench with the checks of the mends in $(BENCH_SRC)"
+
 # SIGN-OFF
 # Outside CI: every laid-out level of releases 1.0 to 1.5 from the committed
 # files to GDS (the ECO stages of releases 1.1 and 1.4 are not built), the
@@ -587,8 +607,8 @@ SIGNOFF_LEVELS := acq_part acq_top acq_part_133 acq_top_133 acq_part_lp acq_top_
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(MAKE) -k $(OWN_CHECKS)
 
-signoff-acq_part: final
-signoff-acq_top: final signoff-acq_part
+signoff-acq_part: final bench-src
+signoff-acq_top: final bench-src signoff-acq_part
 signoff-acq_part_133: grade-gds
 signoff-acq_top_133: grade-gds signoff-acq_part_133
 signoff-acq_part_lp: lp-gds

@@ -5,7 +5,7 @@
 ECO_LEVEL := acq_top_eco
 ECO_DIR := $(BUILD)/$(ECO_LEVEL)
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch)
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch) eco/bench_mends.patch
 ECO_COPIED := rtl tb model tests design.json
 
 .PHONY: eco-src

@@ -46,7 +46,7 @@ after() {
 # and make the copy again while other lanes read it.
 step model /usr/bin/python3 -m pytest -q tests/test_model.py
 step lock signoff lock
-step eco-sources bash -c "make eco-src && make lp-src && make sp-src && make mo-src"
+step eco-sources bash -c "make bench-src && make eco-src && make lp-src && make sp-src && make mo-src"
 
 # FUNCTION AT EACH LEVEL
 # Lock, design, bench and coverage at all nine levels, and mutants at release

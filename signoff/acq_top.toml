@@ -144,6 +144,20 @@ files = [
 ]
 plusargs = ["+test=bist", "+test=tap", "+test=rst_clk", "+test=phase"]
 
+# CHECKS OF THE MENDS
+# The locked bench with STATUS read through four dwell ends (rst_ring) and
+# the documented scan entry (tap), from the copy that make bench-src writes.
+[[extra_bench]]
+top = "acq_tb"
+files = [
+  "build/bench/tb/acq_bench_pkg.sv",
+  "build/bench/tb/acq_port_checker.sv",
+  "build/bench/tb/acq_ring_checker.sv",
+  "build/bench/tb/acq_tap_checker.sv",
+  "build/bench/tb/acq_tb.sv"
+]
+plusargs = ["+test=rst_ring", "+test=tap"]
+
 # POWER
 # The grid's only block pins are the six supply taps of each rail, three on
 # the west edge and three on the east at ends of TopMetal2 straps, so the
