@@ -990,6 +990,25 @@ gating, the test access, the scan and BIST procedures, the reset and
 crossing scheme, and the partition itself, whose views equal release 1.4's
 (``make row-reuse``).
 
+Mended sources
+--------------
+
+Three faults at the ports are mended in every release's sources: RUNNING
+now stays 1 until a dwell's report is in the report buffer, the MBIST run
+bit loads one ``tck`` cycle after inject, and the scan-enable assertion no
+longer fires in the scan entry above. Every laid-out level was built and
+signed off again from the mended sources (run 039). For the chip:
+
+- Each top's netlist, GDS, views and scan chains are new, and the port
+  timing of each top follows its new layout, with every budget met in every
+  mode. The partitions are unchanged.
+- The functional and metal-only ECO levels are not built from the mended
+  sources. The function of release 1.4's ECO top, mended, is delivered as
+  the derivative top ``acq_top_row``. Release 1.4's ECO top itself stays as
+  released (commit ``5a63401``) and carries the three faults.
+- A tester that writes MBIST must give ``tck`` one more cycle after
+  Update-DR before it expects the test to start or stop.
+
 What was run
 ------------
 
