@@ -241,9 +241,10 @@ the derivative top, the flow at full size to GDS for every laid-out level, the d
 levels' checks with the BIST control skew bench, `signoff run --early` on
 each placed level and the floorplan, spare, reuse and scan checks. Independent steps run side by side in lanes,
 each step's log is kept in `build/ci/logs/`, and the run ends with a line
-`ci: N passed, N failed`. A clean clone of `f5ce2b4` with an empty HOME,
-alone on the machine, passed all 62 steps in 33 minutes 30 seconds, over
-the aim of 30 minutes; the spared top's function run (1,224 s) set the time. The steps in full and the earlier timings
+`ci: N passed, N failed`. A clean clone of `0865982` with an empty HOME
+passed all 56 steps in 42 minutes 15 seconds while sign-off's function runs
+of run 039 shared the machine, over the aim of 30 minutes (release 1.5's
+62 steps took 33 minutes 30 seconds alone). The steps in full and the earlier timings
 are in `doc/releases.rst`, section "Continuous integration".
 
 The tools' versions, the tool that runs each step, and their own scripts and
