@@ -150,6 +150,22 @@ top's hold slack of 13 ps and the derivative's 23 ps are the thinnest
 margins in the project, and both are sign-off's own figures at the fast
 corner.
 
+Function items with the checks
+------------------------------
+
+On ``0865982`` (the checks as patches), ``signoff run --only
+lock,design,bench,gatesim,coverage,mutants`` gave::
+
+  acq_top      lock, design, coverage, bench, gatesim, mutants passed (all 90.0%, control 75.0% by the design's own bench)
+  acq_top-133  lock, design, bench, coverage, gatesim, mutants passed (93.3%, 75.0%)
+  acq_top-row  lock, design, bench, coverage, gatesim, mutants passed (93.3%, 80.0%)
+  acq_top-lp   lock, design, coverage, bench, gatesim passed; mutants had not ended
+
+The same runs of ``acq_top-sp`` and the four partitions had not ended when
+the work landed. A clean clone of ``0865982`` passed all 56 CI steps (lock,
+design, bench and coverage at all nine levels, mutants at release 1.0's
+levels, the grade's top, the spared levels and the derivative top).
+
 ECO levels
 ----------
 

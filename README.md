@@ -34,9 +34,13 @@ and ran every own check and the power of the gated, spared and derivative
 engines, all of which passed (run 039). The bench's checks of the mends
 came as patches to copies of the locked bench (`tb/mends.patch` for an
 extra bench of `acq_top`, `eco/bench_mends.patch` for the patched copies of
-the later releases) in `0865982`, and the sign-off's function items (lock,
-design, bench, gate-level simulation, coverage and mutants) were run again
-on that commit at every level (run 039). Sign-off figures are recorded in `runs/signoff.csv`. The
+the later releases) in `0865982`. On that commit CI passed the lock,
+design, bench and coverage items at all nine levels, and sign-off's function
+items (lock, design, bench, gate-level simulation, coverage and mutants) all
+passed at `acq_top`, `acq_top-133` and `acq_top-row`, and all but mutants,
+which had not ended, at `acq_top-lp` (run 039). The gate-level simulation of
+the new checks was not run at `acq_top-sp` or at the partitions, whose
+layouts and partition RTL did not change. Sign-off figures are recorded in `runs/signoff.csv`. The
 SRAMs use the kit's models, so figures that rest on their timing or power
 are estimates.
 
