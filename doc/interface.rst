@@ -626,8 +626,8 @@ rule has one edge at which either outcome is allowed.
 - After ``ring_rst_n``, words at edges 1 and 2 of ``ring_clk`` are dropped,
   and words from edge 4 on are handled. The node then takes a header only
   after a cycle with ``ring_in_valid`` low, so the rest of a frame cut by the
-  reset is dropped and not read as a header. That cycle may also fall while
-  ``ring_rst_n`` is low or at edges 1 to 3.
+  reset is dropped and not read as a header. That cycle may also be the edge
+  just before the first handled edge (edge 2 or 3), but not an earlier one.
 - After ``trst_n``, the controller stays in Test-Logic-Reset at edges 1 and 2
   of ``tck`` and follows ``tms`` from edge 4.
 
