@@ -73,3 +73,4 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 037,acq_top_row,10098,signoff,0.000,0.477,0.000,0.054,0,0,311850,26.05,recording run: SIGNOFF PASS acq_top-row (31 passed); partition clock buffers taken out (crossing balance 0.121 -> 0.068 ns slow); straps 10 um every 40 um (shift drop 1.181% -> 0.463% of the top at 1.25 times the load); own checks pass
 038,all eleven levels,,signoff,,,,,,,,,release run of make -j2 signoff from a clean clone of 35410ed: SIGNOFF PASS at all eleven levels with --release; every own check and power-row passed; 104.4 minutes
 039,all nine levels,,signoff,,,,,,,,,layout pass of the mended sources (RUNNING held by sorter_busy; MBIST run one tck after inject; scan-enable checks rest over each reset): make -j2 signoff --record on 6cc1648 gave SIGNOFF PASS at all nine levels and every own check passed; gated top with partition clock buffers (crossing 0.110 -> 0.053 ns); ECO stages of 1.1 and 1.4 out of the build
+040,six levels,,signoff,,,,,,,,,function items of the mended sources on 528c664 (signoff --only lock/design/bench/gatesim/coverage/mutants): all passed at acq_part; acq_part-133; acq_part-lp; acq_part-sp; acq_top-lp; acq_top-sp; stricter antenna deck: 0 markers on the four new top layouts

@@ -37,10 +37,11 @@ extra bench of `acq_top`, `eco/bench_mends.patch` for the patched copies of
 the later releases) in `0865982`. On that commit CI passed the lock,
 design, bench and coverage items at all nine levels, and sign-off's function
 items (lock, design, bench, gate-level simulation, coverage and mutants) all
-passed at `acq_top`, `acq_top-133` and `acq_top-row`, and all but mutants,
-which had not ended, at `acq_top-lp` (run 039). The gate-level simulation of
-the new checks was not run at `acq_top-sp` or at the partitions, whose
-layouts and partition RTL did not change. Sign-off figures are recorded in `runs/signoff.csv`. The
+passed at `acq_top`, `acq_top-133` and `acq_top-row` (run 039). On
+`528c664`, which changes only the interface specification, the same items
+passed at the other six levels, the four partitions, `acq_top-lp` and
+`acq_top-sp`, and the stricter antenna deck found no marker on the four new
+top layouts (run 040). Sign-off figures are recorded in `runs/signoff.csv`. The
 SRAMs use the kit's models, so figures that rest on their timing or power
 are estimates.
 
@@ -191,8 +192,8 @@ These are open:
   not judge clock slew.
 - Not checked: placement of the top in any orientation but R0, the window
   for the release of `rst_n` in scan mode, and the chip's supply from its
-  pads. The stricter antenna deck runs outside CI and `make signoff`, and
-  was not run on the new layouts.
+  pads. The stricter antenna deck runs outside CI and `make signoff` (last
+  run 040).
 - The derivative keeps the report buffer's entries with the sorter at the
   middle channel and only the report port's registers at the east end,
   where the plan put the whole buffer (run 036).
