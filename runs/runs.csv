@@ -15,7 +15,7 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 005d,acq_top,11982,grt,0.000,0.971,,0.029,0,-,,,trial global route without adjustments
 006a,acq_part,25587,place,0.000,0.370,0.000,-0.564,0.098,-,540132,64.37,outline sized with scan twins; 7 chains stitched
 006b,acq_top,11793,place,0.000,0.960,0.000,0.084,0.100,-,280913,34.02,TAP and test control off the chains; 4 chains stitched
-007,acq_part,25587,route,0.000,0.335,0.000,0.022,0,0,559686,,first whole sign-off: fails clocks (235 ps slew), gatesim, record
+007,acq_part,25587,route,0.000,0.335,0.000,0.022,0,0,559686,,"first whole sign-off: fails clocks (235 ps slew), gatesim, record"
 007b,acq_top,11793,route,0.000,0.755,0.000,-0.056,0,0,,,routing and slack checks only: hold on scan inputs into partitions
 008a,acq_part,25587,route,0.000,0.255,0.000,0.094,6,0,556181,66.18,first route; estimates after the tree on layer values alone
 008b,acq_part,25587,route,-0.300,-0.300,-4.092,0.084,6,0,552935,,estimates by the extraction rules; repair on global routes taken back on the test_mode tree
@@ -55,7 +55,7 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 026d,acq_top_lp,10025,route,,,,,0,0,,,as 026c at four threads with recovery around 025f; crossing registers 0.118 ns from their mean (fails 0.1)
 026e,acq_top_lp,10025,route,0.000,0.076,0.000,0.064,0,0,278570,,as 026d without the partition clock buffers; crossing registers 0.072 / 0.042 ns; recovery 355 cells (+0.797 to +0.076 on sign-off's maximum extraction); whole sign-off PASS (+0.103 / +0.068)
 027b,acq_part_lp acq_top_lp,,route,,,,,,,,,stricter antenna deck on the gated levels' final GDS: no marker on any rule
-029,all seven levels,,signoff,,,,,,,,,release run of make signoff from a clean clone of a99d8ee: SIGNOFF PASS at all seven levels with --release; own checks, power and views pass; 88.8 minutes
+029,all seven levels,,signoff,,,,,,,,,"release run of make signoff from a clean clone of a99d8ee: SIGNOFF PASS at all seven levels with --release; own checks, power and views pass; 88.8 minutes"
 030a,acq_part_sp,25442,route,,,,,0,0,,,spare grid 180 um from the core's corner: 24 groups; registers in the bank channel 326 um from a group
 030b,acq_part_sp,25442,route,0.000,0.108,0.000,0.118,0,0,,,grid on the bank channels: 31 groups; a group at the channel crossing; sign-off electrical 64.86 fF on a bank output (limit 64) after recovery
 030c,acq_part_sp,25442,floorplan,,,,,,-,,,grid beside the crossing: 32 groups; die 1249647 um2 over the goal of 1249000
@@ -63,9 +63,9 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 030e,acq_top_sp,10059,route,,,,,0,0,,,top with 25 groups without partition clock buffers: crossing registers 0.138 ns from their mean (fails 0.1)
 030f,acq_top_sp,10059,route,0.000,0.598,0.000,0.090,0,0,286200,,partition clock buffers aimed 0.07 ns early (buf_8): crossing registers 0.068 / 0.028 ns; recovery to 0.2 ns (+0.423 to +0.341); sign-off all but record and levels PASS (+0.383 / +0.056)
 031,acq_part_sp acq_top_sp,,signoff,,,,,,,,,recording runs: SIGNOFF PASS at both levels (+0.214 / +0.127 and +0.383 / +0.056); partition mutants 83.3% by the design's own bench alone (release bar 85%)
-032,acq_top_mo,11051,route,0.000,0.643,0.000,0.091,0,0,286200,,metal-only ECO on the spared top: 7 spares of group 15, 2 registers added and 1 mended in its cone, 4 revision nets moved, 31 nets rerouted, masks Via4 Metal4 Metal1 Via1 Via3 Metal3 Metal2 Via2; no cell added removed moved or resized
+032,acq_top_mo,11051,route,0.000,0.643,0.000,0.091,0,0,286200,,"metal-only ECO on the spared top: 7 spares of group 15, 2 registers added and 1 mended in its cone, 4 revision nets moved, 31 nets rerouted, masks Via4 Metal4 Metal1 Via1 Via3 Metal3 Metal2 Via2; no cell added removed moved or resized"
 033,acq_top_mo,11047,signoff,,,,,,,,,recording run: SIGNOFF PASS acq_top-mo (+0.383 / +0.056; every mode within 1 ps of the spared top; faults 4 of 4); own checks pass
-034,acq_part_sp acq_top_sp acq_top_mo,,route,,,,,,,,,power of the spared engine in four windows (block 9104 nJ, idle 3.23 mW, read-out window 10615 nJ); strict antenna deck: no marker on the three GDS
+034,acq_part_sp acq_top_sp acq_top_mo,,route,,,,,,,,,"power of the spared engine in four windows (block 9104 nJ, idle 3.23 mW, read-out window 10615 nJ); strict antenna deck: no marker on the three GDS"
 035,all ten levels,,signoff,,,,,,,,,release run of make -j2 signoff from a clean clone of 5a63401: SIGNOFF PASS at all ten levels with --release; three own checks started too early under -j2 and passed after the ordering fix ee3da5c; 88.9 minutes
 036a,acq_top_row,10102,place,0.000,1.228,0.000,-0.104,0.0995,-,296431,24.76,first placement of the derivative top without unit regions: every long path met by 1.3 ns or more; sorter and report buffer east of the middle at x = 3716 um
 036b,acq_top_row,10102,grt,,,,,,-,,,regions with the report buffer at the east end: 1419 nets across the east inner SRAM against 906 tracks; global route overflowed (up to 398%)
