@@ -41,7 +41,12 @@ passed at `acq_top`, `acq_top-133` and `acq_top-row` (run 039). On
 `528c664`, which changes only the interface specification, the same items
 passed at the other six levels, the four partitions, `acq_top-lp` and
 `acq_top-sp`, and the stricter antenna deck found no marker on the four new
-top layouts (run 040). Sign-off figures are recorded in `runs/signoff.csv`. The
+top layouts (run 040). A clean clone of `528c664` with an empty build
+folder ran `make -j2 signoff SIGNOFF_FLAGS=--release` in 118 minutes:
+SIGNOFF PASS at all nine levels under the release bars, every own check
+passed, sign-off's record item matched every figure, and the DEF and GDS
+of every level equal those of run 039 (run 041). Sign-off figures are
+recorded in `runs/signoff.csv`. The
 SRAMs use the kit's models, so figures that rest on their timing or power
 are estimates.
 
@@ -183,7 +188,8 @@ These are open:
   corner, and the derivative's crossing registers are 0.099 ns from their
   mean (limit 0.10), the thinnest margins in the project.
 - The spared partition's own bench catches 25 of 30 drawn mutants (83.3%,
-  under the release bar of 85%) when the other benches run first. Survivors
+  under the release bar of 85%) in the working folder's draw (run 031), and 26 of 30
+  (86.7%) in the draws of clean checkouts (runs 035, 041). Survivors
   of releases 1.0 to 1.4 that show at no port are listed by release.
 - On the spared levels our spare check prints register reach without
   judging it. On the derivative top it judges it, and every register lies
