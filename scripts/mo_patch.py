@@ -937,11 +937,75 @@ for name in changed_registers:
     notes.append(f"{name} mended at {net} by {form}" + (f" with {term}" if term else ""))
 
 
+# CLOCK SOURCES
+# A clock is known by its source: the port or cell at the root and every clock
+# gate on the way with the function of its enable. The enable is compared by
+# its values alone, because synthesis may keep an input in one netlist's cone
+# that the function does not depend on (the top's root gate reads frame[1] in
+# one and not in the other).
+def clock_key(netlist, value, net, depth=0):
+    if depth > 64:
+        fail(f"clock path through {net} does not end")
+    driver = netlist.driver.get(net)
+    if driver is None:
+        return ("port", net)
+    name, pin = driver
+    master, pins = netlist.instances[name]
+    if re.match(r"sg13g2_(buf|dlygate)", master):
+        return clock_key(netlist, value, pins["A"], depth + 1)
+    if master.startswith("sg13g2_inv_"):
+        return ("inverted", clock_key(netlist, value, pins["A"], depth + 1))
+    if master.startswith("sg13g2_slgcp"):
+        return ("gate", clock_key(netlist, value, pins["CLK"], depth + 1), value(pins["GATE"])[0])
+    return ("cell", name, pin)
+
+
+def sinks(net):
+    return len(base.loads.get(net, []))
+
+
+def is_clock_leaf(net):
+    loads = base.loads.get(net, [])
+    return bool(loads) and all(inst and pin in cells[base.instances[inst][0]].clocks for inst, pin in loads)
+
+
+def drives_clock_buffers(net):
+    return any(inst and re.match(r"sg13g2_(buf|inv)_", base.instances[inst][0]) for inst, _ in base.loads.get(net, []))
+
+
+base_clock_nets = defaultdict(list)
+for net in clock_network:
+    if base.driver.get(net):
+        base_clock_nets[clock_key(base, base_value, net)].append(net)
+
+
 # ASSIGNMENT TO SPARES
 # Flops first, then gates, each to the free spare of its kind nearest to the
 # pins that it joins. Two more rounds move each to the nearest free spare
-# once all others have places.
+# once all others have places. A flop first looks among the spares whose
+# clock pin can join a leaf of its clock with room, then among those within
+# reach of any driver of its clock, to keep its clock wire short.
 assigned = {}
+
+
+def register_clock(name):
+    key = clock_key(new, new_value, new.instances[name][1]["CLK"])
+    if key not in base_clock_nets and key[0] == "gate":
+        key = key[1]
+    return base_clock_nets.get(key, [])
+
+
+def near_clock(key, choices):
+    if key[0] != "register":
+        return choices
+    nets = register_clock(key[1])
+    leaves = [driver_place(net) for net in nets if is_clock_leaf(net) and sinks(net) < FANOUT_LIMIT]
+    drivers = [driver_place(net) for net in nets]
+    for places_near, reach in ((leaves, CLOCK_REACH), (drivers, REACH)):
+        near = [name for name in choices if any(place and distance(places[name], place) <= reach for place in places_near)]
+        if near:
+            return near
+    return choices
 
 
 def point_of(target):
@@ -993,7 +1057,7 @@ for round_number in range(3):
         choices = [name for name in free if spares[name][0] == master]
         if not choices:
             fail(f"no free spare {master} left")
-        best = min(choices, key=lambda name: (distance(places[name], here) if here else 0.0, name))
+        best = min(near_clock(key, choices), key=lambda name: (distance(places[name], here) if here else 0.0, name))
         assigned[key] = best
         free.discard(best)
 
@@ -1080,48 +1144,8 @@ for name in copied_registers:
 
 
 # CLOCK, RESET AND SCAN ENABLE
-# A clock is known by its source: the port or cell at the root and every clock
-# gate on the way with the function of its enable. The enable is compared by
-# its values alone, because synthesis may keep an input in one netlist's cone
-# that the function does not depend on (the top's root gate reads frame[1] in
-# one and not in the other). Where the base has no net
-# of a patched register's clock, its last gate is taken off and its enable
-# goes into a spare multiplexer in front of D.
-def clock_key(netlist, value, net, depth=0):
-    if depth > 64:
-        fail(f"clock path through {net} does not end")
-    driver = netlist.driver.get(net)
-    if driver is None:
-        return ("port", net)
-    name, pin = driver
-    master, pins = netlist.instances[name]
-    if re.match(r"sg13g2_(buf|dlygate)", master):
-        return clock_key(netlist, value, pins["A"], depth + 1)
-    if master.startswith("sg13g2_inv_"):
-        return ("inverted", clock_key(netlist, value, pins["A"], depth + 1))
-    if master.startswith("sg13g2_slgcp"):
-        return ("gate", clock_key(netlist, value, pins["CLK"], depth + 1), value(pins["GATE"])[0])
-    return ("cell", name, pin)
-
-
-def sinks(net):
-    return len(base.loads.get(net, []))
-
-
-def is_clock_leaf(net):
-    loads = base.loads.get(net, [])
-    return bool(loads) and all(inst and pin in cells[base.instances[inst][0]].clocks for inst, pin in loads)
-
-
-def drives_clock_buffers(net):
-    return any(inst and re.match(r"sg13g2_(buf|inv)_", base.instances[inst][0]) for inst, _ in base.loads.get(net, []))
-
-
-base_clock_nets = defaultdict(list)
-for net in clock_network:
-    if base.driver.get(net):
-        base_clock_nets[clock_key(base, base_value, net)].append(net)
-
+# Where the base has no net of a patched register's clock, its last gate is
+# taken off and its enable goes into a spare multiplexer in front of D.
 hookups = []
 leaf_buffers = []
 
@@ -1216,9 +1240,12 @@ for name in added_registers:
         hook(spare, "CLK", best)
     else:
         # A branch that drives leaf buffers keeps the new leaf at the depth of
-        # the others. A leaf serves only where the clock has no branch.
+        # the others. A leaf serves only where the clock has no branch, and a
+        # clock gate's output only where no buffer drives one, since the gate
+        # is too weak for another wire.
         branches = [net for net in base_clock_nets[key] if drives_clock_buffers(net)]
-        new_leaf(spare, "CLK", branches or leaves, here, "clock")
+        buffered = [net for net in branches if not base.instances[base.driver[net][0]][0].startswith("sg13g2_slgcp")]
+        new_leaf(spare, "CLK", buffered or branches or leaves, here, "clock")
 
     # RESET
     reset = pins.get("RESET_B")

@@ -186,9 +186,9 @@ reason = "The requests and acknowledges of the configuration and status copies, 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_cdc.snap_*", "spare_g15_flop1"]
+from = ["u_ring.u_cdc.snap_*", "spare_g15_flop0"]
 modes = ["func", "bist"]
-reason = "Each snapshot is held from its load until the request falls, and the other side loads it only on its synchronized acknowledge or request. The snapshot of IDLE is the spare flop spare_g15_flop1, which keeps its name."
+reason = "Each snapshot is held from its load until the request falls, and the other side loads it only on its synchronized acknowledge or request. The snapshot of IDLE is the spare flop spare_g15_flop0, which keeps its name."
 
 [[crossing]]
 scheme = "synchroniser"
