@@ -29,7 +29,8 @@ gave no current. K1 to K3 are faults seen at the ports of every
 release after release 1.5, and K4 comes from the check of their mends,
 which found no fault in RUNNING against back-to-back dwells, a held report,
 ``rst_n`` alone or the gated clocks, or in the order of run and inject in
-any TAP sequence that it worked.
+any TAP sequence that it worked. K5 comes from our run of the metal-only
+ECO on the spared top laid out from the mended sources.
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +482,20 @@ any TAP sequence that it worked.
      - low
      - The qualifier requires all four samples high (``303bff3``).
      - the ``tap`` run's scan entry, now judged at that edge
+   * - K5
+     - On the mended spared top the ECO put the IDLE snapshot on a spare
+       flop about 280 um from the leaf buffers of its gated clock and fed its
+       new leaf buffer from the clock gate's own output 301 um away, which
+       slowed that gate's net to 249 ps at the typical corner (limit 150).
+       A leaf-fed new leaf instead ran 96.5 um above Metal4.
+     - medium
+     - An added flop takes a spare from which its clock joins a leaf with
+       room, else one within 150 um of a driver of its clock, and a new leaf
+       prefers a buffered branch to a clock gate's output (``f98576e``).
+     - our gated clock check at the typical corner (``make mo-checks``) and
+       the ECO summary's upper-layer target (run 042); sign-off of
+       ``acq_top-mo`` still fails its equivalence item, so the stage stays
+       outside the build
 
 The bench runs named above pass at RTL in the sign-off command's bench check
 (all eleven runs, commit 4bb1d67 onwards), and the assertions in the SRAM

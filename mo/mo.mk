@@ -28,4 +28,5 @@ $(MO_SRC)/stamp: $(MO_DIR)/stamps/src
 # The metal-only stage on the spared top and its own checks (mo/stage.mk,
 # mo/checks.mk and their tool include) are not part of the build: the
 # derivative top lays out these sources directly, and the spared top is laid
-# out again from the mended sources. They last ran at commit 755f2b1.
+# out again from the mended sources. They were last signed off at commit
+# 755f2b1. To run them, name the three files after the Makefile with -f.

@@ -75,3 +75,4 @@ run,level,cells,stage,wns_ns,worst_ns,tns_ns,hold_ns,overflow,drc,cell_um2,util_
 039,all nine levels,,signoff,,,,,,,,,layout pass of the mended sources (RUNNING held by sorter_busy; MBIST run one tck after inject; scan-enable checks rest over each reset): make -j2 signoff --record on 6cc1648 gave SIGNOFF PASS at all nine levels and every own check passed; gated top with partition clock buffers (crossing 0.110 -> 0.053 ns); ECO stages of 1.1 and 1.4 out of the build
 040,six levels,,signoff,,,,,,,,,function items of the mended sources on 528c664 (signoff --only lock/design/bench/gatesim/coverage/mutants): all passed at acq_part; acq_part-133; acq_part-lp; acq_part-sp; acq_top-lp; acq_top-sp; stricter antenna deck: 0 markers on the four new top layouts
 041,all nine levels,,signoff,,,,,,,,,clean clone of 528c664 with an empty build folder: make -j2 signoff --release gave SIGNOFF PASS at all nine levels and every own check passed in 118 minutes; record item matched; DEF byte-identical and GDS equal by shape to run 039
+042,acq_top_mo,,signoff,,,,,,,,,metal-only ECO on the mended spared top with spares chosen near their clocks (f98576e): stage summary and own checks pass; strict antenna 0 markers; sign-off fails equiv (2960 of 3058 registers reported differing); own equivalence proves the netlist equal once the two used spare flops carry the register names; stage stays outside the build

@@ -184,6 +184,17 @@ These are open:
   function is laid out only as the derivative top, and release 1.1's
   function only within the grade and the gated and spared levels.
   `make power-baseline` reads the ECO level and also runs at `755f2b1`.
+- The metal-only ECO now takes spares near its clocks (`f98576e`). On the
+  mended spared top it passes its own checks, its ECO summary and the
+  stricter antenna deck, but sign-off's equivalence item reports 2,960 of
+  3,058 registers as differing from the ECO's synthesized netlist (run
+  042). Our equivalence check is inconclusive on the ECO netlist as it
+  stands and proves it equal to the ECO sources once the two used spare
+  flops carry the names of the registers that they stand for, so the
+  pairing of registers by name is the likely cause. It is not resolved, and
+  the stage stays outside the build. Its files are run with
+  `make -f Makefile -f tools/mo.mk -f mo/stage.mk -f mo/checks.mk mo
+  mo-checks`.
 - The gated top's hold slack is 13 ps and the derivative's 23 ps at the fast
   corner, and the derivative's crossing registers are 0.099 ns from their
   mean (limit 0.10), the thinnest margins in the project.
