@@ -192,7 +192,9 @@ These are open:
   stands and proves it equal to the ECO sources once the two used spare
   flops carry the names of the registers that they stand for, so the
   pairing of registers by name is the likely cause. It is not resolved, and
-  the stage stays outside the build. Its files are run with
+  the stage stays outside the build. The next step to try is to give the
+  used spares their registers' names in the ECO database, which changes no
+  mask. Its files are run with
   `make -f Makefile -f tools/mo.mk -f mo/stage.mk -f mo/checks.mk mo
   mo-checks`.
 - The gated top's hold slack is 13 ps and the derivative's 23 ps at the fast
@@ -263,10 +265,10 @@ the derivative top, the flow at full size to GDS for every laid-out level, the d
 levels' checks with the BIST control skew bench, `signoff run --early` on
 each placed level and the floorplan, spare, reuse and scan checks. Independent steps run side by side in lanes,
 each step's log is kept in `build/ci/logs/`, and the run ends with a line
-`ci: N passed, N failed`. A clean clone of `0865982` with an empty HOME
-passed all 56 steps in 42 minutes 15 seconds while sign-off's function runs
-of run 039 shared the machine, over the aim of 30 minutes (release 1.5's
-62 steps took 33 minutes 30 seconds alone). The steps in full and the earlier timings
+`ci: N passed, N failed`. A clean clone of `2355c23` with an empty HOME
+passed all 56 steps in 34 minutes 22 seconds while the sign-off of run 042
+shared the machine, over the aim of 30 minutes (release 1.5's 62 steps
+took 33 minutes 30 seconds alone). The steps in full and the earlier timings
 are in `doc/releases.rst`, section "Continuous integration".
 
 The tools' versions, the tool that runs each step, and their own scripts and
