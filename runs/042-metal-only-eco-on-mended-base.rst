@@ -111,5 +111,28 @@ out what differs here, and did not rename the spares in the layout, which
 would need the frozen check's agreement. The item stays failed and the
 stage stays outside the build.
 
-The other items of that run (DRC, LVS, timing, power, gate-level
-simulation and mutants) had not ended when this record was written.
+The run ended in 2 hours 20 minutes with ``SIGNOFF FAIL acq_top-mo (not
+signed off): 26 passed; failed: equiv, rtl, drc, lvs, levels, goals``.
+Slack in every mode and corner, clocks, electrical rules, power, drop,
+routing, antenna, the four planted faults and the gate-level simulation of
+all twelve bench runs on both netlists from four starts passed, and the
+mutants read 93.3% and 75.0% by the design's own bench. The failures:
+
+- ``rtl`` fails as ``equiv`` does: 2,859 of 2,953 registers and 10 inputs
+  of one sample buffer SRAM reported as differing from the RTL.
+- ``drc``: one of the deck's runs was killed (``klayout exited with -9``)
+  while the machine ran a CI clone and other checks beside it, so the DRC
+  was not judged.
+- ``lvs`` and ``levels``: no run of the spared partition's own had judged
+  its GDS. The GDS rule of the flow goes by file dates, and a ``make`` at
+  the start of this session wrote every level's GDS again from unchanged
+  DEF files (the same shapes, new bytes), after the partition's recorded
+  sign-off.
+- ``goals``: the configuration's windows for the ECO's slack are release
+  1.4's base figures plus or minus 20 ps. The mended base is faster
+  (+0.414 ns in func and bist), so the ECO's +0.414 ns lies above the
+  window's top of +0.403 ns, as do shift and capture. The windows must be
+  set from the mended spared top's record.
+
+``--record`` wrote the run's figures into ``runs/signoff.csv``. We put
+back release 1.4's record there, because the run was not signed off.

@@ -186,9 +186,13 @@ These are open:
   `make power-baseline` reads the ECO level and also runs at `755f2b1`.
 - The metal-only ECO now takes spares near its clocks (`f98576e`). On the
   mended spared top it passes its own checks, its ECO summary and the
-  stricter antenna deck, but sign-off's equivalence item reports 2,960 of
-  3,058 registers as differing from the ECO's synthesized netlist (run
-  042). Our equivalence check is inconclusive on the ECO netlist as it
+  stricter antenna deck, and sign-off passed its slack, clocks, power,
+  faults and gate-level simulation, but sign-off's equivalence item reports
+  2,960 of 3,058 registers as differing from the ECO's synthesized netlist,
+  and the rtl item likewise (run 042). In that run the DRC was killed
+  before it ended, LVS and the levels item found the spared partition's GDS
+  written after its sign-off (next item), and the configuration's slack
+  windows still hold release 1.4's base figures. Our equivalence check is inconclusive on the ECO netlist as it
   stands and proves it equal to the ECO sources once the two used spare
   flops carry the names of the registers that they stand for, so the
   pairing of registers by name is the likely cause. It is not resolved, and
@@ -197,6 +201,10 @@ These are open:
   mask. Its files are run with
   `make -f Makefile -f tools/mo.mk -f mo/stage.mk -f mo/checks.mk mo
   mo-checks`.
+- The flow writes a level's GDS again when its DEF file is newer, by date
+  and not by content, so a fresh checkout over a kept build folder writes
+  every GDS again (same shapes, new bytes) and a top's sign-off then needs
+  its partition signed off again (run 042).
 - The gated top's hold slack is 13 ps and the derivative's 23 ps at the fast
   corner, and the derivative's crossing registers are 0.099 ns from their
   mean (limit 0.10), the thinnest margins in the project.
